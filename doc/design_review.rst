@@ -1,0 +1,157 @@
+.. ============================================================================
+.. design_review.rst : faults found before design and their fixes
+.. ============================================================================
+
+============================
+Reorder Buffer Design Review
+============================
+
+1 Findings
+==========
+
+The architecture was checked twice before design work, each time against
+concrete cases worked through it step by step. Every fault that a case showed
+is listed in the following table, with its fix, or the reason for none, and
+the testbench run or record that covers it. Findings R1 to R10 come from the
+first check and cases 1 to 5 from the second. The Murphi models are run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Thirty-two contexts opened together and served one cell each in turn
+       put 32 cells of one ``cseq`` into one bank within 39 cycles. The bank
+       needs 1.63 accesses a cycle, intake falls to 0.59 cells a cycle, and an
+       elastic buffer overflows within about 300 cycles.
+     - high
+     - Bank is ``cseq[2:0] ^ context[2:0]`` and header macro is
+       ``cseq[0] ^ context[0]``.
+     - test=aligned
+   * - R2
+     - Cells A and B are pulled for bank 5 at cycles 0 and 1 while its
+       landing register is empty. A release read holds bank 5 at cycle 3, and
+       B overwrites A.
+     - high
+     - A credit counter of 2 per bank and a two-entry landing buffer.
+     - test=aligned, the landing assertion in every run, ``make model``
+   * - R3
+     - A cut east of the keep-out meets four 545-bit buses and about 250
+       control wires against 966 M4 and 725 M6 tracks, 130% to 145% of the
+       supply. The estimated outline also leaves the top above 62%.
+     - high
+     - Each cell crosses a 290-bit bus in two transfers, 0.5 cells a cycle
+       against 0.204 needed, for one more cycle of latency. Outlines come
+       from the first synthesis.
+     - global route of the top in runs/, test=latency
+   * - R4
+     - A 79-cycle stall at full rate fills the buffer and drops beat 2 of a
+       cell. Every later cell is built from beats of two cells, and one in
+       2^32 passes its CRC with a random descriptor.
+     - high
+     - A beat index in the buffer's spare columns, whole-cell drops at beat
+       0, and assembly only from index 0.
+     - test=errors
+   * - R5
+     - ``rst_stk2_n`` alone moves the write pointer from 38 to 0, four Gray
+       bits in one edge, and the core side reads stale beats. A core reset
+       alone replays entries 0 to 37 as nine genuine old cells.
+     - high
+     - Each reset is synchronized into the other domain and holds both
+       pointers, the write enable and the assembler. The minimum lengths cover
+       the slower side's synchronizer.
+     - test=reset_stack, test=reset_core, test=reset_all
+   * - R6
+     - Context 7 is closed with cells 2 and 5 late on stack 2 and reopened
+       50 ns later. The old cells are released as new cells 2 and 5, and the
+       new cells 0 and 4 are dropped as duplicates.
+     - high
+     - A 2-bit epoch in the descriptor, checked at the sequence check and the
+       window, with ``cseq`` cut to 6 bits. A reopen clears the window.
+     - test=contexts, ``make model``
+   * - R7
+     - With a timeout of 400 cycles, context 5 is quiet for 1,000 cycles,
+       gets four cells and is closed. It goes idle at once, counts a false
+       loss and drops the four cells.
+     - high
+     - The close restarts the gap timers, a draining context with no cell
+       goes idle without a loss, and a skip needs a later slot present.
+     - test=contexts, ``make model``
+   * - R8
+     - The CPU reads a counter while ``rst_core_n`` is low. The slave waits
+       on a crossing whose far end is in reset, or a cleared toggle reads as
+       done with stale data.
+     - medium
+     - The core reset is synchronized into ``hclk``, core-side accesses get
+       ERROR and start no crossing, and either side resets both ends.
+     - test=reset_core, test=registers
+   * - R9
+     - Context 5's head 20 is granted at edge 1, so its window moves to 21 to
+       36. Cell 36, on the same bank and row, is written at edge 2, and the
+       read at edge 3 returns it under cell 20's header.
+     - high
+     - A write whose bank and row match a granted release not yet read
+       waits.
+     - test=contexts, the egress order assertion, ``make model``
+   * - R10
+     - The cell limits of 116,000 and 76,000 pass synthesis counts past the
+       110,000 cells a level that the sign-off run fits.
+     - medium
+     - No change. The limits are twice the estimates because settings move
+       a count by half. The fit is applied to the first synthesis count,
+       which decides ``WINDOW_BANKS``.
+     - first synthesis count in runs/
+   * - Case 1
+     - Context 0 gets a cell every 50 ns with a 500 ns gap timeout, and cell
+       5 fails its CRC. Cells beyond the window keep restarting the gap
+       timers, so head 5 is never skipped. Cell 69 arrives with ``cseq`` 5,
+       is taken as the missing head and leaves ahead of cells 6 to 20.
+     - high
+     - The scheduler keeps at most 16 sequence numbers outstanding per
+       context, and every head advance, skips included, is reported on
+       ``ctx_advance_valid``. Arrivals then stop and the timers expire.
+     - test=errors, test=contexts, ``make model``
+   * - Case 2
+     - Context 5 is opened (epoch 1) and cells 0 to 7 are requested. A core
+       reset of a few nanoseconds restarts the open counts, and the reopen
+       gives epoch 1 again. Old cell 0 passes every check and leaves as the
+       first cell of the new stream.
+     - high
+     - The core reset lasts at least 2 us, longer than the scheduler's
+       request-to-port bound with stack skew. The scheduler makes no request
+       during it and restarts its open counts.
+     - test=reset_core
+   * - Case 3
+     - Context 3 holds ten cells while ``egress_ready`` is low, is closed and
+       reopened at once. The reopen clears presence and advances the epoch,
+       so ten good cells and those in flight are lost. No port shows that a
+       drain has ended.
+     - high
+     - ``ctx_idle`` shows each idle context. A rising bit on a draining
+       context is ignored and counted as an open error, and the scheduler
+       reopens only idle contexts.
+     - test=contexts, ``make model``
+   * - Case 4
+     - ``rst_stk0_n`` ends between beats 1 and 2 of a cell. The next beat is
+       labelled beat 0, every later cell is built from two cells, fails its
+       CRC and is dropped until another reset ends on a cell boundary.
+     - high
+     - After four consecutive CRC failures the core side asks the write side
+       to slip its beat count by one beat, repeated until a cell passes.
+     - test=errors, test=reset_stack
+   * - Case 5
+     - After an egress stall, every context's head and next arrival map to
+       header macro 0. Thirty-two release reads hold that macro for 32
+       cycles while bank credits return, and 26 headers pile up in a queue
+       of no stated depth.
+     - high
+     - A bank credit returns only when both the data and the header write of
+       its cell are done, or the cell is dropped. Each header queue holds
+       eight entries, all the credits of the four banks that it serves.
+     - test=backpressure

@@ -1,0 +1,829 @@
+.. ============================================================================
+.. plan.rst : reorder buffer specification, floorplan and clocking
+.. ============================================================================
+
+=============================
+Reorder Buffer Specification
+=============================
+
+1 Description
+=============
+
+The reorder buffer restores the per-context order of 64-byte packet cells
+that return from four HBM stacks. Each stack returns its cells in per-stack
+order on its own read-return clock. A stack channel partition
+(``stack_channel``), placed four times along the south edge, takes one
+stack's beats through an elastic buffer into the core clock, corrects and
+checks them, assembles cells, checks per-stack sequence numbers and holds one
+cell per window bank. The top level (``reorder_buffer``) pulls those cells
+through a crossbar into a 512-cell reorder window and releases the head cell
+of each context to the egress port once every earlier sequence number of that
+context has arrived or has been declared lost.
+
+The block is implemented in ASAP7 at a core clock of 1.475 GHz and holds 30
+SRAM macros. Release runs at one cell per core cycle (755 Gb/s). The four
+stacks together deliver at most 1.2 G cells/s. The port and register behaviour
+is specified in the Reorder Buffer Interface Specification, and the chip's side
+of the block in the Reorder Buffer Integration Notes.
+
+The main figures are listed in the following table.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Contexts                       32, each with a window of 16 cells
+Window                         16 ``fakeram7_64x256`` in 8 banks, 512 cells
+Cell headers                   2 ``fakeram7_256x32``, 512 descriptors
+Elastic buffer                 3 ``fakeregfile_64x64`` per partition
+Size parameter                 ``WINDOW_BANKS`` in ``reorder_pkg``, 8 planned,
+                               4 accepted
+Core clock                     1.475 GHz (0.6779 ns)
+Stack clocks                   1.2 GHz +/-300 ppm, four, asynchronous
+Register clock                 400 MHz, AHB-Lite
+Release rate                   1 cell per core cycle, 755 Gb/s
+Arrival rate                   1.2 G cells/s at most, 0.814 per core cycle
+=============================  ==============================================
+
+At ``WINDOW_BANKS`` = 4 the window keeps its 16 macros, each bank two macros
+deep, and the partitions lose four of their eight staging registers. This
+takes about a fifth of the cells off. Everything below is for 8 banks.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The block has six clocks, all asynchronous to each other in the functional
+mode. They are listed in the following table. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps in both modes. OCV derates are 5%, and 10%
+on the macros, which have a typical view only.
+
+================  ============  ==========  =============  ===============  ===========
+Clock             Partition     Period      Setup          Domain           Shift mode
+                  port          (func)      uncertainty
+================  ============  ==========  =============  ===============  ===========
+``clk_core``      ``clk_core``  677.9 ps    20.3 ps        after the        10 ns
+                                                           elastic buffer
+``clk_stk0`` to   ``clk_stk``   833.0 ps    25.0 ps        return port and  10 ns
+``clk_stk3``                                               buffer write
+``hclk``          none          2500 ps     75.0 ps        AHB-Lite slave   10 ns
+================  ============  ==========  =============  ===============  ===========
+
+The stack period is taken at 1.2 GHz plus 300 ppm. The modes are ``func``
+and ``shift``. In ``shift`` every clock runs at 100 MHz from its own pin with
+a setup uncertainty of 300 ps, and ``scan_en`` is high.
+
+2.2 Resets
+----------
+
+Every reset is synchronous and active low, one per domain. Each reset is
+synchronized into every other domain with which its domain shares a crossing,
+and either side of a crossing holds both ends of it. The minimum lengths and
+the reason for each are given in the following table.
+
+=================  ===========  ===============  =========================================
+Reset              Domain       Minimum length   Reason
+=================  ===========  ===============  =========================================
+``rst_stkS_n``     stack S      16 stack cycles  The stack side clears its pointers only
+                                (13.3 ns)        after the core side reports that it has
+                                                 stopped reading, a round trip of about 3
+                                                 core and 3 stack edges (4.5 ns). The core
+                                                 pipeline up to the assembler (4 core
+                                                 cycles, 2.7 ns) must clear too. That sums
+                                                 to about 7.2 ns, so 16 cycles leave
+                                                 nearly twice that.
+``rst_core_n``     core         2 us             Every cell that the scheduler requested
+                                (2,950 cycles)   before the reset must reach the port and
+                                                 be discarded while the reset holds,
+                                                 because the epochs restart. The
+                                                 scheduler's request-to-port latency with
+                                                 100 ns of stack skew is bounded below
+                                                 1.9 us. All synchronizers clear well
+                                                 within this.
+``ahb_hresetn``    hclk         8 hclk cycles    The AHB slave's two pipeline stages, the
+                                (20 ns)          core end of every crossing through its
+                                                 synchronized copy (3 core edges) and the
+                                                 acknowledge synchronizers in ``hclk``
+                                                 (3 edges) must clear before the first
+                                                 access.
+=================  ===========  ===============  =========================================
+
+What a reset of each domain alone does at the ports is specified in the
+Reorder Buffer Interface Specification, section 10.
+
+3 Cell and descriptor formats
+=============================
+
+3.1 Beats
+---------
+
+A cell crosses the stack port as four beats on four cycles with ``stk_valid``
+high, which need not be consecutive. Beat ``b`` (0 to 3) carries cell data bits
+``128*b+127`` to ``128*b`` on ``stk_data``. The header bits carry the
+descriptor and the CRC as shown in the following table.
+
+======  ========================  ======================
+Beat    ``stk_header[15:0]``      ``stk_data[127:0]``
+======  ========================  ======================
+0       descriptor[15:0]          data[127:0]
+1       descriptor[31:16]         data[255:128]
+2       CRC[15:0]                 data[383:256]
+3       CRC[31:16]                data[511:384]
+======  ========================  ======================
+
+Framing counts beats from the end of the last stack or core reset, so the
+first valid beat after a reset is beat 0. The write side stores each beat's
+index with it, and the core side starts a cell only on index 0.
+
+3.2 Descriptor
+--------------
+
+The 32-bit descriptor (``reorder_pkg::descriptor_t``) has the fields in the
+following table.
+
+======  =================  ===================================================
+Bits    Field              Meaning
+======  =================  ===================================================
+4:0     ``context_id``     context, 0 to 31
+10:5    ``cseq``           context sequence number, 0 at the open, modulo 64
+12:11   ``epoch``          the context's open count since the core reset,
+                           modulo 4
+20:13   ``sseq``           sequence number per context and stack, 0 at the
+                           open, modulo 256
+26:21   ``byte_count``     bytes in the cell minus one
+27      ``first_cell``     first cell of a packet
+28      ``last_cell``      last cell of a packet
+31:29   ``traffic_class``  traffic class, carried through
+======  =================  ===================================================
+
+3.3 SEC-DED code
+----------------
+
+Each beat carries two Hsiao (72,64) codes. ``stk_check[7:0]`` covers
+``stk_data[63:0]`` and ``stk_check[15:8]`` covers ``stk_data[127:64]``. Within
+one half, data bit ``i`` (0 to 63) has an 8-bit column value. For ``i`` below
+56 it is the ``i``-th value, in ascending numeric order, of the 56 values of
+weight 3 (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on up to 0xE0). For ``i`` from 56
+to 63 it is the ``(i-56)``-th value in ascending order of weight 5, which gives
+0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F and 0x57. Check bit ``j`` is the XOR of
+the data bits whose column has bit ``j`` set.
+
+The syndrome is the computed check XOR the received check. It is decoded by
+the following rules:
+
+* A zero syndrome means the half is clean.
+* A syndrome of weight 1 means a check bit flipped. The data is good and the
+  half counts as corrected.
+* A syndrome equal to a data column flips that data bit back, and the half
+  counts as corrected.
+* Any other syndrome is a double-bit error, and the whole cell is dropped.
+
+Two known answers serve the testbench. Data 0xFFFF_FFFF_FFFF_FFFF gives check
+0xD8, and data 0x0123_4567_89AB_CDEF gives check 0x42.
+
+3.4 CRC-32
+----------
+
+The CRC is the IEEE 802.3 CRC-32 as computed by ``zlib.crc32``. It is
+reflected, with polynomial 0x04C11DB7, initial value 0xFFFFFFFF and final XOR
+0xFFFFFFFF. It covers 68 bytes, the descriptor first as 4 bytes little-endian
+(byte 0 is ``descriptor[7:0]``) and then data byte ``k`` = ``data[8k+7:8k]``
+for ``k`` = 0 to 63 of the corrected cell data. The stack sends it in beats 2
+and 3. The partition checks it and discards it, because the window has no
+room to store it. The egress regenerates the same CRC over the descriptor and
+data that the window returns.
+
+Two known answers serve the testbench. A zero descriptor with zero data gives
+0x10D76EAD. Descriptor 0x1FE0E865 with data bytes 0x00, 0x01 up to 0x3F gives
+0xB84DE309.
+
+3.5 Cells inside the block
+--------------------------
+
+Inside the block a cell is 544 bits, data and descriptor. The window bank
+stores the 512 data bits and the header macro stores the descriptor. The
+egress cell is 576 bits, with ``egress_data[511:0]`` the data,
+``[543:512]`` the descriptor and ``[575:544]`` the regenerated CRC.
+
+4 Stack channel partition
+=========================
+
+4.1 Pipeline
+------------
+
+Data flows from the return port at the south edge to the cell bus at the
+north edge. The stages and the edge on which each one loads are given in the
+following table, for the last beat of a cell with no contention. Stack edges
+are counted from the one that captures the beat at the pin, and core edges
+from the first core edge after the buffer write.
+
+===========================  =======  ======  ===================================
+Stage                        Clock    Edge    Function
+===========================  =======  ======  ===================================
+Return port                  stack    s1      161 input registers
+Buffer write                 stack    s2      entry written, Gray write pointer
+                                              advanced
+Write-pointer synchronizer   core     c1..c3  two flops, and one edge of phase
+Buffer read                  core     c4      macro read
+Read-data register           core     c5      162 bits
+SEC-DED                      core     c6      correction of both halves
+CRC and assembly             core     c7      544-bit assembly register, CRC
+                                              final
+Sequence check and staging   core     c8      staging register loaded,
+                                              ``stage_full`` rises
+===========================  =======  ======  ===================================
+
+The per-context sequence state is read while the cell assembles, from the
+descriptor that arrives with beats 0 and 1. The check and the staging load
+therefore fit one cycle. A cell whose staging register is still full waits in
+the check stage, and this stalls the pipeline back to the buffer read.
+
+4.2 Elastic buffer
+------------------
+
+The buffer is 64 entries of 162 bits, a beat index of 2 bits, the header (16),
+the check bits (16) and the data (128), held in three ``fakeregfile_64x64``
+through the ``elastic_ram`` wrapper. Thirty columns are spare. The write and
+read pointers are 7-bit Gray counts, each passed to the other side through a
+two-flop synchronizer.
+
+At beat 0 the write side compares the free entries, counted against its
+synchronized copy of the read pointer, with four. If fewer are free, the whole
+cell (four beats) is dropped and counted as an overflow drop through a toggle
+synchronizer. The core side starts a cell only at beat index 0 and discards a
+partial cell.
+
+A beat lost or added at the pin misframes every later cell, and each of them
+then fails its CRC. After four consecutive cells of one partition fail the
+CRC, the core side requests a one-beat slip through a toggle synchronizer.
+The write side then holds its beat counter for one beat, so the next beat
+takes the same index again. Each request counts as a realign. A cell dropped for a
+double-bit error leaves the count unchanged, and a passing cell clears it.
+Each slip moves the framing by one beat, so three slips at most find it.
+Cells already in the buffer when a slip is requested can cause a further
+slip, which only delays recovery.
+
+A reset of either side discards the buffer. The side whose own reset is
+asserted stops at once and keeps its pointer. It zeroes the pointer only after
+the other side reports, through a synchronizer, that it has stopped reading.
+The other side zeroes its own pointer and synchronizers as soon as it sees the
+reset. No pointer therefore changes by more than one Gray bit while the other
+side is reading it.
+
+4.3 Sequence check and gap timer
+--------------------------------
+
+Each partition keeps, per context, the expected ``sseq`` (8 bits) and the
+epoch (2 bits). A ``ctx_opened[c]`` pulse increments the epoch, sets the
+expected ``sseq`` to 0 and restarts the gap timer. An assembled cell is
+judged by the following rules, in this order:
+
+* A double-bit error or a CRC failure drops the cell and leaves the state
+  unchanged.
+* An epoch other than the context's, or an ``sseq`` behind the expected one
+  (``(sseq - expected) mod 256`` of 128 or more), drops the cell as stale.
+* An ``sseq`` equal to the expected one passes, and the expected value
+  becomes ``sseq + 1``.
+* An ``sseq`` ahead by 1 to 127 passes and reports a sequence gap, and the
+  expected value becomes ``sseq + 1``.
+
+The gap timer of each context is a 16-bit count of core cycles, saturating.
+It restarts on an accepted cell of that context, on ``ctx_opened[c]`` and on
+``ctx_closed[c]``. ``ctx_gap_expired[c]`` is a register, set while the count
+is at least ``cfg_gap_timeout`` and cleared by the restart.
+
+4.4 Staging and output
+----------------------
+
+Each partition has ``WINDOW_BANKS`` staging registers of 544 bits, each behind
+its own clock gate. The cell goes to the staging register of its window bank,
+``cseq[2:0]`` XOR ``context_id[2:0]``. ``stage_full`` is a register. The top
+pulls one staging register at a time and the cell crosses the 290-bit cell bus
+in two transfers. The protocol is given cycle by cycle in the Reorder Buffer
+Interface Specification, section 6.
+
+5 Top
+=====
+
+5.1 Context table
+-----------------
+
+The context table registers ``ctx_open`` and ``ctx_valid`` at the west edge
+first, because 340 ps of the 678 ps cycle are used outside. It keeps the last
+sampled vector and a state for each context, idle, open or draining. A bit
+that rises on an idle context opens it. The head becomes 0, the presence bits
+clear, the epoch increments and ``ctx_opened`` pulses to all four partitions.
+A bit that falls on an open context starts its drain, and ``ctx_closed``
+pulses to all partitions, which restarts their gap timers. A rising bit on a
+draining context is ignored and counted as an open error. A draining context
+with no presence bit set and all four gap timers expired becomes idle, with no
+loss counted.
+
+5.2 Pull scheduler, crossbar and landing
+----------------------------------------
+
+Each bank has a credit counter of 2, one per entry of its landing buffer. A
+credit is taken at the pull and returned when both the bank write and the
+header write of that cell are done, or when the cell is dropped at the window
+check. Each cycle the scheduler pulls at most one cell per partition and one
+per bank, round-robin, and only where the bank has a credit. A partition is
+pulled at most once every two cycles.
+
+Per bank a 4:1 multiplexer takes the four cell buses into a two-entry landing
+buffer, which joins the two transfers. When the cell is complete the window
+check is made. The context must be open or draining, the epoch must equal the
+context's, and the offset ``(cseq - head) mod 64`` must be 0 to 15. A cell that
+fails is dropped and counted as a window drop. The check is not repeated at the
+write. A checked cell reaches its write in well under 100 cycles, far less
+than the gap timeout, which restarted when the partition accepted it. Its slot
+therefore cannot be skipped, nor its context go idle, while it waits.
+
+5.3 Window and header mapping
+-----------------------------
+
+Each window bank is two ``fakeram7_64x256`` side by side (512 bits) behind the
+``window_bank_ram`` wrapper. The descriptors are held in two
+``fakeram7_256x32`` behind the ``header_ram`` wrapper. The mapping is given in
+the following table. It turns the bank by the context, so that contexts served
+in turn with one ``cseq`` spread four to a bank, and one context's cells rotate
+through every bank.
+
+======================  ==============================  =======================
+Item                    ``WINDOW_BANKS`` = 8            ``WINDOW_BANKS`` = 4
+======================  ==============================  =======================
+Slot                    ``cseq[3:0]``                   ``cseq[3:0]``
+Bank                    ``cseq[2:0] ^ context[2:0]``    ``cseq[1:0] ^
+                                                        context[1:0]``
+Bank row                ``{context, cseq[3]}``, 64      ``{context,
+                                                        cseq[3:2]}``, 128
+Header macro            ``cseq[0] ^ context[0]``        same
+Header row              ``{context, cseq[3:1]}``        same
+======================  ==============================  =======================
+
+The header macro is always ``bank[0]``. Each header macro therefore serves four
+banks and has a write queue of 8 entries, which is all the credits of those
+banks, so it never overflows.
+
+5.4 Window write
+----------------
+
+A release read always wins its bank and its header macro. A landing write or a
+header write waits while its bank or macro is read. It also waits while its
+bank and row, or macro and row, match a release that has been granted but not
+yet read, because the head advances at the grant, two edges before the macro
+read. The presence bit of the slot is set at the edge of the later of the two
+writes.
+
+5.5 Release loop and egress
+---------------------------
+
+A context is head-ready when the presence bit of its head slot is set. The
+release loop closes in one cycle. A 32-way round-robin grant among head-ready
+contexts advances the head, clears the presence bit and reports the advance on
+``ctx_advance_valid`` and ``ctx_advance_context``. Every grant takes an egress
+credit.
+
+A skip takes the grant slot of the same loop and reads nothing. A context is
+skipped, as a counted loss, when its head slot is empty, a later slot of its
+window is present, all four partitions report ``ctx_gap_expired`` for it and
+``CTRL.SKIP_ENABLE`` is set. A skip returns its egress credit at the next
+edge. Clearing ``CTRL.RELEASE_ENABLE`` stops releases, while skips go on under
+``CTRL.SKIP_ENABLE``.
+
+The egress path registers the bank and header addresses, reads the macros,
+registers the read data beside each bank, and joins the banks in two
+multiplexer stages that also compute the CRC. The egress register drives the
+port. ``egress_ready`` is registered at its entry for the credit count.
+Within its own cycle it reaches only the load enables of the egress register
+and the skid buffer, which the handshake needs. A skid buffer holds every cell granted
+before a low ``egress_ready`` stops the grants. The credit loop runs from a
+grant through six edges to the egress register, the transfer, the registered
+credit return and the registered credit check, 9 cycles in all. There are
+therefore 9 credits, the egress register and 8 skid entries. With
+``egress_ready`` held high, release then runs at one cell per cycle.
+
+5.6 Register file
+-----------------
+
+The AHB-Lite slave runs on ``hclk``. Only the ID register lives there. Every
+other register is on the core side and is reached through a request and
+acknowledge handshake. While ``rst_core_n``, synchronized into ``hclk``, is
+low, an access to a core-side register gets an ERROR response and starts no
+crossing. The register map is in the Reorder Buffer Interface Specification,
+section 9.
+
+6 Budgets
+=========
+
+6.1 Latency
+-----------
+
+The latency from a cell's last beat at the pin to its window write, without
+contention, builds up as shown in the following table. Edges are counted as in
+section 4.1.
+
+===========================================  ======  ==============
+Stage                                        Edges   Running total
+===========================================  ======  ==============
+Return port                                  1       1 stack
+Buffer write                                 1       2 stack
+Write-pointer synchronizer with phase        3       3 core
+Buffer read and read-data register           2       5 core
+SEC-DED                                      1       6 core
+CRC and assembly                             1       7 core
+Sequence check and staging                   1       8 core
+Pull register at the top                     1       9 core
+Cell bus, two transfers                      2       11 core
+Landing, second transfer captured            1       12 core
+Bank and header write                        1       13 core
+===========================================  ======  ==============
+
+The specification's limit is 14 core plus 2 stack cycles. The partition takes
+2 stack and 8 core edges to ``stage_full`` and the top takes 5 core edges from
+there to the macro write, 13 in all. That leaves one core cycle (678 ps) of
+margin. In time the path takes at most 2 x 0.833 + 13 x 0.678 = 10.48 ns
+against 11.16 ns. The margin comes from doing the sequence check and the
+staging load in one cycle.
+
+The latency from head-ready to the egress pin builds up as shown in the
+following table.
+
+===========================================  ======  ==============
+Stage                                        Edges   Running total
+===========================================  ======  ==============
+Grant, head advance and presence clear       1       1
+Bank and header address registers            1       2
+Macro read                                   1       3
+Read-data register at the bank               1       4
+First multiplexer stage with CRC             1       5
+Second multiplexer stage with CRC            1       6
+Egress register                              1       7
+===========================================  ======  ==============
+
+That is 7 of the specification's 7 core cycles. The path has no margin, and no
+stage can be added to it. From the last beat at the pin to ``egress_valid``,
+for a head cell with ``egress_ready`` high, the block takes at most 2 stack
+and 20 core edges.
+
+6.2 Bandwidth
+-------------
+
+The rates that each resource must carry are derived in the following table.
+Rates are in cells per core cycle unless marked.
+
+===================================  ============================  ========  ========
+Resource                             Derivation                    Demand    Capacity
+===================================  ============================  ========  ========
+Arrivals, block                      1.2 G/s / 1.475 GHz           0.814
+Arrivals, one partition              0.814 / 4 = 0.2034            0.204
+Cell bus, one partition              two transfers a cell          0.204     0.5
+Release                              one grant a cycle             0.814     1.0
+Header macros, steady                0.814 writes + 0.814 reads    1.63      2.0
+Header macros, full-rate drain       0.814 writes + 1.0 reads      1.81      2.0
+Banks, steady                        1.63 accesses over 8 banks    0.20      1.0
+                                     (per bank)
+Bank intake                          2 credits per 5 or 6-cycle    0.10      0.33
+                                     loop (per bank)
+Elastic buffer read (beats)          1.2004 G/s / 1.475 GHz        0.814     1.0
+===================================  ============================  ========  ========
+
+A bank credit is taken at the pull and returned at the write four edges
+later. The next pull can use it one or two edges after that, depending on
+whether the return is seen at the write edge or one edge later. Each credit
+therefore serves a cell every 5 or 6 cycles, and two give at least 0.33 cells
+a cycle, three times the average need. Release at one cell per cycle is 512 bits x
+1.475 GHz = 755 Gb/s.
+
+The headers are the tightest resource, at 81% in steady state and 91% in a
+full-rate drain. Because a context's header macro alternates with its
+``cseq``, a drain in which every context's head sits on one header macro
+reads that macro for 32 cycles and then the other for 32. The header write
+queue of 8 and the bank credits absorb the writes that wait meanwhile, and
+the aligned testbench run drives exactly this case.
+
+The crossbar band carries four cell buses of 290 wires (288 payload,
+``cell_valid`` and ``cell_last``), which a cut across the die east of the
+keep-out meets in full. With about 250 control wires that is 1,410 wires
+against 966 M4 and 725 M6 tracks in the 46.4 um band, 83% of the supply.
+Buses of 545 wires would need 2,430, which is 144% of it.
+
+6.3 Elastic buffer depth against the worst stall
+------------------------------------------------
+
+At +300 ppm a stack writes 0.8138 beats per core cycle, and the core side
+reads one beat per cycle, so the buffer drains at 0.186 beats per cycle
+between stalls. Of the 64 entries about four are hidden by the lag of the
+synchronized read pointer, and up to three stay unused because a cell needs
+four free entries at its beat 0. About 57 beats are left. From empty, the
+buffer therefore absorbs a full stall of 57 / 0.8138 = 70 core cycles.
+
+A partition stalls when its next cell finds the staging register of its bank
+full. The longest such wait comes from release reads, which always win their
+bank. A context's head visits a bank once in 8 of its releases and
+round-robin grants every head-ready context once in 32 grants, so a bank is
+read back to back for at most 32 cycles. That happens only when all 32 heads
+sit on one bank. The two landed cells are then written in 2 cycles, and up to
+four staged cells, one per partition, follow at 0.33 to 0.4 cells a cycle,
+about 10 to 12 cycles. The worst stall is therefore about 45 to 50 core cycles, which fills
+37 to 41 beats and leaves about 16 beats in hand. The buffer needs about 215
+cycles to drain afterwards.
+
+This bound rests on the analysis above, and patterns that repeat such runs
+before the buffer drains are not covered by it. The aligned testbench run
+drives all heads onto one bank and one header macro at full rate, with the
+stacks at +300 ppm, and reports the worst fill level of each buffer. Overflow
+is not fatal. It drops whole cells, counts them and keeps the framing.
+
+6.4 Sizes
+---------
+
+The outlines come from the first synthesis. The figures in this section are
+estimates until then. The following table compares the cell estimates with
+the flops that sections 4 and 5 name.
+
+==============  ==================  ===========  ===========  ================
+Level           Flops named above   Estimate     Limit        First synthesis
+                                    (cells)      (cells)      (cells)
+==============  ==================  ===========  ===========  ================
+Partition       about 6,700         58,000       116,000      pending
+Top             about 22,500        38,000       76,000       pending
+==============  ==================  ===========  ===========  ================
+
+In the partition the staging registers take 4,352 flops. At the top the
+landing buffers take 8,704, the bank read-data registers 4,128 and the skid
+buffer and egress register 5,185. The flop counts suggest that the partition
+will come in under its estimate and the top over it. The limits are twice the
+estimates because synthesis settings alone move a count by half. The sign-off
+run fits a level of up to about 110,000 cells, and that bound is applied to
+the first synthesis count, which also decides ``WINDOW_BANKS``.
+
+7 Floorplan
+===========
+
+7.1 Outlines
+------------
+
+Utilization counts standard cells, macros and partitions over the core area
+less the keep-out, and starts at 62% at both levels. The estimates assume a
+mean cell area of 0.128 um², which one scan flop (0.36 um²) in nine cells and
+gates of about 0.10 um² give.
+
+A partition holds 58,000 x 0.128 = 7,424 um² of cells and 3 x 234 = 702 um²
+of macros. At 62% that needs 13,107 um², about 112 x 117 um. The die width
+follows from the row of partitions, 4 x 112 um with three channels of 12 um
+and 15.5 um at each end, which gives 515 um. The height follows from the 2:1
+aspect and from the stack of partition (117 um), crossbar band (46.4 um) and
+bank column (2 x 46.8 = 93.6 um), which gives 257 um. The top then holds
+52,416 um² of partitions, 25,600 um² of macros and 4,864 um² of its own cells
+in 131,455 um², which is 63%. This is above the starting 62%, so the outlines
+are set again from the first synthesis.
+
+7.2 Placement
+-------------
+
+The planned positions are given in the following table. Coordinates are in
+um from the south-west corner of the die.
+
+===================  ==========================  =======  ================
+Object               x                           y        Size
+===================  ==========================  =======  ================
+``u_channel0``       15.5                        0        112 x 117
+``u_channel1``       139.5                       0        112 x 117
+``u_channel2``       263.5                       0        112 x 117
+``u_channel3``       387.5                       0        112 x 117
+Crossbar band        0                           117.0    515 x 46.4
+Banks 0 to 2         0, 57.2, 114.4              163.4    57.2 x 93.6 each
+Keep-out column      171.7                       163.4    57.2 x 93.6
+Keep-out             191.0                       177.75   30 x 30
+Banks 3 to 7         228.9, 286.1, 343.3,        163.4    57.2 x 93.6 each
+                     400.6, 457.8
+===================  ==========================  =======  ================
+
+In the partition, data flows from south to north. The return-port registers
+sit in a band along the south edge around ``clk_stk``. The three buffer
+macros stand side by side just north of them. The staging registers sit under
+the north-edge cell-bus pins.
+
+At the top, the four partitions sit in a row along the south edge, one under
+each PHY. The crossbar band above them carries the four cell buses east and
+west and holds each bank's landing buffer under its column. North of the band
+the eight banks stand in a row of column slots, each slot one bank of two
+macros stacked and a logic channel of 24 um on their pin side. The keep-out
+is 30 x 30 um, centred at 40% of the die width (206 um) and 75% of its height
+(192.75 um). It holds no cells, and M1 to M5 are blocked over it. It takes one
+column slot, so three banks stand west of it and five east. The release loop,
+presence bits, head pointers and both header macros sit in that slot beside
+the keep-out, the header macros north of it. The egress multiplexers and skid
+buffer sit between them and the north edge. The context table and register
+file sit at the west edge.
+
+7.3 Macro orientation
+---------------------
+
+Every macro has its pins on one long edge, the west edge in R0. Each is
+placed to face its logic, as given in the following table.
+
+=========================  ===========================  ===================
+Macros                     Orientation                  Pins face
+=========================  ===========================  ===================
+Buffer, partition          R0                           west, a channel
+                                                        beside each
+Banks 0 to 2               MY lower, R180 upper         east, the keep-out
+Banks 3 to 7               R0 lower, MX upper           west, the keep-out
+Header macros              R0 west, MY east, back to    the release logic
+                           back                         on each side
+=========================  ===========================  ===================
+
+7.4 Pins
+--------
+
+The pins are placed on the edges that the requirements give, as listed in the
+following table.
+
+======================  =============  ==========  ====================================
+Pins                    Edge           Layer       Placement
+======================  =============  ==========  ====================================
+Stack S port,           south, under   M5          163 pins over 112 um at about
+``clk_stkS`` and        partition S                0.67 um, the clock in the middle
+``rst_stkS_n``
+Egress port             north          M5          578 pins at 0.192 um over 111 um,
+                                                   centred above the keep-out column
+``clk_core``            north          M5          the middle of the edge
+Context port            west           M4, M6      north half
+AHB-Lite and ``hclk``   west           M4, M6      south half
+Scan and                west           M4, M6      beside the AHB pins
+``rst_core_n``
+Partition north         north          M5          435 pins at 0.24 um over 104 um
+Partition south         south          M5          as the top's stack pins, which
+                                                   lie over them
+======================  =============  ==========  ====================================
+
+7.5 Routing layers
+------------------
+
+The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. The macros block M1 to M4, so M5 and M6 cross them. Over the banks
+M6 carries the read data toward the keep-out column, and over the keep-out M6
+and M7 are free.
+
+7.6 Power grid
+--------------
+
+The grid of each level is planned as given in the following table.
+
+=============  ===============================================================
+Level          Grid
+=============  ===============================================================
+Partition      M1 and M2 rails, M5 straps, M6 straps that are the power pins
+Top            M1 and M2 rails, M5 and M6 straps over the top's own logic,
+               M7 straps over the partitions joining their M6 pins, M8 and M9
+               straps fed from a bump array of 50 um pitch
+=============  ===============================================================
+
+Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V. The
+drops of the two levels add, so the limit is split as 1.0% (6.3 mV) in the
+partition and 2.0% (12.6 mV) at the top, each measured from that level's own
+power pins. The macro power budgets are 2.5 mW for each ``fakeram7_64x256``
+and 1.2 mW for each other macro. That is 3.6 mW per partition and 42.4 mW at
+the top, 56.8 mW in all. The cell power comes from the activity of the
+workload run. SLVT cells are held to at most 25% of the cells at each level.
+
+7.7 Partition boundary budgets
+------------------------------
+
+Every partition output leaves a register, and the top registers each input it
+receives from a partition. The core-clock budgets across the boundary are
+given in the following table, as a share of the 677.9 ps period.
+
+=========================================  ==================  ==============
+Ports                                      Partition share     Top share
+=========================================  ==================  ==============
+``cell_*``, ``stage_full``,                25%, register to    75%
+``ctx_gap_expired``, ``evt_*``             pin
+``pull_valid``, ``pull_bank``              75%, pin to         25%
+                                           register
+``ctx_opened``, ``ctx_closed``,            50%                 50%
+``cfg_gap_timeout``
+=========================================  ==================  ==============
+
+The pull registers of the top are placed beside each partition's north edge
+for this reason. The stack ports keep the budgets of the top's stack pins,
+40 ps to 290 ps after the clock at the pin.
+
+8 Clock trees
+=============
+
+8.1 Stack clocks
+----------------
+
+Each stack clock drives a short tree inside its partition, with at most 60 ps
+of skew and 380 ps of insertion delay from the pin. The data at the pin is
+valid from 40 ps to 290 ps after the clock edge. With a clock latency ``L`` at
+the return-port registers, hold needs an input path of at least
+``L - 32 ps`` plus the flop's hold time, and setup allows at most
+``L + 518 ps`` less its setup time. The window is 550 ps less the setup and
+hold times wherever ``L`` lies, but every picosecond of ``L`` becomes hold repair on 161 inputs. The
+return-port registers therefore take the shortest branches of the tree, and
+the other stack-domain registers lie within 60 ps above them.
+
+8.2 Core clock
+--------------
+
+``clk_core`` is one tree through the hierarchy, with at most 120 ps of skew
+over every register and 650 ps of insertion delay from the top's pin. It
+enters at the middle of the north edge. Each partition's core tree is built
+first, and its pin-to-register latency goes into the partition's timing view.
+The top's tree is balanced to each partition pin's latency from that view. The
+partition's own tree is allowed up to 300 ps, which leaves the top
+350 ps to reach the furthest partition pin, about 330 um away.
+
+The macro clock pins are left out when the trees are built and are joined to
+the nearest leaf buffer of the register tree afterwards. The macro timing
+views carry no usable internal clock latency. The skew of the joined pins is
+checked against the same limits as the registers.
+
+8.3 Crossings
+-------------
+
+Each partition has two Gray pointer buses of 7 bits, the write pointer into
+the core domain and the read pointer into the stack domain. Each bus must
+reach its first synchronizer flops within 600 ps of the launching register,
+with at most 200 ps of skew from bit to bit. Every other crossing path, the
+reset copies, the toggles and the register file's handshake, is held to the
+same 600 ps. The register file's address and data are held stable from the
+request to the acknowledge. No crossing path is left unconstrained.
+
+9 Test
+======
+
+Every flip-flop is a scan flop. Chains are built per clock domain, so no chain
+crosses between clocks, and they are stitched after placement. Every clock
+gate is an ICG cell whose SE pin is on ``scan_en``, so gated registers shift.
+No chain ends on the first stage of a synchronizer. The shift mode runs all six
+clocks at 100 MHz. The chains are given in the following table.
+
+=========  =============================  ================  ==============
+Chain      Domain                         Flops (estimate)  Length
+                                                            (stitched)
+=========  =============================  ================  ==============
+2S         ``clk_stkS``, partition S      about 250         pending
+2S+1       ``clk_core``, partition S      about 6,450       pending
+8          ``clk_core``, top              about 22,300      pending
+9          ``hclk``, top                  about 150         pending
+=========  =============================  ================  ==============
+
+In the RTL each partition's ``scan_out`` is tied low and the top's
+``scan_out[k]`` passes through the partition. The macros are not scanned.
+
+10 Protocol models
+==================
+
+The context protocol and the pipeline of window writes and releases are
+model-checked before their RTL is written, at the smallest size at which
+requests collide. ``make model`` runs both. The first model covers open,
+close, reopen, cells in flight with their epochs and the gap timers. The
+second follows the landing, header write, grant and macro read cycle by cycle,
+with the stalls and bypasses that section 5 states. The results, the choices
+their writers made and what each model leaves out are recorded in the
+following table.
+
+=====================  ===========  ====================  ==========
+Model                  Size         Leaves out            Result
+=====================  ===========  ====================  ==========
+Context protocol       pending      pending               pending
+Write and release      pending      pending               pending
+=====================  ===========  ====================  ==========
+
+11 Targets
+==========
+
+The targets are the specification's limits, at SS, 0.63 V, 100 C with OCV,
+and hold at the fast corner too. They are listed in the following table with
+the place where each is measured.
+
+=====================================  =====================  ========  =================
+Target                                 Limit                  Measured  Measured by
+=====================================  =====================  ========  =================
+Setup and hold, ``func`` and           met                    pending   sign-off
+``shift``
+Stack clock skew in a partition        60 ps                  pending   clock report
+``clk_core`` skew, hierarchy           120 ps                 pending   flat timing
+Stack clock insertion                  380 ps                 pending   clock report
+``clk_core`` insertion                 650 ps                 pending   flat timing
+Gray bus skew                          200 ps                 pending   crossing report
+Gray bus launch to synchronizer        600 ps                 pending   crossing report
+Pin to window write                    14 core + 2 stack,     pending   test=latency
+                                       planned 13 + 2
+Head-ready to egress pin               7 core                 pending   test=latency
+Release rate                           755 Gb/s               pending   test=workload
+Elastic buffer at +/-300 ppm           no overflow or         pending   test=ppm
+and 100 ns skew                        underflow
+Worst elastic-buffer fill              below 64 beats         pending   test=aligned
+Utilization, start                     62%                    pending   placement
+Static IR drop                         1.0% partition,        pending   sign-off
+                                       2.0% top
+SLVT share                             25%                    pending   netlist count
+Cells, partition                       estimate 58,000        pending   first synthesis
+Cells, top                             estimate 38,000        pending   first synthesis
+=====================================  =====================  ========  =================
