@@ -1,0 +1,138 @@
+// ============================================================================
+// pull_scheduler.sv : pulls staged cells from the partitions into the banks
+// ============================================================================
+module pull_scheduler
+  import reorder_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Partitions
+  input  logic [STACKS-1:0][WINDOW_BANKS-1:0]   stage_full,
+  output logic [STACKS-1:0]                     pull_valid,
+  output logic [STACKS-1:0][BANK_BITS-1:0]      pull_bank,
+
+  // Banks
+  input  logic [WINDOW_BANKS-1:0][1:0]          credit_return,
+  output logic [WINDOW_BANKS-1:0]               bank_pull_valid,
+  output logic [WINDOW_BANKS-1:0][1:0]          bank_pull_source
+);
+
+  localparam int BANK_CREDITS = 2;
+
+  logic [WINDOW_BANKS-1:0][1:0]        credits;
+  logic [WINDOW_BANKS-1:0]             credit_ok;
+  logic [WINDOW_BANKS-1:0]             bank_recent;
+  logic [STACKS-1:0]                   stack_recent;
+  logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_mask;
+  logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_mask;
+
+  logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_request;
+  logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_offer;
+  logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_next_mask;
+  logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_request;
+  logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_grant;
+  logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_next_mask;
+  logic [STACKS-1:0]                   stack_pulled;
+  logic [WINDOW_BANKS-1:0]             bank_pulled;
+
+  // A partition is pulled at most every second cycle, and so is a bank, so that the
+  // two transfers of one cell never meet another cell at a landing buffer.
+  for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_bank_offer
+    for (genvar stack = 0; stack < STACKS; stack++) begin : g_request
+      assign bank_request[bank][stack] = stage_full[stack][bank]
+                                      && !stack_recent[stack]
+                                      && !bank_recent[bank]
+                                      && credit_ok[bank];
+    end
+
+    round_robin_pick #(
+      .WIDTH (STACKS)
+    ) u_bank_pick (
+      .request       (bank_request[bank]),
+      .priority_mask (bank_mask[bank]),
+      .grant         (bank_offer[bank]),
+      .any_request   (),
+      .next_mask     (bank_next_mask[bank])
+    );
+  end
+
+  // Each partition accepts one of the banks offered to it
+  for (genvar stack = 0; stack < STACKS; stack++) begin : g_stack_accept
+    for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_offer
+      assign stack_request[stack][bank] = bank_offer[bank][stack];
+    end
+
+    round_robin_pick #(
+      .WIDTH (WINDOW_BANKS)
+    ) u_stack_pick (
+      .request       (stack_request[stack]),
+      .priority_mask (stack_mask[stack]),
+      .grant         (stack_grant[stack]),
+      .any_request   (stack_pulled[stack]),
+      .next_mask     (stack_next_mask[stack])
+    );
+  end
+
+  always_comb begin
+    bank_pulled = '0;
+    for (int stack = 0; stack < STACKS; stack++) begin
+      bank_pulled = bank_pulled | stack_grant[stack];
+    end
+  end
+
+  // Pull registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_valid       <= '0;
+      pull_bank        <= '0;
+      bank_pull_valid  <= '0;
+      bank_pull_source <= '0;
+      stack_recent     <= '0;
+      bank_recent      <= '0;
+      stack_mask       <= '0;
+      bank_mask        <= '0;
+    end else begin
+      pull_valid   <= stack_pulled;
+      stack_recent <= stack_pulled;
+      bank_recent  <= bank_pulled;
+      for (int stack = 0; stack < STACKS; stack++) begin
+        for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+          if (stack_grant[stack][bank]) begin
+            pull_bank[stack] <= BANK_BITS'(bank);
+          end
+        end
+        if (stack_pulled[stack]) begin
+          stack_mask[stack] <= stack_next_mask[stack];
+        end
+      end
+      bank_pull_valid <= bank_pulled;
+      for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+        for (int stack = 0; stack < STACKS; stack++) begin
+          if (stack_grant[stack][bank]) begin
+            bank_pull_source[bank] <= 2'(stack);
+          end
+        end
+        if (bank_pulled[bank]) begin
+          bank_mask[bank] <= bank_next_mask[bank];
+        end
+      end
+    end
+  end
+
+  // Credits count the free landing entries of each bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+        credits[bank] <= 2'(BANK_CREDITS);
+      end
+      credit_ok <= '1;
+    end else begin
+      for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+        credits[bank]   <= credits[bank] - 2'(bank_pulled[bank]) + credit_return[bank];
+        credit_ok[bank] <= (credits[bank] - 2'(bank_pulled[bank]) + credit_return[bank]) != 2'd0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,409 @@
+// ============================================================================
+// window_bank.sv : landing buffer, window macros and read register of one bank
+// ============================================================================
+module window_bank
+  import reorder_pkg::*;
+#(
+  parameter int BANK     = 0,
+  parameter int ROW_BITS = 6
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // Pull record
+  input  logic                                  pull_valid,
+  input  logic [1:0]                            pull_source,
+
+  // Cell buses and their window checks
+  input  logic [STACKS-1:0]                     cell_valid,
+  input  logic [STACKS-1:0]                     cell_last,
+  input  logic [STACKS-1:0][CELL_BUS_BITS-1:0]  cell_payload,
+  input  logic [STACKS-1:0]                     cell_pass,
+
+  // Release read of this bank, and the release granted at the last edge
+  input  logic                                  read_valid,
+  input  logic [ROW_BITS-1:0]                   read_row,
+  input  logic                                  hold_valid,
+  input  logic [CONTEXT_BITS-1:0]               hold_context,
+  input  logic [3:0]                            hold_slot,
+
+  // Context state for the check at retire
+  input  logic [CONTEXTS-1:0]                   ctx_active,
+  input  logic [CONTEXTS-1:0][EPOCH_BITS-1:0]   ctx_epoch,
+  input  logic [CONTEXTS-1:0][CSEQ_BITS-1:0]    head,
+
+  // Header write queue
+  output logic                                  header_pending,
+  output logic [DESCRIPTOR_BITS-1:0]            header_descriptor,
+  input  logic                                  header_written,
+
+  // Retire
+  output logic                                  retire_valid,
+  output logic [ROW_BITS-1:0]                   retire_row,
+  output logic [1:0]                            credit_return,
+  output logic [1:0]                            window_drop,
+
+  // Read data
+  output logic                                  read_data_valid,
+  output logic [DATA_BITS-1:0]                  read_data
+);
+
+  localparam int HALF_BITS = DATA_BITS / 2;
+  localparam int ROWS      = 1 << ROW_BITS;
+
+  function automatic logic [ROW_BITS-1:0] row_of(input descriptor_t descriptor);
+    return {descriptor.context_id, descriptor.cseq[3:BANK_BITS]};
+  endfunction
+
+  function automatic logic held(input descriptor_t descriptor, input logic valid,
+                                input logic [CONTEXT_BITS-1:0] hold_id, input logic [3:0] slot);
+    return valid && (descriptor.context_id == hold_id) && (descriptor.cseq[3:0] == slot);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Crossbar select
+  // --------------------------------------------------------------------------
+
+  // Sources of the pulled cells, oldest first. The source at the head is kept one-hot
+  // in a register of its own because it selects all the bus bits.
+  logic [1:0][1:0]   source_queue;
+  logic              source_write;
+  logic              source_read;
+  logic [1:0]        source_count;
+  logic [STACKS-1:0] source_select;
+  logic [1:0]        source_count_next;
+  logic              source_read_next;
+
+  logic                     bus_valid;
+  logic                     bus_last;
+  logic [CELL_BUS_BITS-1:0] bus_payload;
+  logic                     bus_pass;
+  logic                     filling;
+  logic                     first_transfer;
+  logic                     second_transfer;
+
+  always_comb begin
+    bus_valid   = 1'b0;
+    bus_last    = 1'b0;
+    bus_payload = '0;
+    bus_pass    = 1'b0;
+    for (int stack = 0; stack < STACKS; stack++) begin
+      if (source_select[stack]) begin
+        bus_valid   = bus_valid | cell_valid[stack];
+        bus_last    = bus_last | cell_last[stack];
+        bus_payload = bus_payload | cell_payload[stack];
+        bus_pass    = bus_pass | cell_pass[stack];
+      end
+    end
+  end
+
+  // The source's bus may still carry the end of a cell for another bank, so a first
+  // transfer must name this bank and a second one must follow a first.
+  descriptor_t bus_descriptor;
+
+  assign bus_descriptor  = bus_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
+  assign first_transfer  = bus_valid && !bus_last && !filling
+                        && ((bus_descriptor.cseq[BANK_BITS-1:0] ^ bus_descriptor.context_id[BANK_BITS-1:0])
+                            == BANK_BITS'(BANK));
+  assign second_transfer = bus_valid && bus_last && filling;
+
+  assign source_count_next = source_count + 2'(pull_valid) - 2'(second_transfer);
+  assign source_read_next  = source_read ^ second_transfer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_write  <= 1'b0;
+      source_read   <= 1'b0;
+      source_count  <= '0;
+      source_select <= '0;
+    end else begin
+      if (pull_valid) begin
+        source_write <= !source_write;
+      end
+      source_read  <= source_read_next;
+      source_count <= source_count_next;
+      if (source_count_next == 2'd0) begin
+        source_select <= '0;
+      end else if (source_count == 2'd0 || (source_count == 2'd1 && second_transfer)) begin
+        source_select <= STACKS'(1) << pull_source;
+      end else if (second_transfer) begin
+        source_select <= STACKS'(1) << source_queue[source_read_next];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull_valid) begin
+      source_queue[source_write] <= pull_source;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Landing entries
+  // --------------------------------------------------------------------------
+
+  logic [1:0]                      entry_valid;
+  logic [1:0]                      entry_complete;
+  logic [1:0]                      entry_data_done;
+  logic [1:0]                      entry_header_done;
+  descriptor_t [1:0]               entry_descriptor;
+  logic [1:0][HALF_BITS-1:0]       entry_lower;
+  logic [1:0][HALF_BITS-1:0]       entry_upper;
+  logic                            newest;
+  logic                            header_entry;
+
+  logic       oldest_next;
+  logic [1:0] valid_next;
+  logic [1:0] complete_next;
+  logic [1:0] data_done_next;
+  logic [1:0] header_done_next;
+  logic       newest_next;
+
+  logic       allocate;
+  logic       oldest;
+  logic [1:0] data_waiting;
+  logic       data_candidate;
+  logic       data_candidate_valid;
+  logic       straight_candidate;
+  logic       write_entry;
+  logic       write_straight;
+  logic       write_any;
+  logic       write_select;
+  logic       retire_ready;
+  logic       retire_pass;
+  logic       landing_drop;
+  logic [1:0] lower_load;
+  logic [1:0] upper_load;
+  logic [1:0] lower_clock;
+  logic [1:0] upper_clock;
+
+  // The entry that takes a first transfer is always the newest one, and credits
+  // guarantee that one entry is free when it arrives.
+  assign allocate = entry_valid[0];
+
+  // Data writes go in arrival order
+  assign data_waiting         = entry_valid & entry_complete & ~entry_data_done;
+  assign data_candidate       = data_waiting[oldest] ? oldest : !oldest;
+  assign data_candidate_valid = |data_waiting;
+
+  // A complete cell writes its data straight from the bus when nothing waits before it
+  assign straight_candidate = second_transfer && bus_pass && !data_candidate_valid;
+
+  assign write_entry    = data_candidate_valid && !read_valid
+                       && !held(entry_descriptor[data_candidate], hold_valid, hold_context, hold_slot);
+  assign write_straight = straight_candidate && !read_valid
+                       && !held(entry_descriptor[newest], hold_valid, hold_context, hold_slot);
+  assign write_any      = write_entry || write_straight;
+  assign write_select   = data_candidate_valid ? data_candidate : newest;
+
+  assign landing_drop = second_transfer && !bus_pass;
+
+  // The oldest entry retires once both of its writes are done
+  assign retire_ready = entry_valid[oldest] && entry_complete[oldest]
+                     && entry_data_done[oldest] && entry_header_done[oldest];
+
+  // The oldest descriptor has a register of its own so that the check starts at a flop
+  descriptor_t retire_descriptor;
+
+  window_check u_retire_check (
+    .ctx_active (ctx_active),
+    .ctx_epoch  (ctx_epoch),
+    .head       (head),
+    .descriptor (retire_descriptor),
+    .pass       (retire_pass)
+  );
+
+  // Entry state
+  always_comb begin
+    valid_next       = entry_valid;
+    complete_next    = entry_complete;
+    data_done_next   = entry_data_done;
+    header_done_next = entry_header_done;
+    newest_next      = newest;
+    if (first_transfer) begin
+      valid_next[allocate]       = 1'b1;
+      complete_next[allocate]    = 1'b0;
+      data_done_next[allocate]   = 1'b0;
+      header_done_next[allocate] = 1'b0;
+      newest_next                = allocate;
+    end
+    if (second_transfer) begin
+      valid_next[newest]     = bus_pass;
+      complete_next[newest]  = bus_pass;
+      data_done_next[newest] = write_straight;
+    end
+    if (write_entry) begin
+      data_done_next[data_candidate] = 1'b1;
+    end
+    if (header_written) begin
+      header_done_next[header_entry] = 1'b1;
+    end
+    if (retire_ready) begin
+      valid_next[oldest] = 1'b0;
+    end
+  end
+
+  // A landing drop is left out of the order, because a dropped entry is never the
+  // older of two and an invalid oldest entry never retires.
+  logic [1:0] order_valid;
+
+  always_comb begin
+    order_valid = entry_valid;
+    if (first_transfer) begin
+      order_valid[allocate] = 1'b1;
+    end
+    if (retire_ready) begin
+      order_valid[oldest] = 1'b0;
+    end
+  end
+
+  assign oldest_next = (&order_valid) ? !newest_next : order_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (first_transfer && oldest_next == allocate) begin
+      retire_descriptor <= bus_descriptor;
+    end else begin
+      retire_descriptor <= entry_descriptor[oldest_next];
+    end
+  end
+
+  // Headers also go in arrival order, and the next one is chosen a cycle ahead
+  logic header_other;
+  logic other_waiting;
+  logic header_complete;
+
+  assign header_other    = !header_entry;
+  assign other_waiting   = entry_valid[header_other] && entry_complete[header_other] && !entry_header_done[header_other];
+  assign header_complete = second_transfer && bus_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid       <= '0;
+      entry_complete    <= '0;
+      entry_data_done   <= '0;
+      entry_header_done <= '0;
+      newest            <= 1'b0;
+      oldest            <= 1'b0;
+      filling           <= 1'b0;
+      header_pending    <= 1'b0;
+      header_entry      <= 1'b0;
+    end else begin
+      entry_valid       <= valid_next;
+      entry_complete    <= complete_next;
+      entry_data_done   <= data_done_next;
+      entry_header_done <= header_done_next;
+      newest            <= newest_next;
+      oldest            <= oldest_next;
+      filling           <= (filling && !second_transfer) || first_transfer;
+      header_pending    <= (header_pending && !header_written) || header_complete || (header_written && other_waiting);
+      if (header_written && other_waiting) begin
+        header_entry <= header_other;
+      end else if (!header_pending || header_written) begin
+        header_entry <= newest;
+      end
+    end
+  end
+
+  assign header_descriptor = entry_descriptor[header_entry];
+
+  // Entry data behind clock gates
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign lower_load[entry] = first_transfer && (allocate == entry[0]);
+    assign upper_load[entry] = second_transfer && (newest == entry[0]);
+
+    clock_gate u_lower_gate (
+      .clk       (clk),
+      .enable    (lower_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (lower_clock[entry])
+    );
+
+    clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    (upper_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (upper_clock[entry])
+    );
+
+    descriptor_t          descriptor_store;
+    logic [HALF_BITS-1:0] lower_store;
+    logic [HALF_BITS-1:0] upper_store;
+
+    always_ff @(posedge lower_clock[entry]) begin
+      descriptor_store <= bus_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
+      lower_store      <= bus_payload[HALF_BITS-1:0];
+    end
+
+    always_ff @(posedge upper_clock[entry]) begin
+      upper_store <= bus_payload[HALF_BITS-1:0];
+    end
+
+    assign entry_descriptor[entry] = descriptor_store;
+    assign entry_lower[entry]      = lower_store;
+    assign entry_upper[entry]      = upper_store;
+  end
+
+  // Retire and credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid  <= 1'b0;
+      retire_row    <= '0;
+      credit_return <= '0;
+      window_drop   <= '0;
+    end else begin
+      retire_valid  <= retire_ready && retire_pass;
+      retire_row    <= row_of(retire_descriptor);
+      credit_return <= 2'(retire_ready) + 2'(landing_drop);
+      window_drop   <= {retire_ready && !retire_pass, landing_drop};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window macros
+  // --------------------------------------------------------------------------
+
+  logic [DATA_BITS-1:0] write_data;
+  logic [DATA_BITS-1:0] macro_data;
+  logic [ROW_BITS-1:0]  macro_row;
+  logic                 read_done;
+  logic                 read_clock;
+
+  assign write_data[HALF_BITS-1:0]         = entry_lower[write_select];
+  assign write_data[DATA_BITS-1:HALF_BITS] = data_candidate_valid ? entry_upper[write_select] : bus_payload[HALF_BITS-1:0];
+  assign macro_row = read_valid ? read_row : row_of(entry_descriptor[write_select]);
+
+  window_bank_ram #(
+    .ROWS (ROWS)
+  ) u_ram (
+    .clk        (clk),
+    .enable     (read_valid || write_any),
+    .write      (write_any),
+    .row        (macro_row),
+    .write_data (write_data),
+    .read_data  (macro_data)
+  );
+
+  // Read-data register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done       <= 1'b0;
+      read_data_valid <= 1'b0;
+    end else begin
+      read_done       <= read_valid;
+      read_data_valid <= read_done;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_data;
+  end
+
+endmodule
