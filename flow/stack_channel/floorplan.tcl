@@ -18,8 +18,8 @@ read_sdc $::env(SDC_FILE)
 # ---------------------------------------------------------------------------
 # Outline from the synthesized area
 # ---------------------------------------------------------------------------
-# The core is as wide as the area and aspect ask, and at least as wide as
-# the macro row with a tapped channel on each macro's pin side. The last
+# The core is as wide as the top's pitch asks, and at least as wide as the
+# macro row with a tapped channel on each macro's pin side. The last
 # macro ends flush with the east edge of the core, on the strap grid.
 set figures [measure_netlist_area]
 set needed [expr {([dict get $figures cells_um2] + [dict get $figures macros_um2]) / $core_utilization}]
@@ -28,7 +28,7 @@ set count [llength $macros]
 set macro_width [dbu_to_um [[[lindex $macros 0] getMaster] getWidth]]
 set spacing_min [snap_up [expr {$macro_channel_min + 2 * $macro_halo + $macro_width}] $strap_pitch]
 set row_width [expr {$macro_channel_min + $macro_halo + ($count - 1) * $spacing_min + $macro_width}]
-set core_width [expr {max(sqrt($needed / $core_aspect), $row_width)}]
+set core_width [expr {max($core_width_target, $row_width)}]
 set core_width [snap_up [expr {$macro_x_phase + $macro_width + \
   $strap_pitch * ceil(($core_width - $macro_x_phase - $macro_width) / $strap_pitch)}] $site_width]
 set core_height [snap_up [expr {$needed / $core_width}] $row_height]
@@ -111,6 +111,7 @@ set staging_cells [concat $bus_registers \
 set staging_height [snap_up [expr {[scan_area_um2 $staging_cells] / ($core_width * $staging_density)}] \
   $row_height]
 set staging_bottom [expr {$core_margin + $core_height - $staging_height}]
+puts [format "staging band: %.1f um2, %.2f um deep, macros end at %.2f" [scan_area_um2 $staging_cells] $staging_height $macro_top]
 if {$staging_bottom < $macro_top + $macro_halo} {
   error "staging band reaches down to the macros"
 }

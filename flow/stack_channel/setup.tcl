@@ -14,8 +14,12 @@ set placed_utilization_max 0.80
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
+# The four partitions share the top's south edge, one under each stack PHY,
+# with channels of at most 12 um. The core width follows from the top's
+# outline at 62% (about 451 x 226 um from the first synthesis of both
+# levels), and the height from the partition's own area at 62%.
 set core_utilization $target_utilization
-set core_aspect      [expr {117.0 / 112.0}]
+set core_width_target 100.5
 set core_margin      1.08
 
 # ---------------------------------------------------------------------------
@@ -28,7 +32,7 @@ set macro_orientation R0
 set macro_pin_side    west
 set macro_halo        2.0
 set macro_channel_min 14.0
-set macro_band_gap    2.16
+set macro_band_gap    1.08
 
 # ---------------------------------------------------------------------------
 # Bands of registers
@@ -40,7 +44,7 @@ set return_port_inputs  {stk_data* stk_check* stk_header* stk_valid}
 set cell_bus_outputs    {cell_valid cell_last cell_payload*}
 set return_band_density 0.45
 set return_band_min     2.16
-set staging_density     0.72
+set staging_density     0.76
 set staging_depth       8
 
 # ---------------------------------------------------------------------------
