@@ -61,6 +61,7 @@ module stack_channel
 
   // Core domain
   logic                                   core_reset_n;
+  logic                                   stack_reset_n;
   logic                                   core_alive;
   logic                                   stack_seen;
   logic [6:0]                             read_pointer_gray;
@@ -101,6 +102,14 @@ module stack_channel
   // the tree to some 1,500 registers has a whole cycle.
   always_ff @(posedge clk_core) begin
     core_reset_n <= rst_core_n;
+  end
+
+  // Stack reset register
+  // The stack reset is registered on clk_stk before it crosses into the core
+  // domain, because the port uses half the stack period outside and the
+  // crossing has 600 ps.
+  always_ff @(posedge clk_stk) begin
+    stack_reset_n <= rst_stk_n;
   end
 
   // Return port
@@ -152,7 +161,7 @@ module stack_channel
   channel_buffer_read u_buffer_read (
     .clk_core           (clk_core),
     .rst_core_n         (core_reset_n),
-    .rst_stk_n          (rst_stk_n),
+    .rst_stk_n          (stack_reset_n),
     .write_pointer_gray (write_pointer_gray),
     .overflow_toggle    (overflow_toggle),
     .read_enable        (read_enable),

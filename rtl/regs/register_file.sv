@@ -64,8 +64,16 @@ module register_file
   logic ahb_reset_core_n;
   logic crossing_rst_n;
 
+  logic ahb_rst_n;
+
   always_ff @(posedge clk_core) begin
     core_rst_n <= rst_core_n;
+  end
+
+  // The AHB reset is registered on hclk before it crosses, because the port
+  // uses most of the hclk period outside and the crossing has 600 ps.
+  always_ff @(posedge hclk) begin
+    ahb_rst_n <= ahb_hresetn;
   end
 
   // Neither synchronizer is reset, so each shows the other side's reset
@@ -80,7 +88,7 @@ module register_file
   sync_cell u_ahb_reset_sync (
     .clk      (clk_core),
     .rst_n    (1'b1),
-    .async_in (ahb_hresetn),
+    .async_in (ahb_rst_n),
     .sync_out (ahb_reset_core_n)
   );
 
