@@ -13,8 +13,10 @@ The architecture was checked twice before design work, each time against
 concrete cases worked through it step by step. Every fault that a case showed
 is listed in the following table, with its fix, or the reason for none, and
 the testbench run or record that covers it. Findings R1 to R10 come from the
-first check and cases 1 to 5 from the second. The Murphi models are run by
-``make model``.
+first check and cases 1 to 5 from the second. Items Model 1 to Model 3 come
+from the protocol models, each found with one rule of the design switched off,
+as the Reorder Buffer Specification, section 10, records. The Murphi models
+are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,32 @@ first check and cases 1 to 5 from the second. The Murphi models are run by
        its cell are done, or the cell is dropped. Each header queue holds
        eight entries, all the credits of the four banks that it serves.
      - test=backpressure
+   * - Model 1
+     - An idle context, with every gap timer expired, is opened, gets one
+       cell issued and is closed before the opened pulses have restarted the
+       partitions' timers. The stale expired levels make it idle at once, and
+       the cell is dropped.
+     - high
+     - The context table ignores the expired samples at the close edge and
+       the two edges after it. A draining context goes idle only after each
+       partition's expired bit has been seen low at least once since then.
+     - test=contexts, ``make model``
+   * - Model 2
+     - A cell reaches its partition's sequence check before the open has
+       advanced that partition's epoch, and is dropped as stale.
+     - high
+     - The latency is stated. The epoch is updated 3 edges after the edge
+       that samples ``ctx_valid``, through the ``ctx_opened`` register, the
+       partition's input register and the epoch table. The scheduler issues
+       the first request of an open no earlier than the open, so its shortest
+       latency to the check exceeds that.
+     - test=contexts, ``make model``
+   * - Model 3
+     - With the write hold removed, a write lands on the bank and row of a
+       release granted but not yet read, in 10 edges (R9). It is reachable
+       only with a cell sent before the rule of 16 outstanding ``cseq``
+       allows it.
+     - low
+     - The hold stays as a second guard. A cell issued after the advance
+       needs at least 6 edges to its bank write, against 2 for the read.
+     - test=backpressure, ``make model``

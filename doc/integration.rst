@@ -64,13 +64,26 @@ check them:
 * It numbers the cells of each context with ``cseq`` from 0 at the open,
   modulo 64, and with ``sseq`` per stack from 0 at the open, modulo 256. It
   sends each ``cseq`` to one stack once.
+* It issues the requests of each context in ``cseq`` order. The skip rule
+  takes an empty head with a later cell present and every gap timer expired
+  as lost, which is true only if no earlier ``cseq`` is issued after a later
+  one.
+* It issues the first request of an open no earlier than the cycle in which
+  it presents that open on ``ctx_open`` with ``ctx_valid`` high. The
+  partitions take up the new epoch 3 edges after the block samples
+  ``ctx_valid``, and a cell needs at least 2 stack and 7 core edges from the
+  pin to the sequence check, so every cell of the open is then checked
+  against the new epoch.
 * It stamps each cell with the epoch, the number of opens of that context
   since the last core reset, modulo 4, so the first open gives 1.
 * It keeps at most 16 ``cseq`` of a context outstanding. A ``cseq`` is
   outstanding from its request until ``ctx_advance_valid`` reports the advance
   of that context's head past it.
-* It closes a context only after its last request, and reopens only a context
-  whose ``ctx_idle`` bit is high.
+* It closes a context only after its last request. It reopens a context only
+  once its ``ctx_idle`` bit is high, by raising the bit after it has been
+  lowered for the close. A bit raised while the context drains is an open
+  error, and it is not taken when the drain ends, so the scheduler must lower
+  it and raise it again once ``ctx_idle`` is high.
 * It accepts ``ctx_advance_valid`` in every cycle.
 * It bounds its latency from a request to the cell's last beat at the stack
   port below 1.9 us, with 100 ns of skew between stacks included.
@@ -78,22 +91,23 @@ check them:
   least 2 us, and restarts its open counts when the reset ends.
 * It sets ``GAP_TIMEOUT`` by the rule below before it opens a context.
 
-``GAP_TIMEOUT`` is counted in core cycles of 0.678 ns. Let ``T`` be the
+``GAP_TIMEOUT`` is counted in core cycles of 0.678 ns. It must cover the
+whole latency from a request to the cell's window write, and not only to the
+sequence check, because a cell that has passed the check can still be on its
+way when its slot is skipped or its context goes idle. Let ``T`` be the
 scheduler's worst latency from a request to the cell's last beat at the port,
 with the 100 ns of skew between stacks included. That is the latency that the
-core reset rule bounds below 1.9 us. The timeout must exceed ``T`` plus 100 ns
-for the block's own worst latency from the pin to the sequence check, which is
-about 80 ns with a full elastic buffer and the worst stall. That gives::
+core reset rule bounds below 1.9 us. The block's own worst latency from the
+pin to the window write is under 150 ns, about 80 ns to the sequence check
+with a full elastic buffer and the worst stall, and under 100 cycles (68 ns)
+from there to the write. That gives::
 
-    GAP_TIMEOUT > 1.475 x (T + 100)    with T in ns
+    GAP_TIMEOUT > 1.475 x (T + 150)    with T in ns
 
-At the bound of 1.9 us this is 2,950 cycles, so the reset value of 4,096
-(2.78 us) covers every scheduler within the rules. The block's worst latency
-from the sequence check to the window write, under 100 cycles, is far shorter,
-so no accepted cell is still on its way to the window when its slot could be
-skipped or its context go idle. A lower value lets a live cell's slot be
-skipped as a loss. A higher value slows loss detection and lengthens every
-drain, which lasts at least ``GAP_TIMEOUT`` cycles. The largest value is
+At the bound of 1.9 us this is 3,024 cycles, so the reset value of 4,096
+(2.78 us) covers every scheduler within the rules. A lower value lets a live
+cell's slot be skipped as a loss. A higher value slows loss detection and
+lengthens every drain, which lasts at least ``GAP_TIMEOUT`` cycles. The largest value is
 65,535 cycles (44.4 us).
 
 5 Stack PHYs

@@ -134,16 +134,22 @@ one cell, and the first valid beat after a reset is beat 0. The block checks
 and counts each cell by the following rules:
 
 * A cell whose beat 0 finds fewer than four free buffer entries is dropped
-  whole and counted in ``OVERFLOW_DROP``.
-* A beat with a corrected half counts once in ``SEC_CORRECTED``.
+  whole and counted in ``OVERFLOW_DROP``. The free entries are counted from
+  the pointers of the cycle before, so a cell can be dropped although a read
+  in the last cycle made room.
+* A beat with at least one corrected half counts once in ``SEC_CORRECTED``.
+  A flipped check bit counts as corrected.
 * A cell with a double-bit error in any beat is dropped and counted in
-  ``DED_ERROR``, and not in ``CRC_ERROR``.
+  ``DED_ERROR`` only. It is not counted in ``CRC_ERROR`` and leaves the run
+  of CRC failures unchanged.
 * A cell that fails its CRC is dropped and counted in ``CRC_ERROR``.
 * A cell of another epoch, or behind its expected ``sseq``, is dropped and
   counted in ``STALE_DROP``.
 * A cell ahead of its expected ``sseq`` passes and counts in ``SEQ_GAP``.
 * After four consecutive CRC failures the framing slips one beat, which
-  counts in ``REALIGN``.
+  counts in ``REALIGN``. A cell that passes its CRC ends the run. The first
+  valid beat after the slip reaches the stack side and the beat after it
+  carry the same index.
 
 The sequence rules are given in the Reorder Buffer Specification, section 4.3.
 ``HIGH_WATER`` holds the largest ``evt_fill_level`` since it was cleared.
@@ -173,10 +179,21 @@ An open sets the head to 0, clears the context's window and increments its
 epoch. The first open after a core reset gives epoch 1. A context whose reopen
 was ignored needs its bit to fall and rise again once ``ctx_idle[c]`` is high.
 
-A draining context becomes idle, and ``ctx_idle[c]`` rises, at the edge where
-it has no presence bit set and all four partitions report its gap timer
-expired. The close restarts those timers, so a drain lasts at least
-``GAP_TIMEOUT`` core cycles. No loss is counted for a drain.
+The context table acts at ``E+1`` and pulses ``ctx_opened[c]`` or
+``ctx_closed[c]`` to the partitions from that edge. Each partition registers
+the pulse at ``E+2``. An open updates the partition's epoch and expected
+``sseq`` at ``E+3``, so a cell whose sequence check completes at ``E+4`` or
+later is judged against the new epoch, and an earlier one against the old. An
+open or a close restarts the partition's gap timer at ``E+4``.
+
+A draining context becomes idle when it has no presence bit set, all four
+partitions report its gap timer expired, and each partition's
+``ctx_gap_expired[c]`` has been sampled low at least once since the close. The
+samples at ``E+1``, ``E+2`` and ``E+3`` are ignored, because they can show the
+timers as they were before the close. ``ctx_idle[c]`` rises at the edge after
+the one that samples the last of the four expired bits high. The close
+restarts those timers, so a drain lasts at least ``GAP_TIMEOUT`` core cycles.
+No loss is counted for a drain.
 
 5.2 Head advance
 ----------------
@@ -201,9 +218,9 @@ Second      1               1              ``{32'b0, data[511:256]}``
 ==========  ==============  =============  ========================================
 
 The handshake for one cell into bank ``b`` runs as given in the following
-table. Edge ``S`` is the one at which the cell enters its staging register.
-The five edges from ``S`` to the bank write are the top's part of the latency
-budget.
+table, with no contention. Edge ``S`` is the one at which the cell enters its
+staging register. The five edges from ``S`` to the bank write are the top's
+part of the latency budget.
 
 ======  ===================================================  ==========================================
 Edge    Partition                                            Top
@@ -212,14 +229,15 @@ S       staging register ``b`` loaded, ``stage_full[b]``
         rises
 S+1                                                          ``pull_valid`` = 1 and ``pull_bank`` = b
                                                              loaded, a credit of bank b taken
-S+2     pull sampled, ``stage_full[b]`` falls, first
-        transfer loaded
-S+3     second transfer loaded, staging register ``b``       first transfer captured in the landing
-        may take a new cell                                  buffer
-S+4     ``cell_valid`` falls unless another pull was         second transfer captured, window check
-        sampled
-S+5                                                          bank and header write, presence set,
-                                                             credit returned
+S+2     pull sampled, ``stage_full[b]`` falls
+S+3     first transfer loaded, ``cell_valid`` rises
+S+4     second transfer loaded, staging register ``b``       first transfer held in the landing buffer
+        may take a new cell
+S+5     ``cell_valid`` falls unless another pull was         window check on the second transfer, bank
+        sampled at S+4                                       write straight from the bus
+S+6                                                          header write at the earliest
+S+7                                                          cell made present, credit returned
+S+8                                                          head ready, if the cell is at the head
 ======  ===================================================  ==========================================
 
 The protocol keeps the following rules:
@@ -229,16 +247,24 @@ The protocol keeps the following rules:
 * The top pulls only a bank whose ``stage_full`` it has sampled high since its
   last pull of that bank.
 * ``pull_valid`` is high for one cycle per pull.
-* The partition ignores a pull of a staging register that is empty.
+* The partition ignores a pull of a staging register that is not full, and a
+  pull sampled at the edge right after one that it took.
 * ``stage_full[b]`` stays low for at least one cycle after a pull.
+* A cell is loaded into its staging register before its check result is
+  known, and ``stage_full`` rises only if it passes. A staging register is
+  busy while it is full and in the cycle after a pull, and the partition
+  stalls a cell for a busy register even if the cell is then dropped.
 
 7 Window and release
 ====================
 
 A cell that passes the window check is written into its slot and becomes
 present. The check needs the context open or draining, the cell's epoch equal
-to the context's, and ``(cseq - head) mod 64`` from 0 to 15. A cell that fails
-is dropped and counted in ``WINDOW_DROP_COUNT``. The window mapping is given in
+to the context's, ``(cseq - head) mod 64`` from 0 to 15, and its slot not
+present. A cell that fails is dropped and counted in ``WINDOW_DROP_COUNT``,
+and a cell already stored in the slot stays. The check is made again against
+the current state when both writes are done, and a cell that fails then is
+not made present and is counted in the same way. The window mapping is given in
 the Reorder Buffer Specification, section 5.3.
 
 Cells of one context leave the egress port in ``cseq`` order. Each present
@@ -277,21 +303,31 @@ word addresses are served. The responses are given in the following table.
 ========================================  ===================================
 Access                                    Response
 ========================================  ===================================
-ID register                               OKAY, no wait state
-Any other mapped register                 OKAY after 3 to 8 wait states
+ID register, read or write                OKAY, no wait state
+Core-side register, read                  OKAY, data phase of 4 ``hclk``
+                                          cycles, up to 6 with the phase of
+                                          the clocks
+Core-side register, write                 OKAY, data phase of 5 ``hclk``
+                                          cycles, up to 7 with the phase of
+                                          the clocks
+Core-side register, straight after        OKAY, 2 to 3 ``hclk`` cycles more
+another core-side access                  than above
 Core-side register while the core         ERROR
 reset is seen in ``hclk``
 ``ahb_hsize`` other than 2,               ERROR
-``ahb_haddr`` not a multiple of 4,
+``ahb_haddr[1:0]`` not 0,
 or unmapped
 IDLE or BUSY transfer                     OKAY, no wait state
 ========================================  ===================================
 
 An ERROR response takes two cycles, ``ahb_hreadyout`` low and then high, with
-``ahb_hresp`` high in both. ``ahb_hrdata`` is 0 for a write, an ERROR and every
-unused bit. A write to a read-only register is ignored and answered OKAY. A
-core-side register is read, or written, at the core edge that serves the
-handshake, and a written value takes effect from that edge.
+``ahb_hresp`` high in both. ``ahb_hrdata`` is valid in the last cycle of an
+OKAY read, and every unused bit of a register reads 0. At other times it holds
+the last read data, and it is 0 after ``ahb_hresetn``. A write to ``ID``,
+``CTX_OPEN`` or ``CTX_IDLE`` is ignored and answered OKAY. A write to ``CTX_OPEN`` or ``CTX_IDLE`` still crosses to the
+core side, so it takes the time of a core-side write and gets ERROR during a
+core reset. A core-side register is read, or written, at the core edge that
+serves the handshake, and a written value takes effect from that edge.
 
 ``ahb_irq`` is high while any bit of ``INT_STATUS & INT_MASK`` is set. It is
 synchronized into ``hclk`` and follows the core side within 3 ``hclk`` cycles.
@@ -331,6 +367,15 @@ Offset          Register                  Bits    Access   Reset           Meani
 
 Every other offset from 0x000 to 0xFFC is unmapped. The 16-bit counters
 saturate at 0xFFFF. A counter adds every event, several in one cycle included.
+The register file registers every event and fill level on entry, so an event
+reaches its counter and ``INT_STATUS`` one core cycle after it appears at the
+register file's ports. Where a write and an event meet in one core cycle, the
+cycle is the one in which the event reaches the counter.
+
+A write to ``HIGH_WATER`` loads it with the current fill level, and from
+then on it follows every higher level. After a core reset it shows the
+current fill level at once. ``SEC_CORRECTED`` counts beats with at least one
+corrected half, a flipped check bit included.
 
 The bits of ``INT_STATUS`` and ``INT_MASK`` are given in the following table.
 A bit of ``INT_STATUS`` is set by its event from any stack.
@@ -387,8 +432,14 @@ registers, the counters and all traffic keep their state.
 10.2 Ports during and after a reset
 -----------------------------------
 
-No port accepts a transfer while the logic behind it is in reset. What each
-port does while each reset is low is given in the following table.
+No port accepts a transfer while the logic behind it is in reset. The core
+reset passes a two-flop synchronizer at the top before it reaches any core
+register. Let ``F`` be the first ``clk_core`` edge that samples ``rst_core_n``
+low, and ``R`` the first that samples it high again. The top's core logic is
+held in reset at the edges from ``F+1`` to ``R+1``, and the partitions and the
+register file's core end, which register the reset once more, from ``F+2`` to
+``R+2``. What each port does while each reset is low is given in the following
+table. The ``rst_core_n`` column holds from ``F+1``.
 
 ========================  ======================  =======================  ======================
 Port                      ``rst_stkS_n`` low      ``rst_core_n`` low       ``ahb_hresetn`` low
@@ -407,17 +458,19 @@ AHB, other registers      normal                  ERROR                    as ab
 
 The first transfers after each reset ends are handled as given in the
 following table. Each reset ends at the first edge of its own clock that
-samples it high.
+samples it high, which for the core reset is ``R``.
 
 ==================  ==================================================================
 Reset               First transfer after the reset ends
 ==================  ==================================================================
 ``rst_stkS_n``      A beat sampled at that edge is taken as beat 0.
-``rst_core_n``      A ``ctx_valid`` sampled at that edge is taken. Stack beats are
-                    ignored for up to 3 more stack cycles, until the stack side sees
-                    the release. A core-side AHB access whose address phase comes
-                    within 3 ``hclk`` cycles may still get ERROR, and a later one
-                    completes normally.
+``rst_core_n``      A ``ctx_valid`` sampled at ``R+2`` or later is taken, and one
+                    sampled at ``R`` or ``R+1`` is ignored. Stack beats are ignored
+                    until 2 to 3 stack cycles after ``R+3``, when the stack side sees
+                    the partition's release, and cells in them are lost without a
+                    count. A core-side AHB access whose address phase is sampled at
+                    one of the first 3 ``hclk`` edges after ``R+2`` may still get
+                    ERROR, and a later one completes normally.
 ``ahb_hresetn``     An address phase sampled at that edge is taken and completes
                     normally, a core-side access included.
 ==================  ==================================================================
@@ -465,8 +518,15 @@ Rising bit on a draining context                Ignored and counted in ``OPEN_ER
 Rising bit in the cycle a drain completes       Judged against the state before the edge. The bit is
                                                 taken if ``ctx_idle[c]`` is high in the cycle after the
                                                 one in which it is presented, and is an open error
-                                                otherwise.
+                                                otherwise. After an open error the bit must fall and
+                                                rise again once ``ctx_idle[c]`` is high.
 Falling bit on a draining or idle context       No effect.
+Close sampled before the open's pulses have     The context drains. It goes idle only after every
+restarted the gap timers                        partition has reported the timer low at least once
+                                                after ``E+3`` of the close and then expired again.
+Cell checked in its partition at or before      Judged against the old epoch, so a cell of the new
+``E+3`` of its context's open                   open is dropped as stale and counted in
+                                                ``STALE_DROP``.
 Cell for an idle context                        Dropped at the window check and counted in
                                                 ``WINDOW_DROP_COUNT``. Its credit returns.
 Cell of an old epoch                            Dropped as stale at the partition and counted in
@@ -480,20 +540,30 @@ Release and skip ready in one cycle             One grant per cycle, in round-ro
 Cell for a draining context                     Written and released as for an open context. It restarts
                                                 its partition's gap timer, so the drain waits for it.
 Cell for a slot already skipped                 Behind the head, so dropped at the window check.
+Cell for a slot that is already present         Arises only outside the protocol, from two
+                                                stacks with one ``cseq``. The later cell is
+                                                written over the stored one and no drop is
+                                                counted.
 Two stacks with one ``cseq`` of one epoch       Outside the protocol. Only that context's cells are
                                                 affected, until it is reopened.
-Counter write and increment, one core cycle     The clear goes first, and the counter reads 1.
+Counter write and increment, one core cycle     The clear goes first, and the counter reads 1. The
+                                                cycle is the one in which the event reaches the
+                                                counter, as section 9.2 defines.
 Counter read and increment, one core cycle      The read returns the old or the new value.
 ``INT_STATUS`` write and event on one bit,      The bit stays set.
 one core cycle
-``HIGH_WATER`` write                            The register restarts from the fill level of the next
-                                                cycle.
-``GAP_TIMEOUT`` write while timers run          The new value applies from the next core cycle. A timer
-                                                already past it expires then.
+``HIGH_WATER`` write                            The register is loaded with the current fill level.
+``GAP_TIMEOUT`` write while timers run          The partitions compare against the new value from the
+                                                second core edge after the write. A timer already past
+                                                it expires then.
+Write to ``CTX_OPEN`` or ``CTX_IDLE``           Ignored. It crosses to the core side, so it gets
+                                                ERROR while the core reset is seen in ``hclk``.
 ``egress_ready`` low during a burst             ``egress_data`` holds. Grants stop when the 9 credits are
                                                 used, cells keep being written, and no cell is lost.
-``CTRL.RELEASE_ENABLE`` cleared with grants      Cells already granted still leave the port.
-in flight
+``CTRL.RELEASE_ENABLE`` cleared with grants      Cells already granted still leave the port. Skips and
+in flight                                       drains go on.
 ``pull_valid`` for an empty staging register    Ignored by the partition.
+``pull_valid`` sampled at the edge after a      Ignored by the partition.
+pull that the partition took
 Beat 0 with fewer than four free entries        The whole cell is dropped and counted.
 ==============================================  ===========================================================

@@ -87,12 +87,13 @@ Reset              Domain       Minimum length   Reason
 =================  ===========  ===============  =========================================
 ``rst_stkS_n``     stack S      16 stack cycles  The stack side clears its pointers only
                                 (13.3 ns)        after the core side reports that it has
-                                                 stopped reading, a round trip of about 3
-                                                 core and 3 stack edges (4.5 ns). The core
-                                                 pipeline up to the assembler (4 core
-                                                 cycles, 2.7 ns) must clear too. That sums
-                                                 to about 7.2 ns, so 16 cycles leave
-                                                 nearly twice that.
+                                                 stopped reading, a round trip of about
+                                                 5 ns through the registered reset and
+                                                 both synchronizers. The core pipeline up
+                                                 to the assembler (4 core cycles, 2.7 ns)
+                                                 must clear too. That sums to about
+                                                 7.7 ns, so 16 cycles leave more than
+                                                 5 ns in hand.
 ``rst_core_n``     core         2 us             Every cell that the scheduler requested
                                 (2,950 cycles)   before the reset must reach the port and
                                                  be discarded while the reset holds,
@@ -109,8 +110,11 @@ Reset              Domain       Minimum length   Reason
                                                  access.
 =================  ===========  ===============  =========================================
 
-What a reset of each domain alone does at the ports is specified in the
-Reorder Buffer Interface Specification, section 10.
+The core reset passes two flops at the top before it reaches the top's
+registers, and one more in each partition and in the register file's core
+end, which therefore leave reset one edge after the top. What a reset of each
+domain alone does at the ports, with these edges, is specified in the Reorder
+Buffer Interface Specification, section 10.
 
 3 Cell and descriptor formats
 =============================
@@ -239,6 +243,19 @@ descriptor that arrives with beats 0 and 1. The check and the staging load
 therefore fit one cycle. A cell whose staging register is still full waits in
 the check stage, and this stalls the pipeline back to the buffer read.
 
+The RTL takes 2 stack and 7 core edges from the edge that captures the last
+beat at the pin to the rise of ``stage_full``, and 8 core edges when the
+write-pointer crossing costs the phase edge. A leaving cell is loaded into its
+free staging register before its check result is known, which keeps the check
+off the clock-gate enable. Only a cell that passes sets ``stage_full``. A
+complete cell therefore waits whenever its bank's staging register is busy,
+even if the cell is then dropped. The register is busy while it is full and
+in the cycle after a pull, when the first transfer reads it.
+
+``rst_core_n``, ``ctx_opened``, ``ctx_closed`` and ``cfg_gap_timeout`` are
+each registered once on entry to the partition, which gives their nets a whole
+cycle across the die.
+
 4.2 Elastic buffer
 ------------------
 
@@ -251,15 +268,21 @@ two-flop synchronizer.
 At beat 0 the write side compares the free entries, counted against its
 synchronized copy of the read pointer, with four. If fewer are free, the whole
 cell (four beats) is dropped and counted as an overflow drop through a toggle
-synchronizer. The core side starts a cell only at beat index 0 and discards a
-partial cell.
+synchronizer. The comparison is registered from the pointers of the cycle
+before, and the read pointer can only have moved on since, so the drop errs
+on the safe side. The core side starts a cell only at beat index 0 and
+discards a partial cell.
 
 A beat lost or added at the pin misframes every later cell, and each of them
 then fails its CRC. After four consecutive cells of one partition fail the
 CRC, the core side requests a one-beat slip through a toggle synchronizer.
-The write side then holds its beat counter for one beat, so the next beat
-takes the same index again. Each request counts as a realign. A cell dropped for a
-double-bit error leaves the count unchanged, and a passing cell clears it.
+The write side then holds its beat counter for the first valid beat after
+the request arrives, so that beat and the one after it carry the same index.
+Each request counts as a realign. A cell dropped for a double-bit error counts
+only as a double-bit error and leaves the run of failures unchanged, and a
+cell that passes its CRC clears the run. The request passes one flop more in
+the stack domain than the synchronized core reset, so a core reset, which
+clears the request and the run together, never slips the framing.
 Each slip moves the framing by one beat, so three slips at most find it.
 Cells already in the buffer when a slip is requested can cause a further
 slip, which only delays recovery.
@@ -269,7 +292,13 @@ asserted stops at once and keeps its pointer. It zeroes the pointer only after
 the other side reports, through a synchronizer, that it has stopped reading.
 The other side zeroes its own pointer and synchronizers as soon as it sees the
 reset. No pointer therefore changes by more than one Gray bit while the other
-side is reading it.
+side is reading it. Beats are taken again from the first stack edge that
+samples ``rst_stk_n`` high.
+
+After a core reset the stack side learns through a synchronizer that the core
+side runs again. Cells whose beats arrive in the 2 to 3 stack cycles before
+that are lost without a count. The scheduler issues no reads during a core
+reset, so none should arrive then.
 
 4.3 Sequence check and gap timer
 --------------------------------
@@ -291,7 +320,42 @@ judged by the following rules, in this order:
 The gap timer of each context is a 16-bit count of core cycles, saturating.
 It restarts on an accepted cell of that context, on ``ctx_opened[c]`` and on
 ``ctx_closed[c]``. ``ctx_gap_expired[c]`` is a register, set while the count
-is at least ``cfg_gap_timeout`` and cleared by the restart.
+is at least ``cfg_gap_timeout`` and cleared by the restart. The restart is
+registered to keep its decode off the counter, so it lands one cycle after
+the registered pulse or the accepted cell.
+
+The timing of these updates is given in the following table. Edge ``E`` is
+the top's edge that samples ``ctx_valid``, and edge ``S`` is the partition's
+edge that loads an accepted cell into its staging register.
+
+=========================================  ==========  =====================
+Event                                      Edge        Register
+=========================================  ==========  =====================
+``ctx_opened`` or ``ctx_closed`` pulse     ``E+1``     context table
+Pulse registered in the partition          ``E+2``     partition input
+Epoch and expected ``sseq`` updated        ``E+3``     sequence table
+Timer restarted by the pulse,              ``E+4``     gap timer
+``ctx_gap_expired`` low
+First check against the new epoch          ``E+4``     staging register
+Timer restarted by an accepted cell,       ``S+2``     gap timer
+``ctx_gap_expired`` low
+Low level seen by the context table        ``S+3``     context table
+=========================================  ==========  =====================
+
+The table read for the check includes an open applied at the same edge, so a
+cell whose check completes at ``E+4`` or later is judged against the new
+epoch, and one whose check completes at ``E+3`` or earlier against the old.
+The scheduler's shortest latency from presenting an open to the first cell's
+check must therefore exceed 3 edges, which the Reorder Buffer Integration
+Notes, section 4, turn into a rule. An accepted cell's restart reaches the
+context table at ``S+3``, four edges before the cell is made present at
+``S+7``, so the expired level is never older than the cell that restarted the
+timer.
+
+The epoch guards against two cases only: a gap timeout shorter than the
+scheduler's latency, and a core reset, which restarts the open counts. With a
+correct timeout every cell of an earlier open has arrived, or has been given
+up, before the context can go idle and open again.
 
 4.4 Staging and output
 ----------------------
@@ -315,10 +379,22 @@ sampled vector and a state for each context, idle, open or draining. A bit
 that rises on an idle context opens it. The head becomes 0, the presence bits
 clear, the epoch increments and ``ctx_opened`` pulses to all four partitions.
 A bit that falls on an open context starts its drain, and ``ctx_closed``
-pulses to all partitions, which restarts their gap timers. A rising bit on a
-draining context is ignored and counted as an open error. A draining context
-with no presence bit set and all four gap timers expired becomes idle, with no
-loss counted.
+pulses to all partitions, which restarts their gap timers. A falling bit on a
+context that is not open has no effect. A rising bit on a draining context is
+ignored and counted as an open error. Each bit is judged on the state at the
+start of the cycle, so a rising bit in the cycle in which a drain ends is
+still an open error, and the scheduler must lower and raise the bit again
+once ``ctx_idle`` is high.
+
+A draining context with no presence bit set and all four gap timers expired
+becomes idle, with no loss counted. The expired levels that the partitions
+report just after the close can still be those from before it, because the
+close reaches their timers three edges after the context table acts on it.
+Taken at face value, a context opened while idle and closed before the opened
+pulses had restarted the timers would go idle at once and drop its cells. The
+context table therefore ignores the ``ctx_gap_expired`` samples at the close
+edge and the two edges after it, and a drain ends only after every
+partition's bit has been sampled low at least once since then.
 
 5.2 Pull scheduler, crossbar and landing
 ----------------------------------------
@@ -333,11 +409,19 @@ pulled at most once every two cycles.
 Per bank a 4:1 multiplexer takes the four cell buses into a two-entry landing
 buffer, which joins the two transfers. When the cell is complete the window
 check is made. The context must be open or draining, the epoch must equal the
-context's, and the offset ``(cseq - head) mod 64`` must be 0 to 15. A cell that
-fails is dropped and counted as a window drop. The check is not repeated at the
-write. A checked cell reaches its write in well under 100 cycles, far less
-than the gap timeout, which restarted when the partition accepted it. Its slot
-therefore cannot be skipped, nor its context go idle, while it waits.
+context's, the offset ``(cseq - head) mod 64`` must be 0 to 15, and the slot
+must not already be present. A cell that fails is dropped and counted as a
+window drop, and a cell already stored in its slot stays. The context state is
+taken with the first transfer and compared during the second. The check is
+made again against the current state when both writes of the cell are done,
+and a cell that fails then is not made present and counts as a window drop.
+A checked cell reaches its writes in well under 100 cycles, far less than the
+gap timeout, which restarted when the partition accepted it, so with a correct
+timeout its slot is not skipped, nor its context made idle, while it waits.
+
+A credit returns at the second edge after the bank write, when the cell is
+made present, and a pull can use it two edges later. Each credit therefore
+serves at most one cell every 8 cycles.
 
 5.3 Window and header mapping
 -----------------------------
@@ -372,8 +456,9 @@ A release read always wins its bank and its header macro. A landing write or a
 header write waits while its bank or macro is read. It also waits while its
 bank and row, or macro and row, match a release that has been granted but not
 yet read, because the head advances at the grant, two edges before the macro
-read. The presence bit of the slot is set at the edge of the later of the two
-writes.
+read. The presence bit of the slot is set at the edge after the later of the
+two writes. The write and release model in section 10 finds no checked write
+that waits more than 3 edges.
 
 5.5 Release loop and egress
 ---------------------------
@@ -381,25 +466,30 @@ writes.
 A context is head-ready when the presence bit of its head slot is set. The
 release loop closes in one cycle. A 32-way round-robin grant among head-ready
 contexts advances the head, clears the presence bit and reports the advance on
-``ctx_advance_valid`` and ``ctx_advance_context``. Every grant takes an egress
-credit.
+``ctx_advance_valid`` and ``ctx_advance_context`` one edge later. Every grant
+takes an egress credit.
 
 A skip takes the grant slot of the same loop and reads nothing. A context is
 skipped, as a counted loss, when its head slot is empty, a later slot of its
 window is present, all four partitions report ``ctx_gap_expired`` for it and
 ``CTRL.SKIP_ENABLE`` is set. A skip returns its egress credit at the next
-edge. Clearing ``CTRL.RELEASE_ENABLE`` stops releases, while skips go on under
-``CTRL.SKIP_ENABLE``.
+edge. Clearing ``CTRL.RELEASE_ENABLE`` stops releases only. Skips go on under
+``CTRL.SKIP_ENABLE``, and drains go on too. The skip rule relies on the
+scheduler issuing each context's ``cseq`` in order, because an empty head with
+a later slot present and every timer expired is then a lost cell and not a
+late one.
 
 The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two
 multiplexer stages that also compute the CRC. The egress register drives the
 port. ``egress_ready`` is registered at its entry for the credit count.
-Within its own cycle it reaches only the load enables of the egress register
-and the skid buffer, which the handshake needs. A skid buffer holds every cell granted
-before a low ``egress_ready`` stops the grants. The credit loop runs from a
-grant through six edges to the egress register, the transfer, the registered
-credit return and the registered credit check, 9 cycles in all. There are
+Within its own cycle it reaches only the clock-gate enable of the egress
+register and a late select between values prepared from registers, the skid
+buffer's read pointer and count, which the handshake needs. A skid buffer
+holds every cell granted before a low ``egress_ready`` stops the grants. The
+credit loop runs from a grant through six edges to the egress register, the
+transfer, the registered credit return and the registered credit check, 9
+cycles in all. There are
 therefore 9 credits, the egress register and 8 skid entries. With
 ``egress_ready`` held high, release then runs at one cell per cycle.
 
@@ -434,14 +524,17 @@ SEC-DED                                      1       6 core
 CRC and assembly                             1       7 core
 Sequence check and staging                   1       8 core
 Pull register at the top                     1       9 core
-Cell bus, two transfers                      2       11 core
-Landing, second transfer captured            1       12 core
-Bank and header write                        1       13 core
+Pull register in the partition               1       10 core
+Cell bus, two transfers                      2       12 core
+Bank write from the bus                      1       13 core
 ===========================================  ======  ==============
 
 The specification's limit is 14 core plus 2 stack cycles. The partition takes
 2 stack and 8 core edges to ``stage_full`` and the top takes 5 core edges from
-there to the macro write, 13 in all. That leaves one core cycle (678 ps) of
+there to the macro write, 13 in all. The first transfer is held in the landing
+buffer, and the second is written into the bank straight from the bus. The
+header write follows at least one edge later, and the cell is made present two
+edges after the bank write. That leaves one core cycle (678 ps) of
 margin. In time the path takes at most 2 x 0.833 + 13 x 0.678 = 10.48 ns
 against 11.16 ns. The margin comes from doing the sequence check and the
 staging load in one cycle.
@@ -483,16 +576,15 @@ Header macros, steady                0.814 writes + 0.814 reads    1.63      2.0
 Header macros, full-rate drain       0.814 writes + 1.0 reads      1.81      2.0
 Banks, steady                        1.63 accesses over 8 banks    0.20      1.0
                                      (per bank)
-Bank intake                          2 credits per 5 or 6-cycle    0.10      0.33
-                                     loop (per bank)
+Bank intake                          2 credits per 8-cycle loop    0.10      0.25
+                                     (per bank)
 Elastic buffer read (beats)          1.2004 G/s / 1.475 GHz        0.814     1.0
 ===================================  ============================  ========  ========
 
-A bank credit is taken at the pull and returned at the write four edges
-later. The next pull can use it one or two edges after that, depending on
-whether the return is seen at the write edge or one edge later. Each credit
-therefore serves a cell every 5 or 6 cycles, and two give at least 0.33 cells
-a cycle, three times the average need. Release at one cell per cycle is 512 bits x
+A bank credit is taken at the pull and returned six edges later, when the
+cell is made present. The next pull can use it two edges after that. Each
+credit therefore serves a cell every 8 cycles, and two give 0.25 cells a
+cycle, two and a half times the average need. Release at one cell per cycle is 512 bits x
 1.475 GHz = 755 Gb/s.
 
 The headers are the tightest resource, at 81% in steady state and 91% in a
@@ -524,10 +616,10 @@ bank. A context's head visits a bank once in 8 of its releases and
 round-robin grants every head-ready context once in 32 grants, so a bank is
 read back to back for at most 32 cycles. That happens only when all 32 heads
 sit on one bank. The two landed cells are then written in 2 cycles, and up to
-four staged cells, one per partition, follow at 0.33 to 0.4 cells a cycle,
-about 10 to 12 cycles. The worst stall is therefore about 45 to 50 core cycles, which fills
-37 to 41 beats and leaves about 16 beats in hand. The buffer needs about 215
-cycles to drain afterwards.
+four staged cells, one per partition, follow at 0.25 cells a cycle, about 16
+cycles. The worst stall is therefore about 50 core cycles, which fills about
+41 beats and leaves about 16 beats in hand. The buffer needs about 220 cycles
+to drain afterwards.
 
 This bound rests on the analysis above, and patterns that repeat such runs
 before the buffer drains are not covered by it. The aligned testbench run
@@ -782,18 +874,91 @@ In the RTL each partition's ``scan_out`` is tied low and the top's
 The context protocol and the pipeline of window writes and releases are
 model-checked before their RTL is written, at the smallest size at which
 requests collide. ``make model`` runs both. The first model covers open,
-close, reopen, cells in flight with their epochs and the gap timers. The
-second follows the landing, header write, grant and macro read cycle by cycle,
-with the stalls and bypasses that section 5 states. The results, the choices
-their writers made and what each model leaves out are recorded in the
-following table.
+close, reopen, cells in flight with their epochs and the gap timers, and
+treats a message that a state does not expect as an error. The second follows
+the staging, pull, landing, header write, grant and macro read cycle by cycle,
+with the stalls and bypasses that section 5 states. Both check ownership of
+every slot and entry, the data of every release, order and deadlock.
 
-=====================  ===========  ====================  ==========
-Model                  Size         Leaves out            Result
-=====================  ===========  ====================  ==========
-Context protocol       pending      pending               pending
-Write and release      pending      pending               pending
-=====================  ===========  ====================  ==========
+With every rule of the design in place, both models finish without an error.
+Their sizes, results and what each leaves out are given in the following
+table. The times are for two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 8 36
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Leaves out
+   * - Context protocol
+     - 1 context, 2 stacks, 2 slots, ``cseq`` modulo 4, 9 reads, 3 opens,
+       2 lost cells
+     - 1,572,212
+     - 31 s
+     - Cycle timing and the window pipeline. Other contexts, because contexts
+       share nothing in this protocol. It assumes that the gap timeout covers
+       the latency from issue to the window write, and that an expired level
+       reaches the top no later than the cell that restarted the timer.
+   * - Write and release
+     - 2 contexts, 2 partitions, 2 banks, 2 slots, ``cseq`` modulo 4, 4 cells
+       in flight
+     - 1,659,112
+     - 125 s
+     - Opens, closes and epochs, because contexts stay open. Egress
+       backpressure, because the egress is always ready. Round-robin order,
+       because the arbiters pick any eligible request. Cells arrive at most
+       one slot beyond the window.
+
+The write and release model finds no checked write that waits more than 3
+edges. Each model has switches that remove one rule of the design. The
+counterexamples that they give are listed in the following table, and each is
+a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Rule removed
+     - Model
+     - Counterexample
+   * - Expired samples ignored after a close
+     - Context protocol
+     - An idle context, with every gap timer expired, is opened, gets one
+       cell issued and is closed before the opened pulses have restarted the
+       timers. The stale expired levels make it idle at once, and the cell is
+       dropped. Section 5.1 gives the rule.
+   * - Epoch updated before the first cell is checked
+     - Context protocol
+     - A cell reaches its partition's sequence check before the open has
+       advanced that partition's epoch, and is dropped as stale. Section 4.3
+       gives the latency, and the scheduler's shortest latency from the open
+       to the check must exceed it.
+   * - Write hold on a granted slot
+     - Write and release
+     - In 10 edges a write lands on the bank and row of a release that has
+       been granted but not yet read. It is reachable only with a cell sent
+       before the rule of 16 outstanding ``cseq`` allows it. A cell issued
+       after the advance needs at least 6 edges to its bank write, against 2
+       for the read, so the hold is a second guard.
+
+The models also show that the epoch guards only against a gap timeout that is
+too short and against a core reset. Their writers settled the following
+points, which the sections above and the Reorder Buffer Interface
+Specification state:
+
+* A rising open bit is judged on the state at the start of the cycle.
+* A falling bit on a context that is not open has no effect.
+* A cell for a slot that is already present arises only outside the
+  protocol. It is written over the stored cell, and no drop is counted.
+* A double-bit error takes precedence over a CRC failure and leaves the
+  realign run unchanged.
+* The gap timeout covers the latency from issue to the window write, not only
+  to the sequence check.
+* The scheduler issues each context's ``cseq`` in order, on which the skip
+  rule depends.
 
 11 Targets
 ==========

@@ -291,11 +291,12 @@ class ReorderBuffer:
         slot = cseq % WINDOW_DEPTH
         if (self.state[context] == IDLE
                 or descriptor.epoch != self.epoch[context]
-                or offset >= WINDOW_DEPTH
-                or self.presence[context][slot]):
+                or offset >= WINDOW_DEPTH):
             self.counters.increment("window_drop")
             self.events.add(INT_WINDOW_DROP)
             return
+        # A second cell for a present slot only arises outside the protocol.
+        # It is written over the first, and no drop is counted.
         self.bank_memory[bank_of(context, cseq, self.banks)][row_of(context, cseq, self.banks)] = data
         self.header_memory[header_macro_of(context, cseq)][header_row_of(context, cseq)] = descriptor_word
         self.presence[context][slot] = True

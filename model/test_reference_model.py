@@ -146,8 +146,9 @@ def test_window_drops():
     model.context_command(1 << 4)
     deliver(model, 0, 4, 16, 1, 0)
     deliver(model, 1, 4, 0, 1, 0)
+    # A second cell for a present slot is written over it, uncounted
     deliver(model, 2, 4, 0, 1, 0)
-    assert model.register_read(0x024) == 3
+    assert model.register_read(0x024) == 2
     assert model.register_read(0x10C) == 0
 
 
