@@ -38,6 +38,7 @@ module channel_buffer_read (
   logic       buffer_empty;
   logic       read_issue;
   logic [6:0] write_pointer_binary;
+  logic [6:0] read_pointer_binary;
   logic       overflow_sync;
   logic       overflow_seen;
 
@@ -99,13 +100,17 @@ module channel_buffer_read (
   end
 
   // Fill level
+  // Both pointers are registered in the same cycle, so that a beat read in
+  // the cycle it becomes visible still counts once.
   always_ff @(posedge clk_core) begin
     if (core_hold) begin
       write_pointer_binary <= 7'd0;
+      read_pointer_binary  <= 7'd0;
       evt_fill_level       <= 7'd0;
     end else begin
       write_pointer_binary <= write_pointer;
-      evt_fill_level       <= write_pointer_binary - read_pointer;
+      read_pointer_binary  <= read_pointer;
+      evt_fill_level       <= write_pointer_binary - read_pointer_binary;
     end
   end
 
