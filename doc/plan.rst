@@ -555,9 +555,11 @@ Egress register                              1       7
 ===========================================  ======  ==============
 
 That is 7 of the specification's 7 core cycles. The path has no margin, and no
-stage can be added to it. From the last beat at the pin to ``egress_valid``,
-for a head cell with ``egress_ready`` high, the block takes at most 2 stack
-and 20 core edges.
+stage can be added to it. Between the two budgets, the header write, the
+presence bit and the registered head-ready bit take two edges after the bank
+write, which neither limit covers. From the last beat at the pin to
+``egress_valid``, for a head cell with ``egress_ready`` high, the block
+therefore takes at most 2 stack and 14 + 2 + 7 = 23 core edges.
 
 6.2 Bandwidth
 -------------

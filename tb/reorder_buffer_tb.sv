@@ -1,0 +1,1495 @@
+// ============================================================================
+// reorder_buffer_tb.sv : self-checking top-level testbench
+// ============================================================================
+module reorder_buffer_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import reorder_tb_pkg::*;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_stk [STACKS];
+  logic         rst_stk_n [STACKS];
+  logic [127:0] stk_data [STACKS];
+  logic [15:0]  stk_check [STACKS];
+  logic [15:0]  stk_header [STACKS];
+  logic         stk_valid [STACKS];
+
+  logic [575:0] egress_data;
+  logic         egress_valid;
+  logic         egress_ready;
+
+  logic [31:0]  ctx_open;
+  logic         ctx_valid;
+  logic [31:0]  ctx_idle;
+  logic         ctx_advance_valid;
+  logic [4:0]   ctx_advance_context;
+
+  logic         hclk;
+  logic         ahb_hresetn;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+
+  logic [reorder_pkg::TOP_CHAINS-1:0] scan_in;
+  logic [reorder_pkg::TOP_CHAINS-1:0] scan_out;
+
+  // Single slave on the bus, so its ready is the bus ready
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_in = '0;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  reorder_buffer dut (
+    .clk_stk0            (clk_stk[0]),
+    .rst_stk0_n          (rst_stk_n[0]),
+    .stk0_data           (stk_data[0]),
+    .stk0_check          (stk_check[0]),
+    .stk0_header         (stk_header[0]),
+    .stk0_valid          (stk_valid[0]),
+    .clk_stk1            (clk_stk[1]),
+    .rst_stk1_n          (rst_stk_n[1]),
+    .stk1_data           (stk_data[1]),
+    .stk1_check          (stk_check[1]),
+    .stk1_header         (stk_header[1]),
+    .stk1_valid          (stk_valid[1]),
+    .clk_stk2            (clk_stk[2]),
+    .rst_stk2_n          (rst_stk_n[2]),
+    .stk2_data           (stk_data[2]),
+    .stk2_check          (stk_check[2]),
+    .stk2_header         (stk_header[2]),
+    .stk2_valid          (stk_valid[2]),
+    .clk_stk3            (clk_stk[3]),
+    .rst_stk3_n          (rst_stk_n[3]),
+    .stk3_data           (stk_data[3]),
+    .stk3_check          (stk_check[3]),
+    .stk3_header         (stk_header[3]),
+    .stk3_valid          (stk_valid[3]),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .egress_data         (egress_data),
+    .egress_valid        (egress_valid),
+    .egress_ready        (egress_ready),
+    .ctx_open            (ctx_open),
+    .ctx_valid           (ctx_valid),
+    .ctx_idle            (ctx_idle),
+    .ctx_advance_valid   (ctx_advance_valid),
+    .ctx_advance_context (ctx_advance_context),
+    .hclk                (hclk),
+    .ahb_hresetn         (ahb_hresetn),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_irq             (ahb_irq),
+    .scan_en             (1'b0),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ==========================================================================
+  // Models around the design
+  // ==========================================================================
+  stack_driver u_stack0 (.stack_index(2'd0), .clk_stk(clk_stk[0]), .rst_stk_n(rst_stk_n[0]),
+                         .stk_data(stk_data[0]), .stk_check(stk_check[0]), .stk_header(stk_header[0]),
+                         .stk_valid(stk_valid[0]));
+  stack_driver u_stack1 (.stack_index(2'd1), .clk_stk(clk_stk[1]), .rst_stk_n(rst_stk_n[1]),
+                         .stk_data(stk_data[1]), .stk_check(stk_check[1]), .stk_header(stk_header[1]),
+                         .stk_valid(stk_valid[1]));
+  stack_driver u_stack2 (.stack_index(2'd2), .clk_stk(clk_stk[2]), .rst_stk_n(rst_stk_n[2]),
+                         .stk_data(stk_data[2]), .stk_check(stk_check[2]), .stk_header(stk_header[2]),
+                         .stk_valid(stk_valid[2]));
+  stack_driver u_stack3 (.stack_index(2'd3), .clk_stk(clk_stk[3]), .rst_stk_n(rst_stk_n[3]),
+                         .stk_data(stk_data[3]), .stk_check(stk_check[3]), .stk_header(stk_header[3]),
+                         .stk_valid(stk_valid[3]));
+
+  context_scheduler u_scheduler (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .ctx_open            (ctx_open),
+    .ctx_valid           (ctx_valid),
+    .ctx_idle            (ctx_idle),
+    .ctx_advance_valid   (ctx_advance_valid),
+    .ctx_advance_context (ctx_advance_context)
+  );
+
+  egress_sink u_sink (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .egress_data  (egress_data),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Core clock
+  // ==========================================================================
+  initial begin : core_clock
+    realtime edge_time;
+    clk_core = 1'b0;
+    wait (clocks_configured);
+    edge_time = $realtime + 0.11;
+    forever begin
+      edge_time += core_period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string   test_name = "workload";
+  int      seed = 1;
+  real     watchdog_ns = 60000.0;
+  int      gap_timeout = 1024;
+  bit      episodes_on;
+  realtime run_start;
+  int      episode_count;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_releases(int target, real timeout_ns, string what);
+    realtime deadline = $realtime + timeout_ns;
+    while (release_total < target && $realtime < deadline)
+      @(posedge clk_core);
+    if (release_total < target)
+      fail($sformatf("%s: %0d of %0d releases within %0.0f ns", what, release_total, target, timeout_ns));
+  endtask
+
+  function automatic bit stacks_idle();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      if (driver_busy[s] || stack_queue[s].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_stacks_idle(real timeout_ns);
+    realtime deadline = $realtime + timeout_ns;
+    while (!stacks_idle() && $realtime < deadline)
+      @(posedge clk_core);
+    if (!stacks_idle())
+      fail("stack queues did not empty");
+  endtask
+
+  function automatic bit all_closed_idle();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ctx_state[c] != CTX_IDLE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Stop issuing, close every context and wait until all are idle and egress is empty
+  task automatic quiesce(string what);
+    realtime deadline;
+    schedule_enable = 1'b0;
+    episodes_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_hold_until[s] = 0;
+    wait_stacks_idle(5000.0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      close_context(c);
+    deadline = $realtime + 3000.0 + 2.0 * gap_timeout * core_period_ns;
+    while (!all_closed_idle() && $realtime < deadline)
+      @(posedge clk_core);
+    if (!all_closed_idle()) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ctx_state[c] != CTX_IDLE)
+          fail($sformatf("%s: context %0d did not drain to idle (head %0d, %0d issued, %0d advances)",
+                         what, c, sb_head[c][ctx_epoch[c]], ctx_issued[c], ctx_advanced[c]));
+    end
+    deadline = $realtime + 2000.0;
+    while ($realtime - last_release_time < 100.0 && $realtime < deadline)
+      @(posedge clk_core);
+    core_cycles(20);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int e = ctx_epoch[c];
+      if (ctx_opens[c] != 0 && sb_released[c][e] + sb_skipped[c][e] > ctx_advanced[c])
+        fail($sformatf("%s: context %0d advances %0d, released and skipped %0d", what, c, ctx_advanced[c],
+                       sb_released[c][e] + sb_skipped[c][e]));
+    end
+  endtask
+
+  task automatic open_contexts(logic [31:0] mask);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (mask[c] && ctx_state[c] == CTX_IDLE)
+        open_context(c);
+    core_cycles(4);
+  endtask
+
+  // Register access through the master's request queue
+  task automatic bus_call(input bus_kind_t kind, input bit write, input logic [11:0] address,
+                          input logic [31:0] write_data, input logic [2:0] size, input int reset_cycle,
+                          input bit reset_core, input int length,
+                          output logic [31:0] read_data, output bit error);
+    bus_request_t request;
+    int ticket;
+    request.kind = kind;
+    request.write = write;
+    request.address = address;
+    request.data = write_data;
+    request.size = size;
+    request.reset_cycle = reset_cycle;
+    request.reset_core = reset_core;
+    request.length = length;
+    bus_requests.push_back(request);
+    bus_issued++;
+    ticket = bus_issued;
+    wait (bus_completed >= ticket);
+    read_data = bus_read_data;
+    error = bus_error;
+  endtask
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              input int reset_cycle = -1, input bit reset_core = 1'b0);
+    bus_call(BUS_TRANSFER, write, address, write_data, size, reset_cycle, reset_core, 0, read_data, error);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bus_call(BUS_TRANSFER, 1'b0, address, '0, 3'd2, -1, 1'b0, 0, value, error);
+    if (error)
+      fail($sformatf("read of %03h got an ERROR response", address));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    bus_call(BUS_TRANSFER, 1'b1, address, value, 3'd2, -1, 1'b0, 0, unused, error);
+    if (error)
+      fail($sformatf("write of %03h got an ERROR response", address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic bus_reset(int length);
+    logic [31:0] unused;
+    bit error;
+    bus_call(BUS_RESET, 1'b0, '0, '0, 3'd2, -1, 1'b0, length, unused, error);
+  endtask
+
+  task automatic reset_then_transfer(input int length, input bit write, input logic [11:0] address,
+                                     input logic [31:0] write_data, output logic [31:0] read_data,
+                                     output bit error);
+    bus_call(BUS_RESET_THEN_TRANSFER, write, address, write_data, 3'd2, -1, 1'b0, length, read_data, error);
+  endtask
+
+  // Counters of all stacks against the sequence check model
+  task automatic check_stack_counters(string what, bit exact_sequence, bit allow_overflow);
+    logic [31:0] value;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      read_register(stack_register(s, STK_SEC_CORRECTED), value);
+      if (value != expect_sec[s])
+        fail($sformatf("%s: stack %0d SEC_CORRECTED %0d, expected %0d", what, s, value, expect_sec[s]));
+      read_register(stack_register(s, STK_DED_ERROR), value);
+      if (value != expect_ded[s])
+        fail($sformatf("%s: stack %0d DED_ERROR %0d, expected %0d", what, s, value, expect_ded[s]));
+      read_register(stack_register(s, STK_CRC_ERROR), value);
+      if (value < expect_crc[s] || value > expect_crc[s] + expect_crc_extra[s])
+        fail($sformatf("%s: stack %0d CRC_ERROR %0d, expected %0d to %0d", what, s, value, expect_crc[s],
+                       expect_crc[s] + expect_crc_extra[s]));
+      if (exact_sequence) begin
+        read_register(stack_register(s, STK_STALE_DROP), value);
+        if (value != expect_stale[s])
+          fail($sformatf("%s: stack %0d STALE_DROP %0d, expected %0d", what, s, value, expect_stale[s]));
+        read_register(stack_register(s, STK_SEQ_GAP), value);
+        if (value != expect_gap[s])
+          fail($sformatf("%s: stack %0d SEQ_GAP %0d, expected %0d", what, s, value, expect_gap[s]));
+      end
+      if (!allow_overflow)
+        expect_register(stack_register(s, STK_OVERFLOW_DROP), 0, $sformatf("%s: stack %0d OVERFLOW_DROP", what, s));
+      expect_register(stack_register(s, STK_REALIGN), 0, $sformatf("%s: stack %0d REALIGN", what, s));
+    end
+  endtask
+
+  // Counts that may still move during the read are held to the bench's values before and after it
+  task automatic expect_count(logic [11:0] address, ref int count, input string what);
+    int low = count;
+    logic [31:0] value;
+    read_register(address, value);
+    if (value < low || value > count)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, count));
+  endtask
+
+  task automatic check_top_counters(string what, int window_drops, int open_errors);
+    expect_count(REG_LOSS, skip_total, {what, ": LOSS_COUNT"});
+    expect_register(REG_WINDOW_DROP, window_drops, {what, ": WINDOW_DROP_COUNT"});
+    expect_register(REG_OPEN_ERROR, open_errors, {what, ": OPEN_ERROR_COUNT"});
+    expect_count(REG_RELEASE, release_total, {what, ": RELEASE_COUNT"});
+  endtask
+
+  // A write of any value clears a counter
+  task automatic clear_counters();
+    write_register(REG_LOSS, 32'hFFFF_FFFF);
+    write_register(REG_WINDOW_DROP, 32'h0);
+    write_register(REG_OPEN_ERROR, 32'h1);
+    write_register(REG_RELEASE, 32'h5A5A_5A5A);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++)
+        write_register(stack_register(s, k), 32'(random32()));
+    end
+    write_register(REG_INT_STATUS, 32'hFF);
+    clear_expected_counters();
+    skip_total = 0;
+    release_total = 0;
+  endtask
+
+  task automatic report_high_water(string what, bit must_be_below_full);
+    logic [31:0] value;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      read_register(stack_register(s, STK_HIGH_WATER), value);
+      $display("FIGURE high_water_stk%0d %0d", s, value);
+      if (value > 64)
+        fail($sformatf("%s: stack %0d HIGH_WATER %0d beyond 64 entries", what, s, value));
+      if (must_be_below_full && value >= 64)
+        fail($sformatf("%s: stack %0d elastic buffer reached full (%0d)", what, s, value));
+      // Each beat is visible to the core side for at least one cycle before it is read
+      if (stack_cells_sent[s] != 0 && value == 0)
+        fail($sformatf("%s: stack %0d HIGH_WATER is 0 after %0d cells", what, s, stack_cells_sent[s]));
+    end
+  endtask
+
+  task automatic configure_gap_timeout(int value);
+    gap_timeout = value;
+    write_register(REG_GAP_TIMEOUT, value);
+  endtask
+
+  // Skew episodes: one stack at a time stops for 20 to 100 ns
+  task automatic skew_episodes();
+    fork
+      begin
+        while (episodes_on) begin
+          int s = random_range(0, STACKS - 1);
+          real length = real'(random_range(20, 100));
+          stack_hold_until[s] = $realtime + length;
+          episode_count++;
+          wait_ns(length + real'(random_range(100, 400)));
+        end
+      end
+    join_none
+  endtask
+
+  // Stacks at nominal rate with a small random phase
+  task automatic set_clocks(int ppm [STACKS]);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      stack_period_ns[s] = (1.0 / 1.2) / (1.0 + ppm[s] * 1.0e-6);
+      stack_phase_ns[s] = real'(random_range(0, 800)) / 1000.0;
+    end
+  endtask
+
+  // Power-up: every reset at its minimum length, then the gap timeout
+  task automatic start_up();
+    logic [31:0] value;
+    init_codes();
+    check_codes();
+    reset_model();
+    clear_expected_counters();
+    clocks_configured = 1'b1;
+    #1;
+    core_reset_request = 2000;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      stack_reset_length[s] = 16;
+      stack_reset_position[s] = -1;
+      stack_reset_pending[s] = 1'b1;
+    end
+    bus_reset(8);
+    wait (rst_core_n === 1'b1);
+    core_cycles(4);
+    expect_register(REG_ID, 32'h524F_4200 | reorder_pkg::WINDOW_BANKS, "ID");
+    configure_gap_timeout(gap_timeout);
+    run_start = $realtime;
+  endtask
+
+  task automatic finish_run();
+    int allowed;
+    scoreboard_final(allowed);
+    $display("summary: test %s seed %0d, %0d cells issued, %0d released, %0d skipped, %0d lost as allowed, %0d core resets, %0.0f ns",
+             test_name, seed, issued_total, release_total, skip_total, allowed, core_reset_count, $realtime);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // test=workload: full rate with skew episodes, burst release rate
+  // ==========================================================================
+  task automatic test_workload();
+    int ppm [STACKS] = '{0, 0, 0, 0};
+    realtime first_time;
+    realtime last_time;
+    int start_count;
+    real gbps;
+    set_clocks(ppm);
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    episodes_on = 1'b1;
+    skew_episodes();
+
+    // Sustained rate
+    wait_releases(400, 4000.0, "workload start");
+    start_count = release_total;
+    first_time = $realtime;
+    wait_releases(start_count + 2000, 8000.0, "workload sustained");
+    last_time = $realtime;
+    gbps = real'(release_total - start_count) * 512.0 / (last_time - first_time);
+    $display("FIGURE sustained_gbps %0.1f", gbps);
+    $display("FIGURE skew_episodes %0d", episode_count);
+
+    // Fill the window with release held, then 512 releases back to back
+    episodes_on = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_hold_until[s] = 0;
+    write_register(REG_CTRL, 32'h2);
+    begin
+      realtime deadline = $realtime + 4000.0;
+      bit full = 1'b0;
+      while (!full && $realtime < deadline) begin
+        full = stacks_idle();
+        /*verilator unroll_disable*/
+        for (int c = 0; c < CONTEXTS; c++)
+          if (outstanding(c) < WINDOW)
+            full = 1'b0;
+        @(posedge clk_core);
+      end
+      if (!full)
+        fail("window did not fill while release was held");
+    end
+    wait_ns(200.0);
+    start_count = release_total;
+    core_cycles(50);
+    if (release_total != start_count)
+      fail("cells released while CTRL.RELEASE_ENABLE was 0");
+    release_times.delete();
+    record_release_times = 1'b1;
+    write_register(REG_CTRL, 32'h3);
+    begin
+      realtime deadline = $realtime + 3000.0;
+      while (release_times.size() < 512 && $realtime < deadline)
+        @(posedge clk_core);
+    end
+    record_release_times = 1'b0;
+    if (release_times.size() < 512) begin
+      fail("fewer than 512 releases after release was enabled");
+      $display("FIGURE release_gbps 0");
+    end else begin
+      real span = release_times[511] - release_times[0] + core_period_ns;
+      gbps = 512.0 * 512.0 / span;
+      $display("FIGURE release_gbps %0.1f", gbps);
+      $display("FIGURE release_burst_cycles %0.1f", span / core_period_ns);
+      if (gbps < 755.0)
+        fail($sformatf("release rate %0.1f Gb/s over 512 back-to-back releases, below 755", gbps));
+    end
+
+    // Drain and account
+    episodes_on = 1'b1;
+    skew_episodes();
+    wait_releases(release_total + 500, 4000.0, "workload tail");
+    quiesce("workload");
+    check_stack_counters("workload", 1'b1, 1'b0);
+    check_top_counters("workload", 0, 0);
+    report_high_water("workload", 1'b1);
+    $display("FIGURE cycles %0d", int'(($realtime - run_start) / core_period_ns));
+  endtask
+
+  // ==========================================================================
+  // test=ppm: stack clocks at +/-300 ppm and 100 ns of skew
+  // ==========================================================================
+  task automatic test_ppm();
+    int ppm [STACKS];
+    int skew [STACKS] = '{0, 33, 67, 100};
+    ppm[0] = 300;
+    ppm[1] = -300;
+    ppm[2] = random_percent(50) ? 300 : -300;
+    ppm[3] = random_range(-300, 300);
+    set_clocks(ppm);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STACKS; k++) begin
+      int other = random_range(0, STACKS - 1);
+      int keep = skew[k];
+      skew[k] = skew[other];
+      skew[other] = keep;
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      stack_skew_ns[s] = skew[s];
+      $display("stack %0d: %0d ppm, %0d ns skew", s, ppm[s], skew[s]);
+    end
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    wait_releases(3000, 12000.0, "ppm");
+    quiesce("ppm");
+    check_stack_counters("ppm", 1'b1, 1'b0);
+    check_top_counters("ppm", 0, 0);
+    report_high_water("ppm", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // test=aligned: all contexts opened together and served in turn (R1)
+  // ==========================================================================
+  task automatic test_aligned();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+    set_clocks(ppm);
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_ALIGNED;
+    schedule_pointer = 0;
+    stack_pointer = 0;
+    schedule_enable = 1'b1;
+    wait_releases(2500, 10000.0, "aligned");
+    quiesce("aligned");
+    check_stack_counters("aligned", 1'b1, 1'b0);
+    check_top_counters("aligned", 0, 0);
+    report_high_water("aligned", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // test=errors: ECC, CRC, gaps, duplicates, stale and late cells, overflow, realign
+  // ==========================================================================
+  task automatic test_errors();
+    int ppm [STACKS] = '{120, -250, 40, 300};
+    logic [31:0] value;
+    logic [31:0] int_seen = '0;
+    int late_drops;
+    int storm_sent [STACKS];
+    int overflow_total = 0;
+    int window_before;
+    set_clocks(ppm);
+    start_up();
+    write_register(REG_INT_MASK, 32'hFF);
+
+    // Random faults on half the contexts
+    open_contexts(32'h0000_FFFF);
+    schedule_mode = SCHEDULE_RANDOM;
+    percent_sec = 6;
+    percent_ded = 2;
+    percent_crc = 2;
+    percent_gap = 2;
+    percent_duplicate = 2;
+    percent_stale = 2;
+    schedule_enable = 1'b1;
+    wait_releases(1200, 12000.0, "errors, random faults");
+    percent_sec = 0;
+    percent_ded = 0;
+    percent_crc = 0;
+    percent_gap = 0;
+    percent_duplicate = 0;
+    percent_stale = 0;
+    quiesce("errors, random faults");
+    check_stack_counters("errors, random faults", 1'b1, 1'b0);
+    check_top_counters("errors, random faults", 0, 0);
+    read_register(REG_INT_STATUS, value);
+    int_seen |= value;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with INT_STATUS set and INT_MASK all ones");
+    if (skip_total == 0)
+      fail("random faults caused no skip");
+
+    // Late cells: stack 2 stops past the gap timeout, skipped cells come back as window drops
+    clear_counters();
+    open_contexts(32'h0000_0008);
+    schedule_enable = 1'b1;
+    wait_releases(40, 2000.0, "late cells, start");
+    stack_hold_until[2] = $realtime + 1.0e6;
+    stack_late[2] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < stack_queue[2].size(); k++) begin
+      cell_store[stack_queue[2][k]].late = 1'b1;
+      cell_store[stack_queue[2][k]].may_be_lost = 1'b1;
+    end
+    wait_ns(1.15 * gap_timeout * core_period_ns + 300.0);
+    stack_late[2] = 1'b0;
+    stack_hold_until[2] = 0;
+    schedule_enable = 1'b0;
+    quiesce("late cells");
+    late_drops = late_cells_not_released();
+    $display("late cells: %0d skipped and dropped at the window", late_drops);
+    if (late_drops == 0)
+      fail("late cells: no late cell was skipped");
+    check_stack_counters("late cells", 1'b1, 1'b0);
+    check_top_counters("late cells", late_drops, 0);
+    read_register(REG_INT_STATUS, value);
+    int_seen |= value;
+
+    // Overflow: cells of an idle context all aimed at one bank from all stacks (R4)
+    clear_counters();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      storm_sent[s] = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 160; k++) begin
+        int id = make_cell(31, s, 4 + 64 * k, 0, k % 256);
+        cell_store[id].is_copy = 1'b1;
+        cell_store[id].ready_time = 0;
+        stack_queue[s].push_back(id);
+        storm_sent[s]++;
+      end
+    end
+    wait_stacks_idle(8000.0);
+    wait_ns(500.0);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      read_register(stack_register(s, STK_OVERFLOW_DROP), value);
+      $display("overflow: stack %0d dropped %0d of %0d cells", s, value, storm_sent[s]);
+      overflow_total += value;
+      expect_register(stack_register(s, STK_CRC_ERROR), 0, $sformatf("overflow: stack %0d CRC_ERROR", s));
+      read_register(stack_register(s, STK_HIGH_WATER), value);
+      if (value < 60 || value > 64)
+        fail($sformatf("overflow: stack %0d HIGH_WATER %0d, expected 60 to 64", s, value));
+    end
+    if (overflow_total == 0)
+      fail("overflow: the storm caused no overflow drop");
+    expect_register(REG_WINDOW_DROP, 4 * 160 - overflow_total, "overflow: WINDOW_DROP_COUNT");
+    read_register(REG_INT_STATUS, value);
+    int_seen |= value;
+
+    // Framing after the overflow
+    clear_counters();
+    open_contexts(32'h00FF_0000);
+    schedule_enable = 1'b1;
+    wait_releases(600, 6000.0, "after overflow");
+    quiesce("after overflow");
+    check_stack_counters("after overflow", 1'b1, 1'b0);
+    check_top_counters("after overflow", 0, 0);
+
+    // Misframing by a stack reset in mid-cell, then realign (case 4)
+    clear_counters();
+    open_contexts(32'h0000_FFFF);
+    schedule_enable = 1'b1;
+    wait_releases(200, 4000.0, "misframe, start");
+    stack_reset_length[1] = 16;
+    stack_reset_position[1] = random_range(1, 3);
+    stack_reset_misframe[1] = 1'b1;
+    stack_reset_garbage[1] = 1'b0;
+    stack_reset_pending[1] = 1'b1;
+    $display("misframe: stack 1 reset after beat %0d", stack_reset_position[1] - 1);
+    wait (!stack_reset_pending[1]);
+    wait_releases(release_total + 1200, 10000.0, "misframe, recovery");
+    stack_reset_misframe[1] = 1'b0;
+    quiesce("misframe");
+    read_register(stack_register(1, STK_REALIGN), value);
+    $display("misframe: %0d realign requests", value);
+    if (value == 0)
+      fail("misframe: no realign on stack 1");
+    read_register(stack_register(1, STK_CRC_ERROR), value);
+    $display("misframe: %0d CRC errors", value);
+    if (value < 4)
+      fail($sformatf("misframe: %0d CRC errors on stack 1, a realign needs 4 in a row", value));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      if (s != 1) begin
+        expect_register(stack_register(s, STK_CRC_ERROR), 0, $sformatf("misframe: stack %0d CRC_ERROR", s));
+        expect_register(stack_register(s, STK_REALIGN), 0, $sformatf("misframe: stack %0d REALIGN", s));
+      end
+    expect_register(REG_LOSS, skip_total, "misframe: LOSS_COUNT");
+    read_register(REG_INT_STATUS, value);
+    int_seen |= value;
+
+    // Every interrupt cause but the open error was raised
+    if (int_seen != 8'hDF)
+      fail($sformatf("INT_STATUS causes seen %02h, expected df", int_seen));
+    write_register(REG_INT_STATUS, 32'hFF);
+    expect_register(REG_INT_STATUS, 0, "INT_STATUS after clearing");
+    repeat (8) @(posedge hclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still high after INT_STATUS was cleared");
+  endtask
+
+  // ==========================================================================
+  // test=contexts: open, close, drain, reopen (R6, R7, cases 1 and 3)
+  // ==========================================================================
+  task automatic context_churn(real length_ns);
+    realtime finish = $realtime + length_ns;
+    while ($realtime < finish) begin
+      int c = random_range(0, CONTEXTS - 1);
+      if (ctx_state[c] == CTX_OPEN && random_percent(60))
+        close_context(c);
+      else if (ctx_state[c] == CTX_IDLE && ctx_idle[c])
+        open_context(c);
+      wait_ns(real'(random_range(5, 40)));
+    end
+  endtask
+
+  task automatic check_context_registers(string what);
+    logic [31:0] open_set = '0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      open_set[c] = ctx_state[c] != CTX_IDLE;
+    expect_register(REG_CTX_OPEN, open_set, {what, ": CTX_OPEN"});
+    expect_register(REG_CTX_IDLE, ~open_set, {what, ": CTX_IDLE"});
+    if (ctx_idle !== ~open_set)
+      fail($sformatf("%s: ctx_idle %08h, expected %08h", what, ctx_idle, ~open_set));
+  endtask
+
+  task automatic test_contexts();
+    int ppm [STACKS] = '{-300, 100, -100, 300};
+    int ids [$];
+    int stale_expected;
+    logic [31:0] value;
+    set_clocks(ppm);
+    start_up();
+    check_context_registers("after reset");
+
+    // Churn under traffic
+    open_contexts(32'h5555_5555);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    context_churn(3000.0);
+    quiesce("churn");
+    check_context_registers("after churn");
+    check_stack_counters("churn", 1'b1, 1'b0);
+    check_top_counters("churn", 0, 0);
+
+    // R7: close after a quiet spell with cells in flight
+    clear_counters();
+    open_contexts(32'h0000_0020);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++)
+      void'(issue_cell(5, k, FAULT_NONE));
+    wait_releases(3, 1000.0, "R7, first cells");
+    wait_ns(1.2 * gap_timeout * core_period_ns);
+    stack_hold_until[1] = $realtime + 80.0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      int id = issue_cell(5, k, FAULT_NONE);
+      cell_store[id].ready_time = $realtime + 60.0;
+    end
+    close_context(5);
+    core_cycles(2);
+    check_context_registers("R7, closed with cells in flight");
+    wait_releases(7, 2000.0, "R7, cells after the close");
+    quiesce("R7");
+    check_top_counters("R7", 0, 0);
+
+    // R6: reopen with cells of the old open still in flight on stack 2
+    clear_counters();
+    open_contexts(32'h0000_0080);
+    stack_hold_until[2] = $realtime + 1.0e6;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      int s = (k == 2 || k == 5) ? 2 : k % 2;
+      int id = issue_cell(7, s, FAULT_NONE);
+      if (s == 2) begin
+        cell_store[id].may_be_lost = 1'b1;
+        ids.push_back(id);
+      end
+    end
+    close_context(7);
+    begin
+      realtime deadline = $realtime + 2000.0 + 2.0 * gap_timeout * core_period_ns;
+      while (ctx_state[7] != CTX_IDLE && $realtime < deadline)
+        @(posedge clk_core);
+      if (ctx_state[7] != CTX_IDLE)
+        fail("R6: context 7 did not drain with two cells missing");
+    end
+    core_cycles(30);
+    if (skip_total != 1)
+      fail($sformatf("R6: %0d skips while draining, expected 1 (cseq 2)", skip_total));
+    wait_ns(50.0);
+    open_contexts(32'h0000_0080);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++)
+      void'(issue_cell(7, (k == 0 || k == 4) ? 2 : 3, FAULT_NONE));
+    wait_ns(30.0);
+    stack_hold_until[2] = 0;
+    wait_releases(release_total + 6, 2000.0, "R6, cells of the new open");
+    quiesce("R6");
+    check_stack_counters("R6", 1'b1, 1'b0);
+    if (expect_stale[2] != 2)
+      fail($sformatf("R6 bench: %0d stale cells expected on stack 2", expect_stale[2]));
+    check_top_counters("R6", 0, 0);
+
+    // Case 1: exactly 16 outstanding, head held back, advances reported
+    clear_counters();
+    open_contexts(32'h0000_0200);
+    stack_hold_until[3] = $realtime + 1.0e6;
+    void'(issue_cell(9, 3, FAULT_NONE));
+    /*verilator unroll_disable*/
+    for (int k = 1; k < WINDOW; k++)
+      void'(issue_cell(9, k % 3, FAULT_NONE));
+    wait_ns(150.0);
+    if (ctx_advanced[9] != 0 || release_total != 0)
+      fail("case 1: release or advance with the head missing");
+    expect_register(REG_WINDOW_DROP, 0, "case 1: WINDOW_DROP_COUNT with 16 outstanding");
+    stack_hold_until[3] = 0;
+    wait_releases(16, 1000.0, "case 1, window");
+    core_cycles(10);
+    if (ctx_advanced[9] != 16)
+      fail($sformatf("case 1: %0d advances for 16 releases", ctx_advanced[9]));
+    schedule_mask = 32'h0000_0200;
+    schedule_enable = 1'b1;
+    wait_releases(200, 3000.0, "case 1, stream");
+    schedule_mask = '1;
+    quiesce("case 1");
+    check_top_counters("case 1", 0, 0);
+
+    // Case 3: a rising bit on a draining context is an open error
+    clear_counters();
+    open_contexts(32'h0000_0800);
+    stack_hold_until[0] = $realtime + 1.0e6;
+    void'(issue_cell(11, 0, FAULT_NONE));
+    void'(issue_cell(11, 1, FAULT_NONE));
+    close_context(11);
+    core_cycles(8);
+    ctx_open_drive[11] = 1'b1;
+    core_cycles(8);
+    ctx_open_drive[11] = 1'b0;
+    core_cycles(8);
+    expect_register(REG_OPEN_ERROR, 1, "case 3: OPEN_ERROR_COUNT");
+    check_context_registers("case 3, draining");
+    stack_hold_until[0] = 0;
+    begin
+      realtime deadline = $realtime + 2000.0 + 2.0 * gap_timeout * core_period_ns;
+      while (ctx_state[11] != CTX_IDLE && $realtime < deadline)
+        @(posedge clk_core);
+    end
+    open_contexts(32'h0000_0800);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      void'(issue_cell(11, k % 4, FAULT_NONE));
+    wait_releases(10, 2000.0, "case 3, after the reopen");
+    quiesce("case 3");
+    check_top_counters("case 3", 0, 1);
+    read_register(REG_INT_STATUS, value);
+    if (!value[INT_OPEN_ERROR])
+      fail("case 3: INT_STATUS open error bit not set");
+
+    // ctx_open is ignored while ctx_valid is low
+    ctx_valid_drive = 1'b0;
+    ctx_open_drive[13] = 1'b1;
+    core_cycles(30);
+    if (ctx_idle[13] !== 1'b1)
+      fail("context 13 opened while ctx_valid was low");
+    ctx_open_drive[13] = 1'b0;
+    core_cycles(4);
+    ctx_valid_drive = 1'b1;
+    core_cycles(10);
+    check_context_registers("after ctx_valid low");
+  endtask
+
+  // ==========================================================================
+  // test=backpressure: egress ready patterns, R2, R9, case 5
+  // ==========================================================================
+  task automatic test_backpressure();
+    int ppm [STACKS] = '{200, -200, 0, 300};
+    int r9_dropped = 0;
+    int r9_ids [$];
+    set_clocks(ppm);
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+
+    // Ready patterns
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    wait_releases(500, 6000.0, "ready random");
+    ready_mode = READY_BURSTS;
+    ready_low_cycles = 400;
+    ready_high_cycles = 250;
+    wait_releases(release_total + 800, 8000.0, "ready bursts");
+    ready_mode = READY_TOGGLE;
+    wait_releases(release_total + 300, 4000.0, "ready toggling");
+
+    // R2: aligned arrivals while bursts of release reads sweep the banks
+    schedule_mode = SCHEDULE_ALIGNED;
+    ready_mode = READY_BURSTS;
+    ready_low_cycles = 300;
+    ready_high_cycles = 120;
+    wait_releases(release_total + 800, 8000.0, "R2 bursts");
+
+    // Case 5: header macro 1 cells held back on stack 3, then released into a burst
+    schedule_mode = SCHEDULE_RANDOM;
+    header_route_stack = 3;
+    ready_mode = READY_ALWAYS;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      stack_hold_until[3] = $realtime + 300.0;
+      wait_ns(450.0);
+    end
+    header_route_stack = -1;
+    quiesce("backpressure");
+    check_stack_counters("backpressure", 1'b1, 1'b0);
+    check_top_counters("backpressure", 0, 0);
+    report_high_water("backpressure", 1'b1);
+
+    // R9: cseq 16 offered as cseq 0 of the same slot is granted
+    clear_counters();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      int c = k;
+      int id;
+      open_contexts(32'(1) << c);
+      stack_hold_until[0] = $realtime + 1.0e6;
+      void'(issue_cell(c, 0, FAULT_NONE));
+      /*verilator unroll_disable*/
+      for (int q = 1; q < WINDOW; q++)
+        void'(issue_cell(c, 1 + q % 3, FAULT_NONE));
+      wait_ns(90.0);
+      id = issue_cell(c, 1 + k % 3, FAULT_NONE);
+      cell_store[id].may_be_lost = 1'b1;
+      cell_store[id].ready_time = $realtime + real'(k) * 0.75 - 4.0;
+      r9_ids.push_back(id);
+      stack_hold_until[0] = 0;
+      close_context(c);
+      wait_ns(60.0);
+    end
+    quiesce("R9");
+    foreach (r9_ids[k])
+      if (!cell_store[r9_ids[k]].released)
+        r9_dropped++;
+    $display("R9: %0d of %0d cells offered at the grant were dropped as beyond the window", r9_dropped, r9_ids.size());
+    check_top_counters("R9", r9_dropped, 0);
+  endtask
+
+  // ==========================================================================
+  // test=registers: map, access rules, interrupts, R8
+  // ==========================================================================
+  task automatic test_registers();
+    int ppm [STACKS] = '{0, 100, -100, 200};
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    logic [11:0] unmapped [$] = '{12'h00C, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h0FC,
+                                  12'h180, 12'h200, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] core_side [$] = '{REG_CTRL, REG_GAP_TIMEOUT, REG_INT_STATUS, REG_INT_MASK, REG_LOSS,
+                                   REG_WINDOW_DROP, REG_OPEN_ERROR, REG_RELEASE, REG_CTX_OPEN, REG_CTX_IDLE};
+    set_clocks(ppm);
+    gap_timeout = GAP_TIMEOUT_RESET;
+    start_up();
+
+    // Reset values
+    expect_register(REG_CTRL, 32'h3, "reset CTRL");
+    expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, "reset GAP_TIMEOUT");
+    expect_register(REG_INT_STATUS, 0, "reset INT_STATUS");
+    expect_register(REG_INT_MASK, 0, "reset INT_MASK");
+    check_top_counters("reset", 0, 0);
+    expect_register(REG_CTX_OPEN, 0, "reset CTX_OPEN");
+    expect_register(REG_CTX_IDLE, 32'hFFFF_FFFF, "reset CTX_IDLE");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++)
+        expect_register(stack_register(s, k), 0, $sformatf("reset stack %0d register %0d", s, k));
+    end
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after reset");
+
+    // Read and write
+    write_register(REG_CTRL, 32'h0);
+    read_register(REG_CTRL, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("CTRL reads %08h after writing 0", value));
+    write_register(REG_CTRL, 32'hFFFF_FFFD);
+    read_register(REG_CTRL, value);
+    if (value[1:0] != 2'b01)
+      fail($sformatf("CTRL reads %08h after writing fffffffd", value));
+    write_register(REG_CTRL, 32'h3);
+    write_register(REG_GAP_TIMEOUT, 32'hABCD_1234);
+    read_register(REG_GAP_TIMEOUT, value);
+    if (value[15:0] != 16'h1234)
+      fail($sformatf("GAP_TIMEOUT reads %08h after writing abcd1234", value));
+    write_register(REG_INT_MASK, 32'h0000_00A5);
+    read_register(REG_INT_MASK, value);
+    if (value[7:0] != 8'hA5)
+      fail($sformatf("INT_MASK reads %08h after writing a5", value));
+    write_register(REG_INT_MASK, 0);
+    configure_gap_timeout(300);
+
+    // ERROR responses: unmapped addresses and other sizes
+    foreach (unmapped[k]) begin
+      bus_transfer(1'b0, unmapped[k], '0, 3'd2, data, error);
+      if (!error)
+        fail($sformatf("read of unmapped %03h without ERROR", unmapped[k]));
+      bus_transfer(1'b1, unmapped[k], 32'h1234_5678, 3'd2, data, error);
+      if (!error)
+        fail($sformatf("write of unmapped %03h without ERROR", unmapped[k]));
+    end
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 2; size++) begin
+      bus_transfer(1'b0, REG_ID, '0, 3'(size), data, error);
+      if (!error)
+        fail($sformatf("read of ID with hsize %0d without ERROR", size));
+      bus_transfer(1'b1, REG_GAP_TIMEOUT, 32'h0000_0077, 3'(size), data, error);
+      if (!error)
+        fail($sformatf("write of GAP_TIMEOUT with hsize %0d without ERROR", size));
+    end
+    bus_transfer(1'b0, REG_CTRL, '0, 3'd3, data, error);
+    if (!error)
+      fail("read of CTRL with hsize 3 without ERROR");
+    expect_register(REG_GAP_TIMEOUT, 300, "GAP_TIMEOUT after refused writes");
+
+    // Events of each kind, counters and INT_STATUS
+    open_contexts(32'h0000_00FF);
+    void'(issue_cell(0, 0, FAULT_SEC_DATA));
+    void'(issue_cell(0, 1, FAULT_SEC_CHECK));
+    void'(issue_cell(0, 0, FAULT_NONE));
+    void'(issue_cell(1, 0, FAULT_DED));
+    void'(issue_cell(1, 1, FAULT_CRC));
+    void'(issue_cell(1, 2, FAULT_DUPLICATE));
+    void'(issue_cell(1, 3, FAULT_STALE));
+    void'(issue_cell(1, 0, FAULT_NONE));
+    void'(issue_cell(1, 1, FAULT_NONE));
+    void'(issue_cell(2, 2, FAULT_GAP));
+    void'(issue_cell(2, 2, FAULT_NONE));
+    begin
+      int id = make_cell(20, 3, 0, 0, 0);
+      cell_store[id].is_copy = 1'b1;
+      stack_queue[3].push_back(id);
+    end
+    stack_hold_until[0] = $realtime + 1.0e6;
+    void'(issue_cell(3, 0, FAULT_NONE));
+    close_context(3);
+    core_cycles(8);
+    ctx_open_drive[3] = 1'b1;
+    core_cycles(8);
+    ctx_open_drive[3] = 1'b0;
+    core_cycles(8);
+    stack_hold_until[0] = 0;
+    wait_ns(2.0 * 300 * core_period_ns + 200.0);
+    read_register(REG_INT_STATUS, value);
+    if (value[7:0] != 8'hBE)
+      fail($sformatf("INT_STATUS %02h after DED, CRC, loss, window drop, open error and stale events, expected be",
+                     value[7:0]));
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high with INT_MASK 0");
+    write_register(REG_INT_MASK, 32'h0000_0002);
+    repeat (8) @(posedge hclk);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with the DED cause set and unmasked");
+    write_register(REG_INT_STATUS, 32'h0000_0002);
+    repeat (8) @(posedge hclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after the DED cause was cleared");
+    expect_register(REG_INT_STATUS, 32'hBC, "INT_STATUS after clearing bit 1");
+    write_register(REG_INT_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_INT_STATUS, 0, "INT_STATUS after clearing all");
+    quiesce("register events");
+    check_stack_counters("register events", 1'b1, 1'b0);
+    check_top_counters("register events", 1, 1);
+    clear_counters();
+    check_stack_counters("after clearing", 1'b1, 1'b0);
+    check_top_counters("after clearing", 0, 0);
+
+    // ahb_hresetn alone: core-side registers keep their values
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_INT_MASK, 32'h5A);
+    reset_then_transfer(8, 1'b0, REG_ID, '0, data, error);
+    if (error || data !== (32'h524F_4200 | reorder_pkg::WINDOW_BANKS))
+      fail($sformatf("ID read in the first cycle after ahb_hresetn: error %0d data %08h", error, data));
+    expect_register(REG_CTRL, 32'h1, "CTRL after ahb_hresetn");
+    expect_register(REG_GAP_TIMEOUT, 300, "GAP_TIMEOUT after ahb_hresetn");
+    expect_register(REG_INT_MASK, 32'h5A, "INT_MASK after ahb_hresetn");
+    reset_then_transfer(8, 1'b1, REG_GAP_TIMEOUT, 32'h0000_0456, data, error);
+    if (error)
+      fail("write in the first cycle after ahb_hresetn got ERROR");
+    expect_register(REG_GAP_TIMEOUT, 32'h456, "GAP_TIMEOUT written in the first cycle after ahb_hresetn");
+    write_register(REG_CTRL, 32'h3);
+
+    // R8: accesses during a core reset
+    core_reset_request = 2000;
+    wait (rst_core_n === 1'b0);
+    repeat (8) @(posedge hclk);
+    expect_register(REG_ID, 32'h524F_4200 | reorder_pkg::WINDOW_BANKS, "ID during core reset");
+    foreach (core_side[k]) begin
+      bus_transfer(1'b0, core_side[k], '0, 3'd2, data, error);
+      if (!error)
+        fail($sformatf("R8: read of %03h during core reset without ERROR", core_side[k]));
+    end
+    bus_transfer(1'b1, REG_GAP_TIMEOUT, 32'h0000_0099, 3'd2, data, error);
+    if (!error)
+      fail("R8: write of GAP_TIMEOUT during core reset without ERROR");
+    bus_transfer(1'b0, stack_register(2, STK_CRC_ERROR), '0, 3'd2, data, error);
+    if (!error)
+      fail("R8: read of a stack counter during core reset without ERROR");
+    wait (rst_core_n === 1'b1);
+    skip_total = 0;
+    release_total = 0;
+    bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error);
+    if (!error && data != GAP_TIMEOUT_RESET)
+      fail($sformatf("R8: GAP_TIMEOUT read right after the core reset: %08h", data));
+    repeat (10) @(posedge hclk);
+    expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, "R8: GAP_TIMEOUT after core reset");
+    expect_register(REG_CTRL, 32'h3, "R8: CTRL after core reset");
+    configure_gap_timeout(300);
+    open_contexts(32'h0000_0003);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      void'(issue_cell(k % 2, k % 4, FAULT_NONE));
+    wait_releases(8, 1000.0, "after the core reset");
+    quiesce("registers, end");
+    check_top_counters("registers, end", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=reset_stack: each stack reset alone at the minimum length
+  // ==========================================================================
+  task automatic test_reset_stack();
+    int ppm [STACKS] = '{300, -300, 150, -150};
+    int forced = 0;
+    set_clocks(ppm);
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    wait_releases(300, 4000.0, "reset_stack, start");
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 8; position++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < STACKS; s++) begin
+        stack_reset_length[s] = 16;
+        stack_reset_position[s] = position;
+        stack_reset_misframe[s] = 1'b0;
+        stack_reset_garbage[s] = (position + s) % 2;
+        stack_reset_pending[s] = 1'b1;
+        begin
+          realtime deadline = $realtime + 500.0;
+          while (stack_reset_pending[s] && $realtime < deadline)
+            @(posedge clk_core);
+          if (stack_reset_pending[s])
+            fail($sformatf("stack %0d reset at position %0d never started", s, position));
+        end
+        wait_ns(40.0);
+      end
+    end
+    wait_releases(release_total + 600, 6000.0, "reset_stack, after");
+    quiesce("reset_stack");
+    forced = u_stack0.forced_cells + u_stack1.forced_cells + u_stack2.forced_cells + u_stack3.forced_cells;
+    $display("reset_stack: %0d cells offered in the first cycle after a stack reset", forced);
+    if (forced < 24)
+      fail("reset_stack: too few cells offered in the first cycle after a reset");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      expect_register(stack_register(s, STK_CRC_ERROR), 0, $sformatf("reset_stack: stack %0d CRC_ERROR", s));
+      expect_register(stack_register(s, STK_DED_ERROR), 0, $sformatf("reset_stack: stack %0d DED_ERROR", s));
+      expect_register(stack_register(s, STK_STALE_DROP), 0, $sformatf("reset_stack: stack %0d STALE_DROP (replay)", s));
+      expect_register(stack_register(s, STK_OVERFLOW_DROP), 0, $sformatf("reset_stack: stack %0d OVERFLOW_DROP", s));
+      expect_register(stack_register(s, STK_REALIGN), 0, $sformatf("reset_stack: stack %0d REALIGN", s));
+    end
+    check_top_counters("reset_stack", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=reset_core: core reset alone in mid-traffic (case 2)
+  // ==========================================================================
+  task automatic core_reset_in_traffic(string what, logic [31:0] open_after);
+    logic [31:0] data;
+    bit error;
+    schedule_enable = 1'b0;
+    ctx_open_after_reset = open_after;
+    core_reset_request = 2000;
+    wait (rst_core_n === 1'b0);
+    repeat (4) @(posedge hclk);
+    expect_register(REG_ID, 32'h524F_4200 | reorder_pkg::WINDOW_BANKS, {what, ": ID during core reset"});
+    bus_transfer(1'b0, REG_RELEASE, '0, 3'd2, data, error);
+    if (!error)
+      fail({what, ": RELEASE_COUNT read during core reset without ERROR"});
+    bus_transfer(1'b1, REG_CTRL, 32'h0, 3'd2, data, error);
+    if (!error)
+      fail({what, ": CTRL write during core reset without ERROR"});
+    wait (rst_core_n === 1'b1);
+    skip_total = 0;
+    release_total = 0;
+    @(posedge clk_core);
+    schedule_enable = 1'b1;
+    core_cycles(20);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (open_after[c] && ctx_idle[c] !== 1'b0)
+        fail($sformatf("%s: context %0d opened in the first cycle after the core reset is idle", what, c));
+    repeat (6) @(posedge hclk);
+    expect_register(REG_CTRL, 32'h3, {what, ": CTRL after core reset"});
+    expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, {what, ": GAP_TIMEOUT after core reset"});
+    expect_register(REG_LOSS, 0, {what, ": LOSS_COUNT after core reset"});
+    expect_register(REG_WINDOW_DROP, 0, {what, ": WINDOW_DROP_COUNT after core reset"});
+    configure_gap_timeout(1024);
+  endtask
+
+  task automatic test_reset_core();
+    int ppm [STACKS] = '{-300, 300, 0, 100};
+    set_clocks(ppm);
+    start_up();
+    open_contexts('1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    wait_releases(600, 4000.0, "reset_core, count_before");
+    core_reset_in_traffic("reset_core", 32'hF0F0_F0F0);
+    wait_releases(800, 6000.0, "reset_core, after");
+    quiesce("reset_core");
+    check_stack_counters("reset_core", 1'b1, 1'b0);
+    check_top_counters("reset_core", 0, 0);
+    check_context_registers("reset_core");
+  endtask
+
+  // ==========================================================================
+  // test=reset_all: all resets together, and resets in each cycle of a crossing
+  // ==========================================================================
+  task automatic test_reset_all();
+    int ppm [STACKS] = '{300, 0, -300, 200};
+    logic [31:0] data;
+    bit error;
+    int crossing_cycles;
+    set_clocks(ppm);
+    start_up();
+    open_contexts(32'(random32()) | 32'h1);
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_enable = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_ns(real'(random_range(300, 1500)));
+
+    // Every reset at once, each at its minimum length
+    schedule_enable = 1'b0;
+    ctx_open_after_reset = 32'(random32()) | 32'h2;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      stack_reset_length[s] = 16;
+      stack_reset_position[s] = -1;
+      stack_reset_misframe[s] = 1'b0;
+      stack_reset_garbage[s] = 1'b1;
+      stack_reset_pending[s] = 1'b1;
+    end
+    core_reset_request = 2000;
+    reset_then_transfer(8, 1'b0, REG_ID, '0, data, error);
+    if (error || data !== (32'h524F_4200 | reorder_pkg::WINDOW_BANKS))
+      fail($sformatf("ID read in the first cycle after ahb_hresetn: error %0d data %08h", error, data));
+    bus_transfer(1'b0, REG_LOSS, '0, 3'd2, data, error);
+    if (!error)
+      fail("LOSS_COUNT read with the core still in reset without ERROR");
+    wait (rst_core_n === 1'b1);
+    ready_mode = READY_ALWAYS;
+    skip_total = 0;
+    release_total = 0;
+    @(posedge clk_core);
+    schedule_enable = 1'b1;
+    repeat (6) @(posedge hclk);
+    check_top_counters("all resets", 0, 0);
+    expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, "GAP_TIMEOUT after all resets");
+    configure_gap_timeout(1024);
+    wait_releases(300, 4000.0, "after all resets");
+
+    // ahb_hresetn in each cycle of a crossing to the core
+    bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error);
+    crossing_cycles = bus_cycles;
+    $display("a core-side read takes %0d hclk cycles", crossing_cycles);
+    /*verilator unroll_disable*/
+    for (int k = 0; k <= crossing_cycles + 1; k++) begin
+      bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error, k, 1'b0);
+      bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error);
+      if (error || data !== 1024)
+        fail($sformatf("read after ahb_hresetn in cycle %0d of a crossing: error %0d data %08h", k, error, data));
+      bus_transfer(1'b1, REG_GAP_TIMEOUT, 32'(1024 + k), 3'd2, data, error, k, 1'b0);
+      bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error);
+      if (error || (data !== 1024 && data !== 1024 + k))
+        fail($sformatf("GAP_TIMEOUT %08h after ahb_hresetn in cycle %0d of its write", data, k));
+      configure_gap_timeout(1024);
+    end
+
+    // rst_core_n in each cycle of a crossing from hclk
+    /*verilator unroll_disable*/
+    for (int k = 0; k < crossing_cycles; k++) begin
+      schedule_enable = 1'b0;
+      ctx_open_after_reset = '1;
+      bus_transfer(1'b1, REG_GAP_TIMEOUT, 32'h0000_0555, 3'd2, data, error, k, 1'b1);
+      wait (rst_core_n === 1'b0);
+      wait (rst_core_n === 1'b1);
+      skip_total = 0;
+      release_total = 0;
+      @(posedge clk_core);
+      schedule_enable = 1'b1;
+      repeat (6) @(posedge hclk);
+      expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, $sformatf("GAP_TIMEOUT after a core reset in cycle %0d of its write", k));
+      check_top_counters($sformatf("core reset in cycle %0d", k), 0, 0);
+      configure_gap_timeout(1024);
+      wait_releases(100, 3000.0, "after a core reset in a crossing");
+    end
+
+    // A stack reset at each cycle of a cell on one stack
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 8; position++) begin
+      stack_reset_length[2] = 16;
+      stack_reset_position[2] = position;
+      stack_reset_garbage[2] = 1'b1;
+      stack_reset_pending[2] = 1'b1;
+      wait (!stack_reset_pending[2]);
+      wait_ns(40.0);
+    end
+    wait_releases(release_total + 300, 4000.0, "after stack resets");
+    quiesce("reset_all");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      expect_register(stack_register(s, STK_CRC_ERROR), 0, $sformatf("reset_all: stack %0d CRC_ERROR", s));
+      expect_register(stack_register(s, STK_STALE_DROP), 0, $sformatf("reset_all: stack %0d STALE_DROP", s));
+    end
+    check_top_counters("reset_all", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=latency: uncontended cell, last beat at the pin to egress_valid
+  // ==========================================================================
+  task automatic test_latency();
+    int ppm [STACKS] = '{0, 100, -100, 300};
+    real worst_ns = 0.0;
+    real best_ns = 1.0e9;
+    real sum_ns = 0.0;
+    int worst_edges = 0;
+    int best_edges = 1000;
+    int samples = 0;
+    set_clocks(ppm);
+    start_up();
+    open_contexts(32'h0000_00FF);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++) begin
+      int c = k % 8;
+      int s = k % STACKS;
+      int id = issue_cell(c, s, FAULT_NONE);
+      int count_before = release_total;
+      realtime launch;
+      real latency;
+      int edges;
+      real stack_period = stack_period_ns[s];
+      cell_store[id].ready_time = $realtime + real'(random_range(0, 1000)) / 1000.0;
+      wait_releases(count_before + 1, 500.0, "latency cell");
+      if (!cell_store[id].released)
+        continue;
+      launch = last_release_time - core_period_ns;
+      latency = launch - cell_store[id].last_beat_time;
+      edges = int'($ceil((launch - cell_store[id].last_beat_time - stack_period) / core_period_ns - 1.0e-6));
+      samples++;
+      sum_ns += latency;
+      if (latency > worst_ns)
+        worst_ns = latency;
+      if (latency < best_ns)
+        best_ns = latency;
+      if (edges > worst_edges)
+        worst_edges = edges;
+      if (edges < best_edges)
+        best_edges = edges;
+      wait_ns(real'(random_range(20, 40)));
+    end
+    if (samples == 0) begin
+      fail("latency: no cell released");
+      return;
+    end
+    $display("FIGURE latency_ns_max %0.3f", worst_ns);
+    $display("FIGURE latency_ns_min %0.3f", best_ns);
+    $display("FIGURE latency_ns_mean %0.3f", sum_ns / samples);
+    $display("FIGURE latency_core_cycles_max %0d", worst_edges);
+    $display("FIGURE latency_core_cycles_min %0d", best_edges);
+    // Two stack edges, then 13 core edges to the window write and 7 from head-ready to the pin, with
+    // one more edge allowed where presence is set after the write
+    // Pin to bank write is at most 14 core edges, presence and head-ready
+    // follow two edges after the bank write, and head-ready to the pin is 7
+    if (worst_edges > 23)
+      fail($sformatf("latency: %0d core edges after the second stack edge, at most 23 allowed", worst_edges));
+    quiesce("latency");
+    check_top_counters("latency", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : watchdog
+    wait (clocks_configured);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : run
+    real period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period))
+      core_period_ns = period;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(random32());
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload":     test_workload();
+      "ppm":          test_ppm();
+      "aligned":      test_aligned();
+      "errors":       test_errors();
+      "contexts":     test_contexts();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "reset_stack":  test_reset_stack();
+      "reset_core":   test_reset_core();
+      "reset_all":    test_reset_all();
+      "latency":      test_latency();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
