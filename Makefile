@@ -38,6 +38,15 @@ SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)
 PLACE_INPUTS     = $(DESIGN_DIR)/scan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/place.tcl \
                    $(wildcard tools/hooks/place*.tcl)
 ABSTRACT_INPUTS  = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON)
+CTS_INPUTS       = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/cts.tcl
+ROUTE_INPUTS     = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/route.tcl \
+                   $(wildcard tools/hooks/route*.tcl)
+FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/final.tcl
+ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
+                   $(LAYOUT_COMMON) $(LEVEL_DIR)/eco.tcl
+GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py
+VIEWS_INPUTS     = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
+                   $(VIEW_SDC_FILE) $(LAYOUT_COMMON)
 
 STAMP = $(PYTHON) $(FLOW_LIB)/stamp.py
 
@@ -48,7 +57,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check \
-        clean FORCE
+        cts route final gds views eco clean FORCE
 
 all: abstract-early abstract image flow-check
 
@@ -59,6 +68,12 @@ scan:           $(DESIGN_DIR)/scan/done
 place:          $(DESIGN_DIR)/place/done
 abstract:       $(DESIGN_DIR)/abstract/done
 abstract-early: $(DESIGN_DIR)/abstract/early/done
+cts:            $(DESIGN_DIR)/cts/done
+route:          $(DESIGN_DIR)/route/done
+final:          $(DESIGN_DIR)/final/done
+gds:            $(DESIGN_DIR)/gds/done
+views:          $(DESIGN_DIR)/views/done
+eco:            $(DESIGN_DIR)/eco/done
 
 $(DESIGN_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -70,6 +85,12 @@ INPUTS_pdn       = $(PDN_INPUTS)
 INPUTS_scan      = $(SCAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_abstract  = $(ABSTRACT_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_final     = $(FINAL_INPUTS)
+INPUTS_gds       = $(GDS_INPUTS)
+INPUTS_views     = $(VIEWS_INPUTS)
+INPUTS_eco       = $(ECO_INPUTS)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -95,6 +116,44 @@ $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,scan,pdn))
 $(eval $(call layout_stage,place,scan))
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,final,route))
+
+# Timing repair on the routed database, run only when sign-off asks for it
+$(eval $(call layout_stage,eco,final))
+
+# ---------------------------------------------------------------------------
+# GDS of the final layout
+# ---------------------------------------------------------------------------
+# The cells' layouts replace their LEF views. The register files have no
+# layout in the platform, so their cells stay empty.
+KLAYOUT         ?= klayout
+GDS_ALLOW_EMPTY ?= fake.*
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(MACRO_GDS)
+
+$(DESIGN_DIR)/gds/inputs.sha: | $(DESIGN_DIR)/final/done
+$(DESIGN_DIR)/gds/done: $(DESIGN_DIR)/gds/inputs.sha
+	$(TIMED) $(KLAYOUT) -zz -r $(FLOW_LIB)/gds_merge.py -rd design=$(DESIGN) \
+	  -rd def_file=$(DESIGN_DIR)/final/$(DESIGN).def -rd out_file=$(DESIGN_DIR)/final/$(DESIGN).gds \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(@D)/gds.log 2>&1
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Views of the routed partition for the level above, one session per corner
+# ---------------------------------------------------------------------------
+# Written into the final folder, beside the layout they come from
+VIEW_CORNERS ?= SS FF TT
+
+$(DESIGN_DIR)/views/inputs.sha: | $(DESIGN_DIR)/final/done
+$(DESIGN_DIR)/views/done: $(DESIGN_DIR)/views/inputs.sha
+	$(foreach corner,$(VIEW_CORNERS),STAGE_DIR=$(DESIGN_DIR)/final VIEW_LOG_DIR=$(@D) CORNER=$(corner) \
+	  /usr/bin/time -o $(@D)/runtime_$(corner).txt -f '%e s wall, %M kB peak' \
+	  $(LAYOUT_RUN) $(FLOW_LIB)/views.tcl > $(@D)/views_$(corner).log 2>&1 &&) true
+	@touch $@
 
 # ---------------------------------------------------------------------------
 # Abstract for the level above, one session per corner
@@ -128,6 +187,11 @@ flow-check: $(DESIGN_DIR)/place/done
 	STAGE_DIR=$(DESIGN_DIR)/place $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
 check: flow-check
+
+# ---------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ---------------------------------------------------------------------------
+include tools/equivalence.mk
 
 clean:
 	rm -rf $(DESIGN_DIR)
