@@ -69,6 +69,20 @@ load_ff   = 5.0
 # Macros
 # ----------------------------------------------------------------------------
 # Elastic buffer, three side by side
+# Window and header macros of the top, which the top's bench instantiates
+# around the partition
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
 [[macro]]
 name  = "fakeregfile_64x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
@@ -100,8 +114,8 @@ reason   = "overflow drops and realign requests cross as toggles"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_buffer_read.core_running*"]
-reason = "core side running state, which holds the write side while either reset is low"
+from   = ["u_buffer_read.core_alive*", "u_buffer_read.u_stack_up.second_stage*"]
+reason = "the registered core reset and the core side's acknowledge of a stack reset, which hold and release the write side's pointers"
 
 [[crossing]]
 scheme   = "synchroniser"
