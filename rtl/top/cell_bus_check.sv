@@ -15,26 +15,38 @@ module cell_bus_check
 );
 
   descriptor_t           arriving;
-  descriptor_t           descriptor;
+  logic [CONTEXTS-1:0]   context_hit;
   logic                  active;
   logic [EPOCH_BITS-1:0] epoch;
   logic [CSEQ_BITS-1:0]  head_seen;
-  logic [CSEQ_BITS-1:0]  offset;
+  logic                  in_window;
 
   assign arriving = cell_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
 
-  // Context state is taken with the first transfer and compared during the second.
-  // A head that moves in between is caught by the check at retire.
-  always_ff @(posedge clk) begin
-    if (cell_valid && !cell_last) begin
-      descriptor <= arriving;
-      active     <= ctx_active[arriving.context_id];
-      epoch      <= ctx_epoch[arriving.context_id];
-      head_seen  <= head[arriving.context_id];
+  // Context state picked by a decoded select, so the late bus bits see an AND-OR tree
+  assign context_hit = CONTEXTS'(1) << arriving.context_id;
+
+  always_comb begin
+    active    = 1'b0;
+    epoch     = '0;
+    head_seen = '0;
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      active    = active | (context_hit[context_index] & ctx_active[context_index]);
+      epoch     = epoch | ({EPOCH_BITS{context_hit[context_index]}} & ctx_epoch[context_index]);
+      head_seen = head_seen | ({CSEQ_BITS{context_hit[context_index]}} & head[context_index]);
     end
   end
 
-  assign offset = descriptor.cseq - head_seen;
-  assign pass   = active && (epoch == descriptor.epoch) && (offset < CSEQ_BITS'(WINDOW_DEPTH));
+  // cseq - head < 16 (mod 64)
+  assign in_window = (head_seen[3:0] <= arriving.cseq[3:0]) ? (head_seen[5:4] == arriving.cseq[5:4])
+                                                            : (head_seen[5:4] == arriving.cseq[5:4] - 2'd1);
+
+  // The check is made on the context state at the first transfer, and its result is
+  // held for the second. A head that moves in between is caught by the check at retire.
+  always_ff @(posedge clk) begin
+    if (cell_valid && !cell_last) begin
+      pass <= active && (epoch == arriving.epoch) && in_window;
+    end
+  end
 
 endmodule

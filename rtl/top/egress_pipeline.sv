@@ -21,7 +21,7 @@ module egress_pipeline
 
   localparam int GROUP_BANKS = 4;
   localparam int GROUPS      = WINDOW_BANKS / GROUP_BANKS;
-  localparam int CHUNKS      = 4;
+  localparam int CHUNKS      = 8;
   localparam int CHUNK_BITS  = DATA_BITS / CHUNKS;
 
   // --------------------------------------------------------------------------
@@ -84,15 +84,15 @@ module egress_pipeline
   logic [GROUPS-1:0][CHUNKS-1:0][CRC_BITS-1:0] group_crc;
   logic [GROUPS-1:0]                          group_clock;
 
+  // A bank's read register is zero outside its valid cycle, so the banks are ORed
+  // without a select and the valid bits only enable the register.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_comb begin
       group_valid_next[group] = 1'b0;
       group_data_next[group]  = '0;
       for (int member = 0; member < GROUP_BANKS; member++) begin
-        if (bank_valid[group * GROUP_BANKS + member]) begin
-          group_valid_next[group] = 1'b1;
-          group_data_next[group]  = group_data_next[group] | bank_data[group * GROUP_BANKS + member];
-        end
+        group_valid_next[group] = group_valid_next[group] | bank_valid[group * GROUP_BANKS + member];
+        group_data_next[group]  = group_data_next[group] | bank_data[group * GROUP_BANKS + member];
       end
     end
 

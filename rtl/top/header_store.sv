@@ -10,10 +10,12 @@ module header_store
   input  logic                                    rst_n,
   input  logic                                    scan_en,
 
-  // Write queue, one entry per pending landing entry of the banks served
-  input  logic [SOURCES-1:0]                      pending,
-  input  logic [SOURCES-1:0][DESCRIPTOR_BITS-1:0] descriptor,
-  output logic [SOURCES-1:0]                      written,
+  // Write queue: the pending header of each bank served, and its landing descriptors
+  input  logic [SOURCES-1:0]                           pending,
+  input  logic [SOURCES-1:0]                           pending_entry,
+  input  logic [SOURCES-1:0][1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
+  input  logic [SOURCES-1:0][1:0]                      landing_loaded,
+  output logic [SOURCES-1:0]                           written,
 
   // Release read, and the release granted at the last edge
   input  logic                                    read_valid,
@@ -27,11 +29,10 @@ module header_store
   output logic [DESCRIPTOR_BITS-1:0]              read_data
 );
 
-  logic [SOURCES-1:0]         eligible;
   logic [SOURCES-1:0]         grant;
   logic [SOURCES-1:0]         next_mask;
   logic [SOURCES-1:0]         priority_mask;
-  logic                       any_eligible;
+  logic                       any_pending;
   logic                       write;
   descriptor_t                write_descriptor;
   logic [7:0]                 write_row;
@@ -39,36 +40,64 @@ module header_store
   logic                       read_done;
   logic                       read_clock;
 
-  // A header that matches a granted release not yet read waits
-  for (genvar source = 0; source < SOURCES; source++) begin : g_eligible
-    descriptor_t source_descriptor;
+  // Local copies of the landing descriptors, loaded one edge after the bank's own
+  // registers. They keep the wide header data off the wires across the die in the
+  // cycle of the write.
+  descriptor_t [SOURCES-1:0][1:0] copy;
+  descriptor_t [SOURCES-1:0]      descriptor;
+  logic [SOURCES-1:0][1:0]        copy_clock;
+  logic [SOURCES-1:0][1:0]        copy_held;
+  logic [SOURCES-1:0]             source_held;
 
-    assign source_descriptor = descriptor[source];
-    assign eligible[source]  = pending[source]
-                            && !(hold_valid
-                                 && (source_descriptor.context_id == hold_context)
-                                 && (source_descriptor.cseq[3:0] == hold_slot));
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (landing_loaded[source][entry]),
+        .scan_en   (scan_en),
+        .gated_clk (copy_clock[source][entry])
+      );
+
+      descriptor_t copy_store;
+
+      always_ff @(posedge copy_clock[source][entry]) begin
+        copy_store <= landing_descriptor[source][entry];
+      end
+
+      assign copy[source][entry] = copy_store;
+
+      // A header that matches a granted release not yet read waits
+      assign copy_held[source][entry] = hold_valid
+                                     && (copy[source][entry].context_id == hold_context)
+                                     && (copy[source][entry].cseq[3:0] == hold_slot);
+    end
+
+    assign descriptor[source]  = copy[source][pending_entry[source]];
+    assign source_held[source] = copy_held[source][pending_entry[source]];
   end
 
+  // The pick looks at the pending headers only, so that the data select does not wait
+  // for the hold compare. A picked header that matches a granted release not yet read
+  // waits, and the queue waits with it for that cycle.
   round_robin_pick #(
     .WIDTH (SOURCES)
   ) u_pick (
-    .request       (eligible),
+    .request       (pending),
     .priority_mask (priority_mask),
     .grant         (grant),
-    .any_request   (any_eligible),
+    .any_request   (any_pending),
     .next_mask     (next_mask)
   );
 
   // A release read always wins the macro
-  assign write   = any_eligible && !read_valid;
+  assign write   = any_pending && !read_valid && !(|(grant & source_held));
   assign written = write ? grant : '0;
 
   always_comb begin
     write_descriptor = '0;
     for (int source = 0; source < SOURCES; source++) begin
       if (grant[source]) begin
-        write_descriptor = write_descriptor | descriptor_t'(descriptor[source]);
+        write_descriptor = write_descriptor | descriptor[source];
       end
     end
   end

@@ -46,7 +46,7 @@ module pull_scheduler
                                       && credit_ok[bank];
     end
 
-    round_robin_pick #(
+    decoded_pick #(
       .WIDTH (STACKS)
     ) u_bank_pick (
       .request       (bank_request[bank]),
@@ -63,7 +63,7 @@ module pull_scheduler
       assign stack_request[stack][bank] = bank_offer[bank][stack];
     end
 
-    round_robin_pick #(
+    decoded_pick #(
       .WIDTH (WINDOW_BANKS)
     ) u_stack_pick (
       .request       (stack_request[stack]),
@@ -120,7 +120,16 @@ module pull_scheduler
     end
   end
 
-  // Credits count the free landing entries of each bank
+  // Credits count the free landing entries of each bank. Both outcomes of the pick are
+  // prepared from registers, so the late pull result only selects.
+  logic [WINDOW_BANKS-1:0][1:0] credits_kept;
+  logic [WINDOW_BANKS-1:0][1:0] credits_taken;
+
+  for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_credit
+    assign credits_kept[bank]  = credits[bank] + credit_return[bank];
+    assign credits_taken[bank] = credits_kept[bank] - 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
@@ -129,8 +138,8 @@ module pull_scheduler
       credit_ok <= '1;
     end else begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
-        credits[bank]   <= credits[bank] - 2'(bank_pulled[bank]) + credit_return[bank];
-        credit_ok[bank] <= (credits[bank] - 2'(bank_pulled[bank]) + credit_return[bank]) != 2'd0;
+        credits[bank]   <= bank_pulled[bank] ? credits_taken[bank] : credits_kept[bank];
+        credit_ok[bank] <= bank_pulled[bank] ? (credits_taken[bank] != 2'd0) : (credits_kept[bank] != 2'd0);
       end
     end
   end

@@ -64,6 +64,10 @@ module release_arbiter
 
   slots_t [CONTEXTS-1:0]  presence;
   logic [CONTEXTS-1:0]    head_ready;
+
+  // The loop keeps its own head pointers. The window checks across the die read a
+  // copy, loaded alike, so that their wires do not load the loop's registers.
+  logic [CONTEXTS-1:0][CSEQ_BITS-1:0] head_state;
   logic [CONTEXTS-1:0]    skip_ok;
   logic [CONTEXTS-1:0]    priority_mask;
   logic [CREDIT_BITS-1:0] credits;
@@ -93,7 +97,7 @@ module release_arbiter
       assign presence_set[context_index][slot] = retire_valid[BANK] && (retire_row[BANK] == ROW_BITS'(ROW));
     end
 
-    assign head_slot[context_index] = slots_t'(1) << head[context_index][3:0];
+    assign head_slot[context_index] = slots_t'(1) << head_state[context_index][3:0];
 
     // A cell that retires in the cycle after its context skipped past it is behind the head
     assign set_allowed[context_index] = {WINDOW_DEPTH{ctx_active[context_index]}}
@@ -138,8 +142,9 @@ module release_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-        presence[context_index] <= '0;
-        head[context_index]     <= '0;
+        presence[context_index]   <= '0;
+        head_state[context_index] <= '0;
+        head[context_index]       <= '0;
       end
       head_ready      <= '0;
       skip_ok         <= '0;
@@ -151,11 +156,13 @@ module release_arbiter
     end else begin
       for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
         if (open_now[context_index]) begin
-          presence[context_index] <= '0;
-          head[context_index]     <= '0;
+          presence[context_index]   <= '0;
+          head_state[context_index] <= '0;
+          head[context_index]       <= '0;
         end else if (grant[context_index]) begin
-          presence[context_index] <= occupied[context_index] & ~head_slot[context_index];
-          head[context_index]     <= head[context_index] + 1'b1;
+          presence[context_index]   <= occupied[context_index] & ~head_slot[context_index];
+          head_state[context_index] <= head_state[context_index] + 1'b1;
+          head[context_index]       <= head_state[context_index] + 1'b1;
         end else begin
           presence[context_index] <= occupied[context_index];
         end
@@ -179,7 +186,7 @@ module release_arbiter
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
       if (grant[context_index]) begin
         grant_context = grant_context | CONTEXT_BITS'(context_index);
-        grant_cseq    = grant_cseq | head[context_index];
+        grant_cseq    = grant_cseq | head_state[context_index];
       end
     end
   end

@@ -290,12 +290,30 @@ module reorder_buffer
     .bank_pull_source (bank_pull_source)
   );
 
+  // A partition's bus reaches banks up to the far side of the die, so it passes one
+  // register on the way. This takes the write path's spare cycle.
+  logic [STACKS-1:0]                    bus_valid;
+  logic [STACKS-1:0]                    bus_last;
+  logic [STACKS-1:0][CELL_BUS_BITS-1:0] bus_payload;
+
   for (genvar stack = 0; stack < STACKS; stack++) begin : g_bus
-    cell_bus_check u_check (
+    cell_bus_register u_register (
       .clk          (clk_core),
+      .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .cell_valid   (cell_valid[stack]),
       .cell_last    (cell_last[stack]),
       .cell_payload (cell_payload[stack]),
+      .bus_valid    (bus_valid[stack]),
+      .bus_last     (bus_last[stack]),
+      .bus_payload  (bus_payload[stack])
+    );
+
+    cell_bus_check u_check (
+      .clk          (clk_core),
+      .cell_valid   (bus_valid[stack]),
+      .cell_last    (bus_last[stack]),
+      .cell_payload (bus_payload[stack]),
       .ctx_active   (ctx_active),
       .ctx_epoch    (ctx_epoch),
       .head         (head),
@@ -314,9 +332,11 @@ module reorder_buffer
   logic [ROW_BITS-1:0]                         read_row;
   logic [HEADER_MACROS-1:0]                    header_read;
   logic [7:0]                                  header_row;
-  logic [WINDOW_BANKS-1:0]                     header_pending;
-  logic [WINDOW_BANKS-1:0][DESCRIPTOR_BITS-1:0] header_descriptor;
-  logic [WINDOW_BANKS-1:0]                     header_written;
+  logic [WINDOW_BANKS-1:0]                          header_pending;
+  logic [WINDOW_BANKS-1:0]                          header_entry;
+  logic [WINDOW_BANKS-1:0][1:0][DESCRIPTOR_BITS-1:0] landing_descriptor;
+  logic [WINDOW_BANKS-1:0][1:0]                     landing_loaded;
+  logic [WINDOW_BANKS-1:0]                          header_written;
   logic [WINDOW_BANKS-1:0]                     retire_valid;
   logic [WINDOW_BANKS-1:0][ROW_BITS-1:0]       retire_row;
   logic [WINDOW_BANKS-1:0][1:0]                window_drop;
@@ -330,63 +350,71 @@ module reorder_buffer
       .BANK     (bank),
       .ROW_BITS (ROW_BITS)
     ) u_bank (
-      .clk               (clk_core),
-      .rst_n             (core_reset_n),
-      .scan_en           (scan_en),
-      .pull_valid        (bank_pull_valid[bank]),
-      .pull_source       (bank_pull_source[bank]),
-      .cell_valid        (cell_valid),
-      .cell_last         (cell_last),
-      .cell_payload      (cell_payload),
-      .cell_pass         (cell_pass),
-      .read_valid        (read_bank[bank]),
-      .read_row          (read_row),
-      .hold_valid        (hold_valid),
-      .hold_context      (hold_context),
-      .hold_slot         (hold_slot),
-      .ctx_active        (ctx_active),
-      .ctx_epoch         (ctx_epoch),
-      .head              (head),
-      .header_pending    (header_pending[bank]),
-      .header_descriptor (header_descriptor[bank]),
-      .header_written    (header_written[bank]),
-      .retire_valid      (retire_valid[bank]),
-      .retire_row        (retire_row[bank]),
-      .credit_return     (credit_return[bank]),
-      .window_drop       (window_drop[bank]),
-      .read_data_valid   (bank_data_valid[bank]),
-      .read_data         (bank_data[bank])
+      .clk                (clk_core),
+      .rst_n              (core_reset_n),
+      .scan_en            (scan_en),
+      .pull_valid         (bank_pull_valid[bank]),
+      .pull_source        (bank_pull_source[bank]),
+      .cell_valid         (bus_valid),
+      .cell_last          (bus_last),
+      .cell_payload       (bus_payload),
+      .cell_pass          (cell_pass),
+      .read_valid         (read_bank[bank]),
+      .read_row           (read_row),
+      .hold_valid         (hold_valid),
+      .hold_context       (hold_context),
+      .hold_slot          (hold_slot),
+      .ctx_active         (ctx_active),
+      .ctx_epoch          (ctx_epoch),
+      .head               (head),
+      .header_pending     (header_pending[bank]),
+      .header_entry       (header_entry[bank]),
+      .landing_descriptor (landing_descriptor[bank]),
+      .landing_loaded     (landing_loaded[bank]),
+      .header_written     (header_written[bank]),
+      .retire_valid       (retire_valid[bank]),
+      .retire_row         (retire_row[bank]),
+      .credit_return      (credit_return[bank]),
+      .window_drop        (window_drop[bank]),
+      .read_data_valid    (bank_data_valid[bank]),
+      .read_data          (bank_data[bank])
     );
   end
 
   // Header macro m serves the banks whose lowest bit is m
   for (genvar macro = 0; macro < HEADER_MACROS; macro++) begin : g_header
-    logic [BANKS_PER_HEADER-1:0]                      pending;
-    logic [BANKS_PER_HEADER-1:0][DESCRIPTOR_BITS-1:0] descriptor;
-    logic [BANKS_PER_HEADER-1:0]                      written;
+    logic [BANKS_PER_HEADER-1:0]                           pending;
+    logic [BANKS_PER_HEADER-1:0]                           pending_entry;
+    logic [BANKS_PER_HEADER-1:0][1:0][DESCRIPTOR_BITS-1:0] descriptor;
+    logic [BANKS_PER_HEADER-1:0][1:0]                      loaded;
+    logic [BANKS_PER_HEADER-1:0]                           written;
 
     for (genvar member = 0; member < BANKS_PER_HEADER; member++) begin : g_member
-      assign pending[member]    = header_pending[member * HEADER_MACROS + macro];
-      assign descriptor[member] = header_descriptor[member * HEADER_MACROS + macro];
+      assign pending[member]       = header_pending[member * HEADER_MACROS + macro];
+      assign pending_entry[member] = header_entry[member * HEADER_MACROS + macro];
+      assign descriptor[member]    = landing_descriptor[member * HEADER_MACROS + macro];
+      assign loaded[member]        = landing_loaded[member * HEADER_MACROS + macro];
       assign header_written[member * HEADER_MACROS + macro] = written[member];
     end
 
     header_store #(
       .SOURCES (BANKS_PER_HEADER)
     ) u_header (
-      .clk             (clk_core),
-      .rst_n           (core_reset_n),
-      .scan_en         (scan_en),
-      .pending         (pending),
-      .descriptor      (descriptor),
-      .written         (written),
-      .read_valid      (header_read[macro]),
-      .read_row        (header_row),
-      .hold_valid      (hold_valid),
-      .hold_context    (hold_context),
-      .hold_slot       (hold_slot),
-      .read_data_valid (header_data_valid[macro]),
-      .read_data       (header_data[macro])
+      .clk                (clk_core),
+      .rst_n              (core_reset_n),
+      .scan_en            (scan_en),
+      .pending            (pending),
+      .pending_entry      (pending_entry),
+      .landing_descriptor (descriptor),
+      .landing_loaded     (loaded),
+      .written            (written),
+      .read_valid         (header_read[macro]),
+      .read_row           (header_row),
+      .hold_valid         (hold_valid),
+      .hold_context       (hold_context),
+      .hold_slot          (hold_slot),
+      .read_data_valid    (header_data_valid[macro]),
+      .read_data          (header_data[macro])
     );
   end
 

@@ -33,9 +33,11 @@ module window_bank
   input  logic [CONTEXTS-1:0][EPOCH_BITS-1:0]   ctx_epoch,
   input  logic [CONTEXTS-1:0][CSEQ_BITS-1:0]    head,
 
-  // Header write queue
+  // Header write queue, with the landing descriptors for the copies at the header macro
   output logic                                  header_pending,
-  output logic [DESCRIPTOR_BITS-1:0]            header_descriptor,
+  output logic                                  header_entry,
+  output logic [1:0][DESCRIPTOR_BITS-1:0]       landing_descriptor,
+  output logic [1:0]                            landing_loaded,
   input  logic                                  header_written,
 
   // Retire
@@ -66,12 +68,15 @@ module window_bank
   // --------------------------------------------------------------------------
 
   // Sources of the pulled cells, oldest first. The source at the head is kept one-hot
-  // in a register of its own because it selects all the bus bits.
+  // in a register of its own because it selects all the bus bits, and a copy of that
+  // register selects the bus bits for the straight write.
   logic [1:0][1:0]   source_queue;
   logic              source_write;
   logic              source_read;
   logic [1:0]        source_count;
   logic [STACKS-1:0] source_select;
+  logic [STACKS-1:0] source_select_next;
+  logic [STACKS-1:0] straight_select;
   logic [1:0]        source_count_next;
   logic              source_read_next;
 
@@ -111,25 +116,32 @@ module window_bank
   assign source_count_next = source_count + 2'(pull_valid) - 2'(second_transfer);
   assign source_read_next  = source_read ^ second_transfer;
 
+  always_comb begin
+    source_select_next = source_select;
+    if (source_count_next == 2'd0) begin
+      source_select_next = '0;
+    end else if (source_count == 2'd0 || (source_count == 2'd1 && second_transfer)) begin
+      source_select_next = STACKS'(1) << pull_source;
+    end else if (second_transfer) begin
+      source_select_next = STACKS'(1) << source_queue[source_read_next];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source_write  <= 1'b0;
-      source_read   <= 1'b0;
-      source_count  <= '0;
-      source_select <= '0;
+      source_write    <= 1'b0;
+      source_read     <= 1'b0;
+      source_count    <= '0;
+      source_select   <= '0;
+      straight_select <= '0;
     end else begin
       if (pull_valid) begin
         source_write <= !source_write;
       end
-      source_read  <= source_read_next;
-      source_count <= source_count_next;
-      if (source_count_next == 2'd0) begin
-        source_select <= '0;
-      end else if (source_count == 2'd0 || (source_count == 2'd1 && second_transfer)) begin
-        source_select <= STACKS'(1) << pull_source;
-      end else if (second_transfer) begin
-        source_select <= STACKS'(1) << source_queue[source_read_next];
-      end
+      source_read     <= source_read_next;
+      source_count    <= source_count_next;
+      source_select   <= source_select_next;
+      straight_select <= source_select_next;
     end
   end
 
@@ -151,7 +163,6 @@ module window_bank
   logic [1:0][HALF_BITS-1:0]       entry_lower;
   logic [1:0][HALF_BITS-1:0]       entry_upper;
   logic                            newest;
-  logic                            header_entry;
 
   logic       oldest_next;
   logic [1:0] valid_next;
@@ -190,10 +201,16 @@ module window_bank
   // A complete cell writes its data straight from the bus when nothing waits before it
   assign straight_candidate = second_transfer && bus_pass && !data_candidate_valid;
 
-  assign write_entry    = data_candidate_valid && !read_valid
-                       && !held(entry_descriptor[data_candidate], hold_valid, hold_context, hold_slot);
-  assign write_straight = straight_candidate && !read_valid
-                       && !held(entry_descriptor[newest], hold_valid, hold_context, hold_slot);
+  // The hold is compared for both entries in parallel, so that the late grant registers
+  // do not wait for the entry pointers.
+  logic [1:0] entry_held;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_held
+    assign entry_held[entry] = held(entry_descriptor[entry], hold_valid, hold_context, hold_slot);
+  end
+
+  assign write_entry    = data_candidate_valid && !read_valid && !entry_held[data_candidate];
+  assign write_straight = straight_candidate && !read_valid && !entry_held[newest];
   assign write_any      = write_entry || write_straight;
   assign write_select   = data_candidate_valid ? data_candidate : newest;
 
@@ -204,14 +221,16 @@ module window_bank
                      && entry_data_done[oldest] && entry_header_done[oldest];
 
   // The oldest descriptor has a register of its own so that the check starts at a flop
-  descriptor_t retire_descriptor;
+  descriptor_t         retire_descriptor;
+  logic [CONTEXTS-1:0] retire_hit;
 
   window_check u_retire_check (
-    .ctx_active (ctx_active),
-    .ctx_epoch  (ctx_epoch),
-    .head       (head),
-    .descriptor (retire_descriptor),
-    .pass       (retire_pass)
+    .ctx_active  (ctx_active),
+    .ctx_epoch   (ctx_epoch),
+    .head        (head),
+    .context_hit (retire_hit),
+    .descriptor  (retire_descriptor),
+    .pass        (retire_pass)
   );
 
   // Entry state
@@ -260,12 +279,14 @@ module window_bank
 
   assign oldest_next = (&order_valid) ? !newest_next : order_valid[1];
 
+  // Its context is also decoded a cycle ahead, for the state lookups of the check
+  descriptor_t retire_next;
+
+  assign retire_next = (first_transfer && oldest_next == allocate) ? bus_descriptor : entry_descriptor[oldest_next];
+
   always_ff @(posedge clk) begin
-    if (first_transfer && oldest_next == allocate) begin
-      retire_descriptor <= bus_descriptor;
-    end else begin
-      retire_descriptor <= entry_descriptor[oldest_next];
-    end
+    retire_descriptor <= retire_next;
+    retire_hit        <= CONTEXTS'(1) << retire_next.context_id;
   end
 
   // Headers also go in arrival order, and the next one is chosen a cycle ahead
@@ -305,7 +326,17 @@ module window_bank
     end
   end
 
-  assign header_descriptor = entry_descriptor[header_entry];
+  // The header macro keeps its own copies of the landing descriptors, one edge behind.
+  // A header is pending from the edge after its first transfer, so the copy is current.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_loaded <= '0;
+    end else begin
+      landing_loaded <= lower_load;
+    end
+  end
+
+  assign landing_descriptor = entry_descriptor;
 
   // Entry data behind clock gates
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
@@ -369,8 +400,27 @@ module window_bank
   logic                 read_done;
   logic                 read_clock;
 
+  // Upper half straight from the cell buses. The selects come from flops, so the late bus
+  // bits pass one AND-OR level on their way to the macro.
+  logic [STACKS-1:0]    straight_source;
+  logic [1:0]           entry_source;
+  logic [HALF_BITS-1:0] upper_data;
+
+  assign straight_source = data_candidate_valid ? '0 : straight_select;
+  assign entry_source    = data_candidate_valid ? (2'b01 << data_candidate) : 2'b00;
+
+  always_comb begin
+    upper_data = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      upper_data = upper_data | ({HALF_BITS{entry_source[entry]}} & entry_upper[entry]);
+    end
+    for (int stack = 0; stack < STACKS; stack++) begin
+      upper_data = upper_data | ({HALF_BITS{straight_source[stack]}} & cell_payload[stack][HALF_BITS-1:0]);
+    end
+  end
+
   assign write_data[HALF_BITS-1:0]         = entry_lower[write_select];
-  assign write_data[DATA_BITS-1:HALF_BITS] = data_candidate_valid ? entry_upper[write_select] : bus_payload[HALF_BITS-1:0];
+  assign write_data[DATA_BITS-1:HALF_BITS] = upper_data;
   assign macro_row = read_valid ? read_row : row_of(entry_descriptor[write_select]);
 
   window_bank_ram #(
@@ -395,15 +445,17 @@ module window_bank
     end
   end
 
+  // The read register returns to zero in the cycle after its read, and is cleared in
+  // reset, so that the egress mux can OR the banks without a select.
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_done),
+    .enable    (read_done || read_data_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= macro_data;
+    read_data <= read_done ? macro_data : '0;
   end
 
 endmodule
