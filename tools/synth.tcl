@@ -63,7 +63,14 @@ set_reset_inputs $::env(RESET_PORTS)
 # ---------------------------------------------------------------------------
 # Design and constraints
 # ---------------------------------------------------------------------------
-read_rtl -top $top {*}$rtl_files
+# A hardened partition is read as a black box, its views come from its layout
+set blackboxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach module $::env(BLACKBOXES) {
+    lappend blackboxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$rtl_files
 # The constraints source the sign-off helper for mean clock arrivals
 read_sdc -read_dir /opt/signoff $sdc_file
 
