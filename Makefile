@@ -56,7 +56,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check \
+.PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check ci-flow \
         cts route final gds views eco clean FORCE
 
 all: abstract-early abstract image flow-check
@@ -186,7 +186,20 @@ image: $(DESIGN_DIR)/$(IMAGE_STAGE)/done
 flow-check: $(DESIGN_DIR)/place/done
 	STAGE_DIR=$(DESIGN_DIR)/place $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
-check: flow-check
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Each level's config.mk names the last stage that its flow reaches
+# (CI_STAGE), so CI runs every level as far as it goes at full size.
+CI_STAGE ?= final
+
+ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done
+
+# The project's test suite, both levels
+check:
+	tests/run_all.sh
+
+include model/model.mk
 
 # ---------------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL

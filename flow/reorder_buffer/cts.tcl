@@ -1,0 +1,164 @@
+# ============================================================================
+# cts.tcl : top clock trees and the memories' clock pins
+# ============================================================================
+
+source $::env(FLOW_LIB)/platform.tcl
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/utilization.tcl
+source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(LEVEL_DIR)/setup.tcl
+
+load_stage place
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Clock wires
+# ---------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M5
+# and above, at about 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ---------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ---------------------------------------------------------------------------
+# The tree builder would put the window and header macros on a macro tree
+# of their own, clocked well ahead of the registers. Their pins are taken
+# off and hung on the register tree, through a buffer of their own, once
+# the tree stands.
+set memory_pins {}
+foreach inst [find_macros] {
+  if {[[$inst getMaster] getName] ni [list $bank_master $header_master]} {
+    continue
+  }
+  set iterm [$inst findITerm $memory_clock_pin]
+  lappend memory_pins $iterm
+  $iterm disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+# clk_core is balanced to the partitions' clk_core latency from their
+# timing views. The stack clocks enter straight into their partitions and
+# get no tree at the top, since every buffer there adds stack insertion.
+foreach port $stack_clock_ports {
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+
+# ---------------------------------------------------------------------------
+# Memory clock pins on register leaves
+# ---------------------------------------------------------------------------
+# A leaf of registers or clock gates qualifies when only buffers lie
+# between it and the clk_core port, so that no memory lands behind a gate.
+proc free_running {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+set seen {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_register $master] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {![free_running $net $memory_clock_port]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+puts "memory clock: [llength $leaves] free-running leaves"
+
+# Each bank's two macros, and each header macro, get one buffer of their
+# own beside their clock pins, on the nearest free-running leaf. The buffer
+# keeps the leaf's load small and sets the memories a little after the
+# registers, which leaves room for their hold.
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set memory_groups {}
+foreach iterm $memory_pins {
+  set name [plain_name [$iterm getInst]]
+  if {[regexp $bank_pattern $name -> bank]} {
+    dict lappend memory_groups bank$bank $iterm
+  } else {
+    dict lappend memory_groups $name $iterm
+  }
+}
+
+dict for {group iterms} $memory_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "memory clock: no free-running register leaf for $group"
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $best
+    lappend pins [get_pins [[$iterm getInst] getName]/$memory_clock_pin]
+  }
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins \
+    -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+    -buffer_name memory_clock_$group -net_name memory_clock_$group
+  puts [format "memory clock: %s (%d pins) on %s, %.1f um from its driver" \
+    $group [llength $iterms] [$best getName] [dbu_to_um $best_distance]]
+}
+
+# ---------------------------------------------------------------------------
+# Legalize and report
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
+report_clock_latency -include_internal_latency > $::env(STAGE_DIR)/clock_latency.rpt
+report_stage
+save_stage

@@ -1,0 +1,132 @@
+# ============================================================================
+# setup.tcl : floorplan, grid and placement settings of the top
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Targets of the specification
+# ---------------------------------------------------------------------------
+set target_utilization     0.62
+set target_top_layer       M7
+set target_slvt_share      0.25
+set placed_utilization_max 0.80
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+set core_utilization $target_utilization
+set core_aspect      2.0
+set core_margin      2.16
+
+# The crossbar band carries four 290-bit cell buses with their control
+set band_height_min  58.0
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+# The four partitions sit in a row on the south edge, each under its stack
+# port. A placement on the 0.432 um grid keeps their M5 pins on the top's
+# tracks and their rows on the top's sites.
+set partition_master   stack_channel
+set partition_pattern  {u_channel([0-9]+)}
+set partition_channel  10.8
+set partition_grid     0.432
+set partition_south    {stk_* clk_stk rst_stk_n}
+set partition_scan     {scan_[io]*}
+
+# Rows for the stack port buffers under the partitions: eight rows are left
+# after the partitions' 2 um halo.
+set port_band          4.32
+
+# ---------------------------------------------------------------------------
+# Window banks and header macros
+# ---------------------------------------------------------------------------
+# Each bank is a column of two macros, flush with the north core edge. Banks
+# west of the keep-out face their pins east, banks east of it face west, so
+# that every logic channel lies on the side of the release logic.
+set bank_master       fakeram7_64x256
+set bank_pattern      {g_bank\[([0-9]+)\]\..*g_depth\[([0-9]+)\]\.g_half\[([0-9]+)\]}
+set banks_west        3
+set bank_channel_min  12.0
+set header_master     fakeram7_256x32
+set header_pattern    {g_header\[([0-9]+)\]}
+set header_gap        2.16
+set header_channel    8.64
+set macro_halo        2.0
+set macro_x_grid      0.432
+
+# ---------------------------------------------------------------------------
+# Keep-out for the thermal diode and process monitor
+# ---------------------------------------------------------------------------
+set keepout_size      30.0
+set keepout_x_share   0.40
+set keepout_y_share   0.75
+set keepout_layers    {M1 M2 M3 M4 M5}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set egress_pins          {egress_data* egress_valid egress_ready}
+set north_pins           {clk_core rst_core_n}
+set west_pins            {ctx_* ahb_* hclk scan_en}
+set north_clock          clk_core
+set pin_sides {
+  south {stk* clk_stk* rst_stk* scan_in?[0-7]? scan_out?[0-7]?}
+  north {egress_* clk_core rst_core_n}
+  west  *
+}
+
+# ---------------------------------------------------------------------------
+# Taps and routing
+# ---------------------------------------------------------------------------
+set tap_distance       25
+set row_min_width      5.0
+set min_routing_layer  M2
+set max_routing_layer  M7
+set routing_adjustment 0.2
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Bumps stand on a 50 um array, alternating VDD and VSS in both directions,
+# so each rail has an M9 strap under every bump column and an M8 strap under
+# every bump row.
+set bump_pitch        50.0
+set strap_pitch_m5    2.16
+set strap_offset_m5   0.30
+set strap_pitch_m6    4.32
+set strap_pitch_m7    10.8
+set strap_width_m7    0.544
+set strap_width_top   1.6
+set power_pin_layer   M9
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density 0.62
+set place_seed    1
+set scan_band_um  10.0
+set port_buffer   BUFx3_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew      60
+set stack_clock_ports   {clk_stk0 clk_stk1 clk_stk2 clk_stk3}
+set memory_clock_pin    clk
+set memory_clock_port   clk_core
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Scan chains of the top by clock domain
+# ---------------------------------------------------------------------------
+set scan_chains {
+  8 clk_core
+  9 hclk
+}
+set scan_enable_port scan_en
+set sync_first_stage {*.first_stage*}

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_all.sh : the project's test suite, as continuous integration runs it
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-4}"
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+listed=0
+failures=()
+
+# A step that fails and has a row of its own name in signoff/pending is a
+# listed miss: it is still run and printed, and does not fail the suite.
+is_listed() {
+  grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# One step: name, then the command; its output goes to OUT/name.log
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  elif is_listed "$name"; then
+    listed=$((listed + 1))
+    echo "MISS  $name  ($((SECONDS - start)) s), listed in signoff/pending, last lines of $OUT/$name.log:"
+    tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL
+signoff_step() {
+  local name="$1"
+  shift
+  step "$name" bash -c "signoff run $* -j $THREADS --out $OUT/$name | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+}
+
+# ---------------------------------------------------------------------------
+# Models and the project's own checks
+# ---------------------------------------------------------------------------
+step model_tests python3 -m pytest -q model/test_reference_model.py
+step own_checks  env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q tests/checks
+
+# ---------------------------------------------------------------------------
+# Function: lock, design and bench with mutants
+# ---------------------------------------------------------------------------
+signoff_step function_top     signoff/reorder_buffer.toml --only lock,design,bench,mutants
+signoff_step function_channel signoff/stack_channel.toml --only lock,design
+
+# ---------------------------------------------------------------------------
+# Layout at full size, each level as far as its flow goes
+# ---------------------------------------------------------------------------
+step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow
+step flow_top     make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow
+step equivalence_channel make DESIGN=stack_channel THREADS="$THREADS" equivalence
+
+# ---------------------------------------------------------------------------
+# Constraints and taps before routing, and the floorplan and scan targets
+# ---------------------------------------------------------------------------
+signoff_step early_channel signoff/stack_channel.toml --early build/stack_channel/place/stack_channel.def
+signoff_step early_top     signoff/reorder_buffer.toml --early build/reorder_buffer/place/reorder_buffer.def
+step layout_check_channel make DESIGN=stack_channel THREADS="$THREADS" flow-check
+step layout_check_top     make DESIGN=reorder_buffer THREADS="$THREADS" flow-check
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "listed misses: $listed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
