@@ -526,18 +526,20 @@ Sequence check and staging                   1       8 core
 Pull register at the top                     1       9 core
 Pull register in the partition               1       10 core
 Cell bus, two transfers                      2       12 core
-Bank write from the bus                      1       13 core
+Cell bus register at the top                 1       13 core
+Bank write from the bus                      1       14 core
 ===========================================  ======  ==============
 
 The specification's limit is 14 core plus 2 stack cycles. The partition takes
-2 stack and 8 core edges to ``stage_full`` and the top takes 5 core edges from
-there to the macro write, 13 in all. The first transfer is held in the landing
+2 stack and 8 core edges to ``stage_full`` and the top takes 6 core edges from
+there to the macro write, 14 in all. The sixth edge is a register on each
+cell bus at the top, because partition 0's bus needs about 490 ps of wire and
+buffers to reach banks 6 and 7 (run top-04), so the path has no margin left. The first transfer is held in the landing
 buffer, and the second is written into the bank straight from the bus. The
 header write follows at least one edge later, and the cell is made present two
-edges after the bank write. That leaves one core cycle (678 ps) of
-margin. In time the path takes at most 2 x 0.833 + 13 x 0.678 = 10.48 ns
-against 11.16 ns. The margin comes from doing the sequence check and the
-staging load in one cycle.
+edges after the bank write. In time the path takes at most 2 x 0.833 + 14 x 0.678 = 11.16 ns, exactly
+the limit, and it is met only because the sequence check and the staging load
+share one cycle.
 
 The latency from head-ready to the egress pin builds up as shown in the
 following table.

@@ -1,0 +1,31 @@
+.. ============================================================================
+.. README.rst : table of the implementation runs
+.. ============================================================================
+
+=============
+Runs
+=============
+
+Every run that decided something is listed in the following table, failed
+ones too. Slack is at SS with the functional constraints; placement figures
+use ideal clocks. Overflow is global-route tracks over capacity.
+
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
+Run      Level           Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC    Area (um2)       Commit
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
+sc-01    stack_channel   synthesis    not timed   -         -           -          -      3,830 with RAMs  d70e4c1
+sc-02    stack_channel   placement    +30.5       0         not read    64,341     -      -                d70e4c1
+sc-02    stack_channel   placement    +24.1       0         not read    10         -      -                85ad4c7
+sc-03    stack_channel   placement    +31.5       0         +2.8        11         -      4,514 cells      82a3599
+sc-04    stack_channel   routed       +28.7       0         +7.3 (FF)   0          0      4,034 cells      1c583f0
+top-01   reorder_buffer  global rte   -268.7      -121,808  not read    2,160      -      -                6bece9d
+top-02   reorder_buffer  placement    -101.8      -101,288  not read    3,984      -      -                6bece9d
+top-03   reorder_buffer  global rte   -107        -9,484    +32         4,727      -      -                18b67e9
+top-04   reorder_buffer  placement    -6.6        -6.6      +36         not run    -      -                fff0586
+top-05   reorder_buffer  placement    +27.2       0         +34.4       not run    -      12,934 synth     f40560a
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
+
+Runs top-01 to top-03 were made with scratch settings outside the make
+driver while the top's flow was brought up. Run top-04 was placed from a
+worktree with a scratch configuration. Run top-05 is the first made by
+``make DESIGN=reorder_buffer place``.
