@@ -193,7 +193,7 @@ flow-check: $(DESIGN_DIR)/place/done
 # (CI_STAGE), so CI runs every level as far as it goes at full size.
 CI_STAGE ?= final
 
-ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done
+ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done $(CI_EXTRA)
 
 # The project's test suite, both levels
 check:

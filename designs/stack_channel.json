@@ -36,7 +36,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/reference_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": ["fakeregfile_64x64", "fakeram7_64x256", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {
     "config": "flow/stack_channel/config.mk",

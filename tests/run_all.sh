@@ -50,7 +50,6 @@ signoff_step() {
 # Models and the project's own checks
 # ---------------------------------------------------------------------------
 step model_tests python3 -m pytest -q model/test_reference_model.py
-step own_checks  env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q tests/checks
 
 # ---------------------------------------------------------------------------
 # Function: lock, design and bench with mutants
@@ -63,6 +62,8 @@ signoff_step function_channel signoff/stack_channel.toml --only lock,design
 # ---------------------------------------------------------------------------
 step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow
 step flow_top     make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow
+# The SLVT check reads both levels' netlists
+step own_checks  env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q tests/checks
 step equivalence_channel make DESIGN=stack_channel THREADS="$THREADS" equivalence
 
 # ---------------------------------------------------------------------------

@@ -13,3 +13,6 @@ MACRO_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIBS_SS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MACRO_LIBS_FF = $(MACRO_LIBS_SS)
 MACRO_LIBS_TT = $(MACRO_LIBS_SS)
+
+# The top reads the routed partition's views, so CI makes them too
+CI_EXTRA = $(DESIGN_DIR)/views/done
