@@ -1,0 +1,89 @@
+# ============================================================================
+# test_check_layout.py : layout check on both levels and bad layouts
+# ============================================================================
+import os
+import re
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+BUILD = Path(os.environ.get("CHECK_BUILD", ROOT / "build" / "checks")) / "check_layout"
+SCRIPT = ROOT / "flow" / "lib" / "check_layout.tcl"
+THREADS = os.environ.get("THREADS", "2")
+
+
+# Environment that make gives the level's scripts
+def level_env(level):
+    rule = 'show-env: ; @env'
+    result = subprocess.run(["make", "-s", "--no-print-directory", f"DESIGN={level}", "--eval", rule, "show-env"],
+                            cwd=ROOT, capture_output=True, text=True, check=True)
+    env = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+    env["QT_QPA_PLATFORM"] = "offscreen"
+    return env
+
+
+def run(level, stage_dir):
+    env = level_env(level)
+    env["STAGE_DIR"] = str(stage_dir)
+    result = subprocess.run(["openroad", "-threads", THREADS, "-no_splash", "-exit", str(SCRIPT)],
+                            cwd=ROOT, env=env, capture_output=True, text=True, timeout=900)
+    print(result.stdout[-20000:], result.stderr[-5000:])
+    return result
+
+
+def failed(result):
+    return {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL ")}
+
+
+@pytest.mark.parametrize("level", ["stack_channel", "reorder_buffer"])
+def test_level_passes(level):
+    result = run(level, ROOT / "build" / level / "place")
+    assert result.returncode == 0
+    assert "layout check passed" in result.stdout
+
+
+# Chain 9 ends on the read-data flops, whose port buffers lead to outputs
+def test_chain_through_port_buffers():
+    result = run("reorder_buffer", ROOT / "build" / "reorder_buffer" / "place")
+    assert re.search(r"^ok\s+scan_chain_9\s+\d+ flops from scan_in\[9\] to 'scan_out\[9\]'", result.stdout, re.M)
+
+
+# One fault of each kind in a copy of the placed top
+def test_bad_top_fails():
+    text = (ROOT / "build" / "reorder_buffer" / "place" / "reorder_buffer.def").read_text()
+    edits = [
+        ("+ FIXED ( 231756 235398 ) N ;", "+ FIXED ( 100044 235398 ) N ;"),
+        ("g_half\\[0\\].u_macro fakeram7_64x256 + FIXED ( 2160 138960 ) FN ;",
+         "g_half\\[0\\].u_macro fakeram7_64x256 + FIXED ( 2160 138960 ) N ;"),
+        ("BLOCKAGES 6 ;", "BLOCKAGES 5 ;"),
+        ("    - LAYER M3 RECT ( 170208 161595 ) ( 200208 191595 ) ;\n", ""),
+        ("+ FIXED ( 83052 42 ) N ;", "+ FIXED ( 200004 42 ) N ;"),
+        ("+ PLACED ( 42 80652 ) N ;", "+ PLACED ( 150000 12 ) N ;"),
+        ("_080588_ INVx1_ASAP7_75t_R + PLACED ( 3726 84240 ) N ;",
+         "_080588_ INVx1_ASAP7_75t_R + PLACED ( 180000 170100 ) N ;"),
+        ("u_channel3 stack_channel + FIXED ( 352080 6480 ) N ;", "u_channel3 stack_channel + FIXED ( 357480 6480 ) N ;"),
+        (" ( g_bank\\[1\\].u_bank.read_data\\[182\\]$_SDFF_PP0_ SI )", ""),
+        ("( u_channel0 scan_out[0] ) ", ""),
+    ]
+    for old, new in edits:
+        assert text.count(old) == 1, old
+        text = text.replace(old, new)
+    stage = BUILD / "bad_top"
+    stage.mkdir(parents=True, exist_ok=True)
+    (stage / "reorder_buffer.def").write_text(text)
+    result = run("reorder_buffer", stage)
+    assert result.returncode == 1
+    assert "layout check FAILED" in result.stdout
+    wanted = {"centred_pin", "macro_orientation", "keepout_M3", "ports_under_partition", "pin_sides",
+              "keepout_cells", "partition_row", "scan_chain_8", "scan_coverage", "scan_chain_0_out"}
+    assert wanted <= failed(result)
+
+
+def test_missing_layout_fails():
+    stage = BUILD / "empty"
+    stage.mkdir(parents=True, exist_ok=True)
+    result = run("reorder_buffer", stage)
+    assert result.returncode != 0
+    assert "layout check passed" not in result.stdout
