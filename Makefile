@@ -28,7 +28,13 @@ export RTL_FILES MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT RESET_PORT
 # ---------------------------------------------------------------------------
 # A stage is redone only when the content of its inputs changes. Each
 # stamp file is rewritten only when the hash of its inputs differs.
-LIB_TCL         := $(wildcard flow/lib/*.tcl)
+# Library files that the stage scripts source; checks and reports are left
+# out, so that editing them redoes no stage
+LIB_TCL         := $(addprefix flow/lib/,platform.tcl stage.tcl utilization.tcl floorplan.tcl \
+                     scan.tcl corners.tcl clock.tcl)
+
+# A stage's script: the level's own where it has one, else the library's
+stage_script = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) $(FLOW_LIB)/$(1).tcl)
 CONSTRAINTS      = $(SDC_FILE) $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).*.sdc)
 LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS)
 SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk
@@ -37,16 +43,17 @@ PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVE
 SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/scan.tcl
 PLACE_INPUTS     = $(DESIGN_DIR)/scan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/place.tcl \
                    $(wildcard tools/hooks/place*.tcl)
-ABSTRACT_INPUTS  = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON)
+ABSTRACT_INPUTS  = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) $(FLOW_LIB)/abstract.tcl
 CTS_INPUTS       = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/cts.tcl
-ROUTE_INPUTS     = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/route.tcl \
+GRT_INPUTS       = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,grt)
+ROUTE_INPUTS     = $(DESIGN_DIR)/grt/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,route) \
                    $(wildcard tools/hooks/route*.tcl)
-FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/final.tcl
+FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)
 ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
                    $(LAYOUT_COMMON) $(LEVEL_DIR)/eco.tcl
 GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py
 VIEWS_INPUTS     = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
-                   $(VIEW_SDC_FILE) $(LAYOUT_COMMON)
+                   $(VIEW_SDC_FILE) $(LAYOUT_COMMON) $(FLOW_LIB)/views.tcl
 
 STAMP = $(PYTHON) $(FLOW_LIB)/stamp.py
 
@@ -57,7 +64,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check ci-flow \
-        cts route final gds views eco clean FORCE
+        cts grt route final gds views eco route-check scan-shift clean FORCE
 
 all: abstract-early abstract image flow-check
 
@@ -69,6 +76,7 @@ place:          $(DESIGN_DIR)/place/done
 abstract:       $(DESIGN_DIR)/abstract/done
 abstract-early: $(DESIGN_DIR)/abstract/early/done
 cts:            $(DESIGN_DIR)/cts/done
+grt:            $(DESIGN_DIR)/grt/done
 route:          $(DESIGN_DIR)/route/done
 final:          $(DESIGN_DIR)/final/done
 gds:            $(DESIGN_DIR)/gds/done
@@ -86,6 +94,7 @@ INPUTS_scan      = $(SCAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_abstract  = $(ABSTRACT_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
@@ -107,7 +116,7 @@ $(DESIGN_DIR)/synth/done: $(DESIGN_DIR)/synth/inputs.sha
 define layout_stage
 $(DESIGN_DIR)/$(1)/inputs.sha: | $(DESIGN_DIR)/$(2)/done
 $(DESIGN_DIR)/$(1)/done: $(DESIGN_DIR)/$(1)/inputs.sha
-	STAGE_DIR=$$(@D) $$(TIMED) $(LAYOUT_RUN) $(LEVEL_DIR)/$(1).tcl > $$(@D)/$(1).log 2>&1
+	STAGE_DIR=$$(@D) $$(TIMED) $(LAYOUT_RUN) $(call stage_script,$(1)) > $$(@D)/$(1).log 2>&1
 	$(PYTHON) $(FLOW_LIB)/cell_count.py $$(@D)/$(DESIGN).def > $$(@D)/counts.rpt
 	@touch $$@
 endef
@@ -117,7 +126,8 @@ $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,scan,pdn))
 $(eval $(call layout_stage,place,scan))
 $(eval $(call layout_stage,cts,place))
-$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,grt,cts))
+$(eval $(call layout_stage,route,grt))
 $(eval $(call layout_stage,final,route))
 
 # Timing repair on the routed database, run only when sign-off asks for it
@@ -186,6 +196,14 @@ image: $(DESIGN_DIR)/$(IMAGE_STAGE)/done
 flow-check: $(DESIGN_DIR)/place/done
 	STAGE_DIR=$(DESIGN_DIR)/place $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
+# Route gate on the final layout, one session per mode. It has no
+# prerequisite, so a missing layout fails rather than starting a build.
+ROUTE_CHECK_MODES ?= func shift
+
+route-check:
+	$(foreach mode,$(ROUTE_CHECK_MODES),STAGE_DIR=$(DESIGN_DIR)/final MODE=$(mode) \
+	  $(VIEW_RUN) $(FLOW_LIB)/check_route.tcl &&) true
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -205,6 +223,16 @@ include model/model.mk
 # Equivalence of the final netlist with the RTL
 # ---------------------------------------------------------------------------
 include tools/equivalence.mk
+
+# ---------------------------------------------------------------------------
+# Flat timing, clock and Gray-bus reports, and the scan shift
+# ---------------------------------------------------------------------------
+include flow/lib/reports.mk
+
+SCAN_NETLIST ?= $(DESIGN_DIR)/final/$(DESIGN).v
+
+scan-shift:
+	tools/scan_shift.sh $(DESIGN) $(SCAN_NETLIST)
 
 clean:
 	rm -rf $(DESIGN_DIR)

@@ -1,21 +1,22 @@
 # ============================================================================
-# cts.tcl : top clock trees and the memories' clock pins
+# cts.tcl : top clock trees, memory clock pins and repair
 # ============================================================================
 
 source $::env(FLOW_LIB)/platform.tcl
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/utilization.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(FLOW_LIB)/corners.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
-load_stage place
+set corners {SS FF}
+read_corners $corners
+read_db $::env(DESIGN_DIR)/place/$::env(DESIGN).odb
+read_sdc $::env(SDC_FILE)
+platform_settings
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------------------
-# Clock wires
-# ---------------------------------------------------------------------------
-# The platform prices clock wires at 51 ohm/um. The tree is routed on M5
-# and above, at about 19 ohm/um.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ---------------------------------------------------------------------------
@@ -24,7 +25,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree builder would put the window and header macros on a macro tree
 # of their own, clocked well ahead of the registers. Their pins are taken
 # off and hung on the register tree, through a buffer of their own, once
-# the tree stands.
+# the tree stands. The partitions stay on the tree, which balances them by
+# the clock latency of their timing views.
 set memory_pins {}
 foreach inst [find_macros] {
   if {[[$inst getMaster] getName] ni [list $bank_master $header_master]} {
@@ -38,14 +40,14 @@ foreach inst [find_macros] {
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-# clk_core is balanced to the partitions' clk_core latency from their
-# timing views. The stack clocks enter straight into their partitions and
-# get no tree at the top, since every buffer there adds stack insertion.
+# The stack clocks enter straight into their partitions and get no tree at
+# the top, since every buffer there adds stack insertion.
 foreach port $stack_clock_ports {
   set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 
 # ---------------------------------------------------------------------------
 # Memory clock pins on register leaves
@@ -57,16 +59,11 @@ proc free_running {net port} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq $port}]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
 }
@@ -86,11 +83,8 @@ foreach inst [$block getInsts] {
   if {![free_running $net $memory_clock_port]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
-    }
-  }
+  set driver [net_driver $net]
+  lappend leaves [list $net {*}[[$driver getInst] getLocation]]
 }
 puts "memory clock: [llength $leaves] free-running leaves"
 
@@ -113,7 +107,7 @@ foreach iterm $memory_pins {
   if {[regexp $bank_pattern $name -> bank]} {
     dict lappend memory_groups bank$bank $iterm
   } else {
-    dict lappend memory_groups $name $iterm
+    dict lappend memory_groups [regsub -all {[^A-Za-z0-9]+} $name _] $iterm
   }
 }
 
@@ -151,14 +145,49 @@ dict for {group iterms} $memory_groups {
   puts [format "memory clock: %s (%d pins) on %s, %.1f um from its driver" \
     $group [llength $iterms] [$best getName] [dbu_to_um $best_distance]]
 }
+detailed_placement
 
 # ---------------------------------------------------------------------------
-# Legalize and report
+# Constraints behind the tree
 # ---------------------------------------------------------------------------
+read_tree_sdc
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_latency -corner $corner -digits 1 >> $::env(STAGE_DIR)/clock_latency_tree.rpt
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# The enable is held by case analysis, so setup repair sees its tree as
+# free to rebuild. The tree that placement built is kept.
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Timing repair at both corners
+# ---------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
 estimate_parasitics -placement
-report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
-report_clock_latency -include_internal_latency > $::env(STAGE_DIR)/clock_latency.rpt
 report_stage
+foreach corner $corners {
+  report_clock_latency -corner $corner -digits 1 >> $::env(STAGE_DIR)/clock_latency.rpt
+  report_clock_skew -corner $corner -digits 1 >> $::env(STAGE_DIR)/clock_skew.rpt
+}
 save_stage

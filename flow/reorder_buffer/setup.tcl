@@ -84,7 +84,9 @@ set tap_distance       25
 set row_min_width      5.0
 set min_routing_layer  M2
 set max_routing_layer  M7
-set routing_adjustment 0.2
+# At 0.2 global routing reported 25,000 tracks over the derated capacity
+# but no gcell edge short of real tracks, and at 0.05 a few hundred edges.
+set route_adjust       0.05
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -104,7 +106,11 @@ set power_pin_layer   M9
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density 0.62
+# The cells fill about 31% of the room left by the macros. At a target of
+# 0.62 they packed into the die's middle, and global routing overflowed
+# over the banks, where M6 is the only horizontal layer (58,000 tracks over).
+# At 0.45 the logic reaches the outer bank channels and the band under them.
+set place_density 0.45
 set place_seed    1
 set scan_band_um  10.0
 set port_buffer   BUFx3_ASAP7_75t_R
@@ -112,6 +118,7 @@ set port_buffer   BUFx3_ASAP7_75t_R
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
+set clock_layers        M4-M7
 set clock_wire_layer    M5
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -120,6 +127,9 @@ set stack_clock_ports   {clk_stk0 clk_stk1 clk_stk2 clk_stk3}
 set memory_clock_pin    clk
 set memory_clock_port   clk_core
 set memory_clock_buffer BUFx4_ASAP7_75t_L
+
+# Hold is padded past the limit, as in the partition, for flat timing
+set hold_margin         8.0
 
 # ---------------------------------------------------------------------------
 # Scan chains of the top by clock domain

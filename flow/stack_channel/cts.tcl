@@ -20,11 +20,8 @@ platform_settings
 # ---------------------------------------------------------------------------
 # Clock wires
 # ---------------------------------------------------------------------------
-# The platform prices clock wires at its signal average, about 51 ohm/um.
-# The trees are routed on M4 to M6, so they are estimated as M5 (19 ohm/um).
-set clock_layers M4-M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # ---------------------------------------------------------------------------
 # Input port buffers
@@ -98,9 +95,6 @@ while {[llength $pending] > 0} {
 # ---------------------------------------------------------------------------
 # Timing repair at both corners
 # ---------------------------------------------------------------------------
-# Hold is padded past the limit because the top's flat timing reads hold
-# inside the block a few ps worse than the block alone.
-set hold_margin 8.0
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

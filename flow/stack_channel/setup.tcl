@@ -80,8 +80,19 @@ set m6_strap_pitch 4.32
 # ---------------------------------------------------------------------------
 set place_density uniform
 set port_buffer   BUFx4_ASAP7_75t_R
-set route_adjust  0.25
 set scan_band_um  10.0
+
+# ---------------------------------------------------------------------------
+# Clock trees and routing
+# ---------------------------------------------------------------------------
+# Clock nets stay off M2 and M3, which the registers' pins crowd, and are
+# estimated as M5 (19 ohm/um against the platform's 51). Hold is padded past
+# the limit because the top's flat timing reads hold inside the block a few
+# ps worse than the block alone.
+set clock_layers     M4-M6
+set clock_wire_layer M5
+set hold_margin      8.0
+set route_adjust     0.25
 
 # ---------------------------------------------------------------------------
 # Scan chains by clock domain

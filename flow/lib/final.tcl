@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : stack channel final database, netlist and parasitics
+# final.tcl : final database, netlist, parasitics and reports
 # ============================================================================
 
 source $::env(FLOW_LIB)/platform.tcl

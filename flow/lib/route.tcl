@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : stack channel global and detailed routing
+# route.tcl : detailed routing, repair on extracted wires and fill
 # ============================================================================
 
 source $::env(FLOW_LIB)/platform.tcl
@@ -10,34 +10,18 @@ source $::env(FLOW_LIB)/corners.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
-load_tree_stage cts $corners
+load_tree_stage grt $corners
 
-# Clock nets stay off M2 and M3, which the registers' pins crowd
-set clock_layers M4-M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
+# The placement is that of the global route stage, so the guides come out
+# the same
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjust
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-
-# ---------------------------------------------------------------------------
-# Repair on global routes
-# ---------------------------------------------------------------------------
-set hold_margin 8.0
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-
-estimate_parasitics -global_routing
-report_stage
-file rename -force $::env(STAGE_DIR)/slack.rpt $::env(STAGE_DIR)/slack_global.rpt
 
 # ---------------------------------------------------------------------------
 # Antennas

@@ -1,0 +1,65 @@
+# ============================================================================
+# grt.tcl : global route and repair on global routes
+# ============================================================================
+
+source $::env(FLOW_LIB)/platform.tcl
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/utilization.tcl
+source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(FLOW_LIB)/corners.tcl
+source $::env(LEVEL_DIR)/setup.tcl
+
+set corners {SS FF}
+load_tree_stage cts $corners
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Congestion is allowed here so that the map is written, and the stage
+# fails below on any overflow that is left.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjust
+global_route -allow_congestion -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_first.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Without -allow_congestion the router fails on overflow that it judges
+# beyond repair in detailed routing. The stage is saved either way, so that
+# the congestion map and the database can be read, and then fails.
+set congested [catch {global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt} message]
+if {$congested} {
+  global_route -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+}
+
+estimate_parasitics -global_routing
+report_stage
+save_stage
+
+# ---------------------------------------------------------------------------
+# Congestion
+# ---------------------------------------------------------------------------
+# The report lists each gcell edge whose use passes the derated capacity.
+# These are counted for the runs table, and are no failure by themselves.
+set handle [open $::env(STAGE_DIR)/congestion.rpt]
+set edges [regexp -all -line {^violation type} [read $handle]]
+close $handle
+set out [open $::env(STAGE_DIR)/overflow.rpt w]
+puts $out [format "%-24s %s" edges_over_derated $edges]
+puts $out [format "%-24s %s" route_failed $congested]
+close $out
+if {$congested} {
+  error "global route: $message"
+}
