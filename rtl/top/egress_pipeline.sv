@@ -21,6 +21,8 @@ module egress_pipeline
 
   localparam int GROUP_BANKS = 4;
   localparam int GROUPS      = WINDOW_BANKS / GROUP_BANKS;
+  localparam int CHUNKS      = 8;
+  localparam int CHUNK_BITS  = DATA_BITS / CHUNKS;
 
   // --------------------------------------------------------------------------
   // CRC-32 tables
@@ -74,11 +76,13 @@ module egress_pipeline
   // First mux level: banks into groups, headers into one
   // --------------------------------------------------------------------------
 
-  logic [GROUPS-1:0]                group_valid_next;
-  logic [GROUPS-1:0][DATA_BITS-1:0] group_data_next;
-  logic [GROUPS-1:0]                group_valid;
-  logic [GROUPS-1:0][DATA_BITS-1:0] group_data;
-  logic [GROUPS-1:0]                group_clock;
+  logic [GROUPS-1:0]                          group_valid_next;
+  logic [GROUPS-1:0][DATA_BITS-1:0]           group_data_next;
+  logic [GROUPS-1:0][CHUNKS-1:0][CRC_BITS-1:0] group_crc_next;
+  logic [GROUPS-1:0]                          group_valid;
+  logic [GROUPS-1:0][DATA_BITS-1:0]           group_data;
+  logic [GROUPS-1:0][CHUNKS-1:0][CRC_BITS-1:0] group_crc;
+  logic [GROUPS-1:0]                          group_clock;
 
   // A bank's read register is zero outside its valid cycle, so the banks are ORed
   // without a select and the valid bits only enable the register.
@@ -92,6 +96,19 @@ module egress_pipeline
       end
     end
 
+    // CRC of each data chunk, placed in the message after the descriptor
+    for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
+      logic [CELL_BITS-1:0] chunk_message;
+
+      always_comb begin
+        chunk_message = '0;
+        chunk_message[DESCRIPTOR_BITS + chunk * CHUNK_BITS +: CHUNK_BITS] =
+          group_data_next[group][chunk * CHUNK_BITS +: CHUNK_BITS];
+      end
+
+      assign group_crc_next[group][chunk] = crc_of(chunk_message);
+    end
+
     clock_gate u_group_gate (
       .clk       (clk),
       .enable    (group_valid_next[group]),
@@ -99,13 +116,16 @@ module egress_pipeline
       .gated_clk (group_clock[group])
     );
 
-    logic [DATA_BITS-1:0] data_store;
+    logic [DATA_BITS-1:0]             data_store;
+    logic [CHUNKS-1:0][CRC_BITS-1:0] crc_store;
 
     always_ff @(posedge group_clock[group]) begin
       data_store <= group_data_next[group];
+      crc_store  <= group_crc_next[group];
     end
 
     assign group_data[group] = data_store;
+    assign group_crc[group]  = crc_store;
   end
 
   logic                       header_valid_next;
@@ -149,12 +169,8 @@ module egress_pipeline
   end
 
   // --------------------------------------------------------------------------
-  // Second mux level and CRC of the data
+  // Second mux level and CRC sum
   // --------------------------------------------------------------------------
-
-  // The data's share of the CRC is formed here, from registers beside this
-  // stage, rather than at the first level, whose inputs come from banks
-  // across the die.
 
   logic                 cell_valid_next;
   logic [DATA_BITS-1:0] data_next;
@@ -164,15 +180,17 @@ module egress_pipeline
   always_comb begin
     cell_valid_next = 1'b0;
     data_next       = '0;
+    crc_next        = descriptor_crc;
     for (int group = 0; group < GROUPS; group++) begin
       if (group_valid[group]) begin
         cell_valid_next = 1'b1;
         data_next       = data_next | group_data[group];
+        for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+          crc_next = crc_next ^ group_crc[group][chunk];
+        end
       end
     end
   end
-
-  assign crc_next = descriptor_crc ^ crc_of({data_next, {DESCRIPTOR_BITS{1'b0}}});
 
   clock_gate u_cell_gate (
     .clk       (clk),
