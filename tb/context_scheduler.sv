@@ -19,7 +19,7 @@ module context_scheduler
   bit hold_reset = 1'b1;
   bit reset_previous;
   bit reset_earlier;
-  bit reset_seen;
+  bit reset_applied;
   bit first_after_reset;
   bit model_reset_pending;
   longint cycle;
@@ -112,6 +112,7 @@ module context_scheduler
     // The block registers rst_core_n, so its outputs take their reset values
     // from the second edge that samples the reset low
     if (reset_previous && reset_earlier) begin
+      reset_applied = 1'b1;
       if (ctx_advance_valid !== 1'b0)
         fail("ctx_advance_valid is not low after a core reset edge");
       if (ctx_idle !== '1)
@@ -120,7 +121,7 @@ module context_scheduler
         model_reset_pending = 1'b0;
         reset_model();
       end
-    end else if (reset_seen) begin
+    end else if (reset_applied) begin
       if ($isunknown(ctx_advance_valid) || $isunknown(ctx_idle))
         fail("unknown ctx_advance_valid or ctx_idle");
       if (ctx_advance_valid === 1'b1) begin
@@ -149,8 +150,6 @@ module context_scheduler
     end
     reset_earlier = reset_previous;
     reset_previous = reset_now;
-    if (reset_now)
-      reset_seen = 1'b1;
 
     // Core reset
     if (core_reset_trigger || core_reset_request > 0) begin

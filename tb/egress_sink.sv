@@ -15,7 +15,7 @@ module egress_sink
 
   bit reset_previous;
   bit reset_earlier;
-  bit reset_seen;
+  bit reset_applied;
   bit stalled;
   logic [575:0] stalled_data;
   int pattern_count;
@@ -42,10 +42,11 @@ module egress_sink
     // The block registers rst_core_n, so its outputs take their reset values
     // from the second edge that samples the reset low
     if (reset_previous && reset_earlier) begin
+      reset_applied = 1'b1;
       if (egress_valid !== 1'b0)
         fail("egress_valid is not low after a core reset edge");
       stalled = 1'b0;
-    end else if (reset_seen) begin
+    end else if (reset_applied) begin
       if ($isunknown(egress_valid))
         fail("egress_valid unknown");
       if (stalled && (egress_valid !== 1'b1 || egress_data !== stalled_data)) begin
@@ -60,8 +61,6 @@ module egress_sink
     end
     reset_earlier = reset_previous;
     reset_previous = !rst_core_n;
-    if (!rst_core_n)
-      reset_seen = 1'b1;
     egress_ready <= next_ready();
   end
 

@@ -175,6 +175,10 @@ module reorder_buffer_tb;
   int      seed = 1;
   real     watchdog_ns = 60000.0;
   int      gap_timeout = 1024;
+  // A skip follows the expiry within the pin-to-window latency (14 core and
+  // 2 stack cycles), the timer's own registers, 32 grants when every context
+  // skips at once, and 7 edges to the egress pin
+  localparam int GAP_SKIP_SLACK = 64;
   bit      episodes_on;
   realtime run_start;
   int      episode_count;
@@ -258,6 +262,23 @@ module reorder_buffer_tb;
     end
   endtask
 
+  // Issue once the context has room in its window and the stack queue is short
+  task automatic issue_paced(input int c, input int s, input fault_t fault, output int id);
+    while (outstanding(c) >= WINDOW || stack_queue[s].size() >= stack_queue_limit)
+      @(posedge clk_core);
+    id = issue_cell(c, s, fault);
+  endtask
+
+  // A cell of a context that is not open, sent at once
+  function automatic int idle_context_cell(int c, int s, int cseq, int sseq, fault_t fault);
+    int id = make_cell(c, s, cseq, ctx_epoch[c], sseq);
+    cell_store[id].is_copy = 1'b1;
+    cell_store[id].ready_time = 0;
+    draw_fault_bits(id, fault);
+    stack_queue[s].push_back(id);
+    return id;
+  endfunction
+
   task automatic open_contexts(logic [31:0] mask);
     /*verilator unroll_disable*/
     for (int c = 0; c < CONTEXTS; c++)
@@ -287,6 +308,28 @@ module reorder_buffer_tb;
     wait (bus_completed >= ticket);
     read_data = bus_read_data;
     error = bus_error;
+  endtask
+
+  // Two reads, the second address phase in the last cycle of the first
+  task automatic read_pair(input logic [11:0] first_address, input logic [11:0] second_address,
+                           input logic [31:0] first_expected, input logic [31:0] second_expected,
+                           input string what);
+    bus_request_t request;
+    int ticket;
+    request.kind = BUS_READ_PAIR;
+    request.write = 1'b0;
+    request.address = first_address;
+    request.second_address = second_address;
+    request.size = 3'd2;
+    request.reset_cycle = -1;
+    bus_requests.push_back(request);
+    bus_issued++;
+    ticket = bus_issued;
+    wait (bus_completed >= ticket);
+    if (bus_error || bus_read_data !== first_expected || bus_read_data_second !== second_expected)
+      fail($sformatf("%s: reads of %03h and %03h back to back gave %08h and %08h, error %0d, expected %08h and %08h",
+                     what, first_address, second_address, bus_read_data, bus_read_data_second, bus_error,
+                     first_expected, second_expected));
   endtask
 
   task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -627,8 +670,34 @@ module reorder_buffer_tb;
     start_up();
     write_register(REG_INT_MASK, 32'hFF);
 
-    // Random faults on half the contexts
     open_contexts(32'h0000_FFFF);
+
+    // Every data and check bit corrected on every stack, twice, so that each
+    // SEC_CORRECTED count also passes its first 8-bit segment
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
+      for (int position = 0; position < 144; position++) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < STACKS; s++) begin
+          int id;
+          issue_paced((4 * position + s) % 16, s, (position < 128) ? FAULT_SEC_DATA : FAULT_SEC_CHECK, id);
+          cell_store[id].fault_bit_a = position % 128;
+        end
+      end
+    end
+
+    // Three CRC failures in a row on each stack, one short of a realign
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      int id;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++)
+        issue_paced((4 * k + s) % 16, s, FAULT_CRC, id);
+      issue_paced(12 + s, s, FAULT_NONE, id);
+    end
+
+    // Random faults on half the contexts
     schedule_mode = SCHEDULE_RANDOM;
     percent_sec = 6;
     percent_ded = 2;
@@ -808,6 +877,36 @@ module reorder_buffer_tb;
     check_context_registers("after churn");
     check_stack_counters("churn", 1'b1, 1'b0);
     check_top_counters("churn", 0, 0);
+
+    // Gap timer of every context on every stack: cseq 0 is lost and cseq 1 is
+    // the last cell, so its stack's timer alone decides when the skip comes
+    clear_counters();
+    configure_gap_timeout(200);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < STACKS; round++) begin
+      int after [CONTEXTS];
+      open_contexts('1);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int s = (c + round) % STACKS;
+        void'(issue_cell(c, (s + 1) % STACKS, FAULT_GAP));
+        after[c] = issue_cell(c, s, FAULT_NONE);
+      end
+      wait_releases(release_total + CONTEXTS, 3000.0, "gap timers");
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++) begin
+        cell_t record = cell_store[after[c]];
+        int cycles = int'($floor((record.release_time - record.last_beat_time) / core_period_ns));
+        if (!record.released)
+          fail($sformatf("gap timers: context %0d cseq 1 was not released", c));
+        else if (cycles < gap_timeout || cycles > gap_timeout + GAP_SKIP_SLACK)
+          fail($sformatf("gap timers: context %0d skipped %0d core cycles after its last cell on stack %0d, expected %0d to %0d",
+                         c, cycles, record.stack, gap_timeout, gap_timeout + GAP_SKIP_SLACK));
+      end
+      quiesce("gap timers");
+    end
+    check_top_counters("gap timers", 0, 0);
+    configure_gap_timeout(1024);
 
     // R7: close after a quiet spell with cells in flight
     clear_counters();
@@ -1062,6 +1161,12 @@ module reorder_buffer_tb;
     read_register(REG_INT_MASK, value);
     if (value[7:0] != 8'hA5)
       fail($sformatf("INT_MASK reads %08h after writing a5", value));
+
+    // Pipelined reads: the second crossing starts while the acknowledge of the first is still high
+    read_pair(REG_GAP_TIMEOUT, REG_INT_MASK, 32'h0000_1234, 32'h0000_00A5, "pipelined core reads");
+    read_pair(REG_ID, REG_CTRL, 32'h524F_4200 | reorder_pkg::WINDOW_BANKS, 32'h3, "ID then CTRL");
+    read_pair(REG_CTRL, REG_ID, 32'h3, 32'h524F_4200 | reorder_pkg::WINDOW_BANKS, "CTRL then ID");
+
     write_register(REG_INT_MASK, 0);
     configure_gap_timeout(300);
 
@@ -1139,6 +1244,18 @@ module reorder_buffer_tb;
     clear_counters();
     check_stack_counters("after clearing", 1'b1, 1'b0);
     check_top_counters("after clearing", 0, 0);
+
+    // Double-bit errors past the first 8-bit segment of every DED_ERROR count
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 260; k++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < STACKS; s++)
+        void'(idle_context_cell(31, s, k % 64, k % 256, FAULT_DED));
+    end
+    wait_stacks_idle(5000.0);
+    core_cycles(40);
+    check_stack_counters("DED past one segment", 1'b1, 1'b0);
+    clear_counters();
 
     // ahb_hresetn alone: core-side registers keep their values
     write_register(REG_CTRL, 32'h1);

@@ -79,6 +79,7 @@ package reorder_tb_pkg;
     realtime      issue_time;
     realtime      ready_time;
     realtime      last_beat_time;
+    realtime      release_time;
     fault_t       fault;
     int           fault_beat;
     int           fault_bit_a;
@@ -163,7 +164,7 @@ package reorder_tb_pkg;
   int           core_reset_request;
   bit           core_in_reset;
   bit           core_reset_trigger;
-  logic [31:0]  ctx_open_after_reset;
+  logic [31:0]  ctx_open_after_reset = '0;
   int           core_reset_count;
 
   // Egress sink
@@ -174,7 +175,7 @@ package reorder_tb_pkg;
   int           ready_high_cycles = 300;
 
   // Register bus requests, served in order by the master
-  typedef enum int {BUS_TRANSFER, BUS_RESET, BUS_RESET_THEN_TRANSFER} bus_kind_t;
+  typedef enum int {BUS_TRANSFER, BUS_RESET, BUS_RESET_THEN_TRANSFER, BUS_READ_PAIR} bus_kind_t;
   typedef struct {
     bus_kind_t    kind;
     bit           write;
@@ -184,11 +185,13 @@ package reorder_tb_pkg;
     int           reset_cycle;
     bit           reset_core;
     int           length;
+    logic [11:0]  second_address;
   } bus_request_t;
   bus_request_t bus_requests [$];
   int           bus_issued;
   int           bus_completed;
   logic [31:0]  bus_read_data;
+  logic [31:0]  bus_read_data_second;
   bit           bus_error;
   int           bus_cycles;
 
@@ -486,16 +489,8 @@ package reorder_tb_pkg;
     return id;
   endfunction
 
-  // Issue the next sequence_number number of context c on stack s
-  function automatic int issue_cell(int c, int s, fault_t fault);
-    int id;
-    int sequence_number = ctx_issued[c];
-    int epoch = ctx_epoch[c];
-    id = make_cell(c, s, sequence_number, epoch, sseq_next[c][s]);
-    ctx_issued[c]++;
-    sseq_next[c][s] = (sseq_next[c][s] + 1) % 256;
-    slot_id[c][epoch][sequence_number % 64] = id;
-    issued_total++;
+  // Beat and bits of a fault, drawn at random
+  function automatic void draw_fault_bits(int id, fault_t fault);
     cell_store[id].fault = fault;
     case (fault)
       FAULT_SEC_DATA: begin
@@ -528,6 +523,19 @@ package reorder_tb_pkg;
       FAULT_GAP: cell_store[id].may_be_lost = 1;
       default: ;
     endcase
+  endfunction
+
+  // Issue the next sequence_number number of context c on stack s
+  function automatic int issue_cell(int c, int s, fault_t fault);
+    int id;
+    int sequence_number = ctx_issued[c];
+    int epoch = ctx_epoch[c];
+    id = make_cell(c, s, sequence_number, epoch, sseq_next[c][s]);
+    ctx_issued[c]++;
+    sseq_next[c][s] = (sseq_next[c][s] + 1) % 256;
+    slot_id[c][epoch][sequence_number % 64] = id;
+    issued_total++;
+    draw_fault_bits(id, fault);
     if (stack_late[s]) begin
       cell_store[id].late = 1'b1;
       cell_store[id].may_be_lost = 1'b1;
@@ -667,6 +675,7 @@ package reorder_tb_pkg;
       skip_total++;
     end
     cell_store[id].released = 1;
+    cell_store[id].release_time = $realtime;
     sb_released[c][e]++;
     sb_head[c][e] = head + offset + 1;
     release_total++;

@@ -52,9 +52,9 @@ signoff_step() {
 step model_tests python3 -m pytest -q model/test_reference_model.py
 
 # ---------------------------------------------------------------------------
-# Function: lock, design and bench with mutants
+# Function: lock, design and bench with mutants and coverage
 # ---------------------------------------------------------------------------
-signoff_step function_top     signoff/reorder_buffer.toml --only lock,design,bench,mutants
+signoff_step function_top     signoff/reorder_buffer.toml --only lock,design,bench,mutants,coverage
 signoff_step function_channel signoff/stack_channel.toml --only lock,design
 
 # ---------------------------------------------------------------------------
@@ -62,9 +62,10 @@ signoff_step function_channel signoff/stack_channel.toml --only lock,design
 # ---------------------------------------------------------------------------
 step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow
 step flow_top     make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow
-# The SLVT check reads both levels' netlists
+# The SLVT and scan shift checks read both levels' netlists
 step own_checks  env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q tests/checks
 step equivalence_channel make DESIGN=stack_channel THREADS="$THREADS" equivalence
+step equivalence_top     make DESIGN=reorder_buffer THREADS="$THREADS" equivalence
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing, and the floorplan and scan targets
@@ -73,6 +74,16 @@ signoff_step early_channel signoff/stack_channel.toml --early build/stack_channe
 signoff_step early_top     signoff/reorder_buffer.toml --early build/reorder_buffer/place/reorder_buffer.def
 step layout_check_channel make DESIGN=stack_channel THREADS="$THREADS" flow-check
 step layout_check_top     make DESIGN=reorder_buffer THREADS="$THREADS" flow-check
+
+# ---------------------------------------------------------------------------
+# Routed layouts: the route gate, clocks, Gray buses and flat timing
+# ---------------------------------------------------------------------------
+step route_check_channel  make DESIGN=stack_channel THREADS="$THREADS" route-check
+step route_check_top      make DESIGN=reorder_buffer THREADS="$THREADS" route-check
+step clock_report_channel make DESIGN=stack_channel THREADS="$THREADS" clock-report
+step gray_report_channel  make DESIGN=stack_channel THREADS="$THREADS" gray-report
+step clock_report_top     make DESIGN=reorder_buffer THREADS="$THREADS" clock-report
+step flat_timing_top      make DESIGN=reorder_buffer THREADS="$THREADS" flat-timing
 
 # ---------------------------------------------------------------------------
 # Summary
