@@ -42,10 +42,11 @@ FLOORPLAN_INPUTS = $(DESIGN_DIR)/synth/$(DESIGN).v $(LAYOUT_COMMON) $(LEVEL_DIR)
 PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/pdn.tcl
 SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/scan.tcl
 PLACE_INPUTS     = $(DESIGN_DIR)/scan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/place.tcl \
-                   $(wildcard tools/hooks/place*.tcl)
+                   $(wildcard tools/hooks/place*.tcl) tools/hooks/scan_enable_tree.tcl
 ABSTRACT_INPUTS  = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) $(FLOW_LIB)/abstract.tcl
 CTS_INPUTS       = $(DESIGN_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/cts.tcl
-GRT_INPUTS       = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,grt)
+GRT_INPUTS       = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,grt) \
+                   tools/hooks/scan_enable_tree.tcl
 ROUTE_INPUTS     = $(DESIGN_DIR)/grt/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,route) \
                    $(wildcard tools/hooks/route*.tcl)
 FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)

@@ -7,6 +7,7 @@ source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/utilization.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/corners.tcl
+source $::env(FLOW_LIB)/scan.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
@@ -29,6 +30,9 @@ global_route -allow_congestion -congestion_iterations 50 \
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
+hold_scan_enable_tree $scan_enable_port 0
+run_hook scan_enable_tree
+hold_scan_enable_tree $scan_enable_port 1
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

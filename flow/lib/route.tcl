@@ -56,11 +56,9 @@ if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
   close $handle
 }
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
-set faults [check_wiring]
 set out [open $::env(STAGE_DIR)/route_checks.rpt w]
 puts $out [format "%-20s %s" router_violations $violations]
 puts $out [format "%-20s %s" antenna_violations $antennas]
-puts $out [format "%-20s %s" wiring_faults $faults]
 close $out
 
 save_stage

@@ -237,3 +237,26 @@ proc remove_unread_driver {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# The enable is held by case analysis, so setup repair sees its tree as
+# free to rebuild, and merged leaves into nets of over 70 enable pins. The
+# tree is held from the clock tree stage on, and released only for design
+# repair of its slew.
+proc hold_scan_enable_tree {port hold} {
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch $hold
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch $hold
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}

@@ -31,5 +31,7 @@ MACRO_LIBS_TT  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 
 export BLACKBOXES PARTITION_LEF
 
-# The top's flow reaches global routing so far
-CI_STAGE = place
+# Clocks and held scan enable of the equivalence proof
+EQUIV_CLOCKS = clk_core hclk clk_stk0 clk_stk1 clk_stk2 clk_stk3
+
+CI_STAGE = final

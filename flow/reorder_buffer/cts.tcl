@@ -7,6 +7,7 @@ source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/utilization.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/corners.tcl
+source $::env(FLOW_LIB)/scan.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
@@ -159,21 +160,7 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 # Scan enable tree
 # ---------------------------------------------------------------------------
-# The enable is held by case analysis, so setup repair sees its tree as
-# free to rebuild. The tree that placement built is kept.
-set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
+hold_scan_enable_tree $scan_enable_port 1
 
 # ---------------------------------------------------------------------------
 # Timing repair at both corners

@@ -10,7 +10,6 @@ source $::env(FLOW_LIB)/scan.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 load_stage scan
-run_hook place
 
 # ---------------------------------------------------------------------------
 # Port buffers
@@ -55,10 +54,11 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # ---------------------------------------------------------------------------
 # Design repair
 # ---------------------------------------------------------------------------
-# The scan enable is held by case analysis in the functional mode, so its
-# tree is asked for here.
+# The scan enable is held by case analysis in the functional mode, and
+# plain repair leaves such a net with all its loads. The hook builds its tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+run_hook scan_enable_tree
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -73,4 +73,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage
+run_hook place_report
 save_stage

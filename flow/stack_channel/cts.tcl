@@ -75,22 +75,7 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 # Scan enable tree
 # ---------------------------------------------------------------------------
-# The enable is held by case analysis, so setup repair sees its tree as
-# free to rebuild and merges leaves into nets of over 70 enable pins. The tree
-# that placement built is kept as it is, in this stage and the next.
-set pending [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
+hold_scan_enable_tree $scan_enable_port 1
 
 # ---------------------------------------------------------------------------
 # Timing repair at both corners

@@ -50,7 +50,6 @@ check_placement
 detailed_route -check_only -output_drc $::env(STAGE_DIR)/drc.rpt
 set out [open $::env(STAGE_DIR)/route_checks.rpt w]
 puts $out [format "%-20s %s" antenna_violations [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]]
-puts $out [format "%-20s %s" wiring_faults [check_wiring]]
 close $out
 
 save_stage

@@ -34,10 +34,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ---------------------------------------------------------------------------
 # Design repair
 # ---------------------------------------------------------------------------
-# The scan enable is held by case analysis in the functional mode, so its
-# tree is asked for here.
+# The scan enable is held by case analysis in the functional mode, and
+# plain repair leaves such a net with all its loads. The hook builds its tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+run_hook scan_enable_tree
 detailed_placement
 
 # ---------------------------------------------------------------------------
