@@ -52,7 +52,7 @@ ROUTE_INPUTS     = $(DESIGN_DIR)/grt/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage
 FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)
 ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
                    $(LAYOUT_COMMON) $(LEVEL_DIR)/eco.tcl
-GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py
+GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py $(MACRO_GDS)
 VIEWS_INPUTS     = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
                    $(VIEW_SDC_FILE) $(LAYOUT_COMMON) $(FLOW_LIB)/views.tcl
 
@@ -151,6 +151,7 @@ $(DESIGN_DIR)/gds/done: $(DESIGN_DIR)/gds/inputs.sha
 	  -rd def_file=$(DESIGN_DIR)/final/$(DESIGN).def -rd out_file=$(DESIGN_DIR)/final/$(DESIGN).gds \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
 	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(@D)/gds.log 2>&1
+	@grep -q '^gds_merge: wrote' $(@D)/gds.log || { cat $(@D)/gds.log; echo "gds: no GDS written"; exit 1; }
 	@touch $@
 
 # ---------------------------------------------------------------------------

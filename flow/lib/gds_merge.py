@@ -21,8 +21,15 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
+# The reader's own exit status is not relied on: every failure is printed,
+# and the make rule looks for the last line
+def fail(message):
+    print(f"gds_merge: {message}", flush=True)
+    sys.exit(1)
+
+
 if top is None:
-    sys.exit(f"gds_merge: no cell {design} in {def_file}")
+    fail(f"no cell {design} in {def_file}")
 
 # ----------------------------------------------------------------------------
 # Cell layouts in place of the LEF views
@@ -50,7 +57,7 @@ for index in top.called_cells():
         else:
             print(f"gds_merge: {cell.name} has no layout, allowed")
 if empty:
-    sys.exit(f"gds_merge: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
+    fail(f"no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
 # ----------------------------------------------------------------------------
 # Top cell and what it calls

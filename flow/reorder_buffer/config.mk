@@ -29,6 +29,9 @@ MACRO_LIBS_TT  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                  $(PARTITION_DIR)/stack_channel.TT.lib
 
+# The partition's own layout goes into the top's GDS
+MACRO_GDS      = $(PARTITION_DIR)/stack_channel.gds
+
 export BLACKBOXES PARTITION_LEF
 
 # Clocks and held scan enable of the equivalence proof
