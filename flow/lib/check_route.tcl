@@ -275,6 +275,7 @@ proc off_track {block iterm} {
   return $faults
 }
 
+set manufacturing_grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
 set macros [find_macros]
 set faults {}
 set shapes 0
@@ -285,8 +286,10 @@ foreach macro $macros {
   if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
     lappend faults "$name outside the core"
   }
-  if {($x0 - $row_x) % $site_width != 0 || ($y0 - $row_y) % $site_height != 0} {
-    lappend faults "$name off the row grid"
+  # A macro stands on the sites' column grid. Its height is free, because
+  # the rows under it are cut, and its pins are held to their tracks below.
+  if {($x0 - $row_x) % $site_width != 0 || $y0 % $manufacturing_grid != 0} {
+    lappend faults "$name off the site grid"
   }
   set pins 0
   set off 0

@@ -173,15 +173,35 @@ proc read_flat_design {check corner stage} {
   return $copies
 }
 
-# Clock of the level above that reaches a pin of a partition copy
+# Clock of the level above that reaches a pin of a partition copy, traced
+# back through the top's clock buffers and inverters to the clock's port
 proc clock_at_pin {check pin} {
-  set port [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]]]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      if {$port ne "" && [get_full_name $source] eq [get_full_name $port]} {
-        return [get_name $clock]
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          if {[get_full_name $source] eq [get_full_name $port]} {
+            return [get_name $clock]
+          }
+        }
       }
+      break
     }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      break
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $input]
   }
   stop $check "no clock of the top reaches $pin"
 }
