@@ -186,3 +186,41 @@ are run by ``make model``.
      - The hold stays as a second guard. A cell issued after the advance
        needs at least 6 edges to its bank write, against 2 for the read.
      - test=backpressure, ``make model``
+
+2 Surviving mutants and known weaknesses
+========================================
+
+The mutant draw of the top's sign-off run counts 27 of 30 mutants killed in
+the whole design and 19 of 20 in control logic. The following table lists
+what survived the draw and the stronger tests that were written for it, and
+the weaknesses that those tests showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Item
+     - Finding
+     - Status
+   * - Survivor 5
+     - A change in the landing window check is masked by the second window
+       check at retire, which drops and counts the cell the same way.
+     - Open. No test tells the two apart at the ports, so none was kept.
+   * - Survivor 6
+     - Reachable only with ``GAP_TIMEOUT`` at 3 or less. At such values
+       late head cells were lost without a ``WINDOW_DROP_COUNT`` increment
+       (108 cells not released, 70 counted).
+     - Open, listed as a weakness. The integration notes require a
+       ``GAP_TIMEOUT`` far above these values, so the test runs outside the
+       specified use and was not kept.
+   * - Survivors 8 and 99
+     - A synchronizer's first stage without its reset, and the assembly
+       stall polarity. Both change timing only in a simulation without
+       delays, and no cell or data is lost.
+     - Open. Not visible to the zero-delay bench.
+   * - Survivors 7, 9, 103, 107
+     - Single-bit correction on one bit, the gap timer's restart value, the
+       CRC failure count before a realign, and counter saturation past 8
+       bits.
+     - Killed by new checks in test=errors, test=contexts and
+       test=registers.

@@ -23,9 +23,23 @@ top-02   reorder_buffer  placement    -101.8      -101,288  not read    3,984   
 top-03   reorder_buffer  global rte   -107        -9,484    +32         4,727      -      -                18b67e9
 top-04   reorder_buffer  placement    -6.6        -6.6      +36         not run    -      -                fff0586
 top-05   reorder_buffer  placement    +27.2       0         +34.4       not run    -      12,934 synth     f40560a
+sc-05    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      4113fe1
+top-06   reorder_buffer  global rte   -725.6      -193,663  +36.3       58,495     -      -                f40560a
+top-07   reorder_buffer  global rte   -252.2      -113,018  +31.5       25,180     -      -                f40560a
+top-08   reorder_buffer  global rte   not read    -         -           108,231    -      -                f40560a
+top-09   reorder_buffer  global rte   -273.6      -172,757  not read    23,739     -      -                f40560a
+top-10   reorder_buffer  global rte   -340.0      -111,189  not read    16,495     -      -                f40560a
+top-11   reorder_buffer  global rte   -548.1      -269,961  +33.2       2,610      -      -                4113fe1
+top-12   reorder_buffer  routed       -255.7      -36,114   +8.1        499 edges  14     -                4113fe1
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
 driver while the top's flow was brought up. Run top-04 was placed from a
 worktree with a scratch configuration. Run top-05 is the first made by
-``make DESIGN=reorder_buffer place``.
+``make DESIGN=reorder_buffer place``. Runs top-06 to top-11 are global
+routes of scratch placements (``top_06_congestion.rst``); top-06 to top-10
+use a route adjustment of 0.2 and count tracks over the derated capacity,
+top-11 uses 0.05. Run top-12 is the top routed by the make driver; its
+overflow is the gcell edges over the derated capacity at global route, and
+its DRC count is the router's. Run sc-05 is the partition's whole sign-off
+run (``sc_05_signoff.rst``).

@@ -51,3 +51,14 @@ paths into the first stage's per-chunk CRC (-165 ps at global route) off
 the die-crossing wires, but the 512-input CRC trees then pulled the two
 group registers together, placement found 2,928 long wires and 10,764
 failing endpoints before repair, and global routing failed.
+
+Run top-11 set only the 4,096 read registers at the height of their macro
+pins, three columns into each bank's channel, held through global
+placement. The routed top of run top-12 had missed setup by 256 ps from a
+macro output to its read register, because the register sat beside the mux
+that it feeds, 100 um and more away on an unbuffered wire. With the
+registers at the macros, placement reached -22.1 ps, but at global route
+the register to first-level CRC paths read -548.1 ps, and 2,610 tracks were
+over the derated capacity, so the change was not kept. The read path needs
+its two long segments, macro to register and register to mux, shortened
+together, which is an RTL matter.
