@@ -65,7 +65,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check ci-flow \
-        cts grt route final gds views eco route-check scan-shift clean FORCE
+        cts grt route final gds views eco route-check scan-shift signoff clean FORCE
 
 all: abstract-early abstract image flow-check
 
@@ -218,6 +218,29 @@ ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done $(CI_EXTRA)
 # The project's test suite, both levels
 check:
 	tests/run_all.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout, outside CI
+# ---------------------------------------------------------------------------
+# Each level is built to GDS, proven equal to its RTL and run whole through
+# the sign-off command, then through the project's own scripts. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+signoff:
+	@status=0; \
+	for level in stack_channel reorder_buffer; do \
+	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) final gds equivalence || status=1; \
+	  [ $$level = stack_channel ] && { $(MAKE) DESIGN=$$level THREADS=$(THREADS) views || status=1; }; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$level \
+	    | tail -n 1 | grep -q '^SIGNOFF PASS' || status=1; \
+	  for target in flow-check route-check clock-report scan-shift; do \
+	    $(MAKE) DESIGN=$$level THREADS=$(THREADS) $$target || status=1; \
+	  done; \
+	done; \
+	$(MAKE) DESIGN=stack_channel THREADS=$(THREADS) gray-report || status=1; \
+	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) flat-timing || status=1; \
+	exit $$status
 
 include model/model.mk
 
