@@ -45,8 +45,8 @@ whole on this layout. Its check lines stand in
                       1041 of 55783 endpoints miss
                       hold/shift/FF: -0.008484 ns, stk2_data[109] to u_channel2/stk_data[109]
 
-The unread inputs are allowed in the configuration since (no field is
-wider than 16 bits). The drop is read from the nine M9 pin shapes of each
+The unread inputs have been allowed in the configuration since this run,
+because no writable field is wider than 16 bits. The drop is read from the nine M9 pin shapes of each
 rail that the grid stage leaves, which stand in for the bumps; the grid
 needs a pin on every strap under a bump. The slew failures are the same
 unbuffered wires from bank outputs to far read registers that set the

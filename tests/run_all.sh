@@ -5,7 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-4}"
+# The layouts repeat exactly only at a fixed thread count, and the recorded
+# runs were made with 8
+THREADS="${THREADS:-8}"
 OUT=build/ci
 mkdir -p "$OUT"
 passed=0
