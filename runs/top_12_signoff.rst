@@ -33,7 +33,12 @@ Route gate               14 router violations, setup at SS and FF        fail
 
 ``signoff run signoff/reorder_buffer.toml -j 4 --record`` was then run
 whole on this layout. Its check lines stand in
-``runs/reports/reorder_buffer_signoff.txt``. The failing classes were:
+``runs/reports/reorder_buffer_signoff.txt``. After 2 h 34 min it had
+reported lock, size, design, placement, bench, equiv, coverage, crossings,
+rtl, lvs, grid, gatesim, power, mutants, drc, parasitics and corners as
+passing. The checks macros, routing, clocks, sdc, constrained and
+exceptions had not yet reported, so the run has no verdict line in this
+record. The failing classes were:
 
 ::
 
