@@ -33,12 +33,10 @@ Route gate               14 router violations, setup at SS and FF        fail
 
 ``signoff run signoff/reorder_buffer.toml -j 4 --record`` was then run
 whole on this layout. Its check lines stand in
-``runs/reports/reorder_buffer_signoff.txt``. After 2 h 34 min it had
-reported lock, size, design, placement, bench, equiv, coverage, crossings,
-rtl, lvs, grid, gatesim, power, mutants, drc, parasitics and corners as
-passing. The checks macros, routing, clocks, sdc, constrained and
-exceptions had not yet reported, so the run has no verdict line in this
-record. The failing classes were:
+``runs/reports/reorder_buffer_signoff.txt``. It ran 10,041 s and ended
+``SIGNOFF FAIL reorder_buffer (not signed off): 24 passed; failed:
+structure, routing, ir, slack, electrical``. DRC, LVS, clocks, crossings,
+equivalence, gate-level runs, mutants and coverage passed. The failing classes were:
 
 ::
 
@@ -46,6 +44,7 @@ record. The failing classes were:
    FAIL  ir           drop/VDD: 6.7257 % (at most 2), 47.1 mV at u_channel3
    FAIL  electrical   slew/func/SS: 314 pins over; worst g_bank[4].u_bank.read_data[306]/D 0.6032 ns
                       port_buffers: egress_ready meets logic with no buffer
+   FAIL  routing      rules/Metal_Spacing/M4: 11, rules/Short/M4: 3, at y = 185.820 um
    FAIL  slack        setup/func/SS: -0.23412 ns, g_bank[3] macro rd_out[34] to read_data[290]/D;
                       1041 of 55783 endpoints miss
                       hold/shift/FF: -0.008484 ns, stk2_data[109] to u_channel2/stk_data[109]
@@ -53,7 +52,9 @@ record. The failing classes were:
 The unread inputs have been allowed in the configuration since this run,
 because no writable field is wider than 16 bits. The drop is read from the nine M9 pin shapes of each
 rail that the grid stage leaves, which stand in for the bumps; the grid
-needs a pin on every strap under a bump. The slew failures are the same
+needs a pin on every strap under a bump. The router violations all lie where the two macros of a bank column
+abut, at the upper macro's lower edge beside its pins; the columns need a
+gap between their macros. The slew failures are the same
 unbuffered wires from bank outputs to far read registers that set the
 setup miss. The shift-mode hold miss is at the stack ports, where the top
 adds no delay ahead of the partition's inputs.
