@@ -6,8 +6,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The layouts repeat exactly only at a fixed thread count, and the recorded
-# runs were made with 8
-THREADS="${THREADS:-8}"
+# runs were made with 8. A THREADS variable in the environment is not taken:
+# one CI run built the layouts with 4 threads, and the top's final stage
+# failed there. CHECK_THREADS changes the count on purpose.
+THREADS="${CHECK_THREADS:-8}"
 OUT=build/ci
 mkdir -p "$OUT"
 passed=0
