@@ -40,6 +40,18 @@ step() {
     failures+=("$name")
     echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
     tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+    stage_log_tail "$OUT/$name.log"
+  fi
+}
+
+# Where a flow step failed in a tool run, the last lines of that run's own
+# log, which the step's log only names
+stage_log_tail() {
+  local stage_log
+  stage_log=$(grep -oE '> [^ ]+\.log' "$1" | tail -n 1 | cut -c3-)
+  if [ -n "$stage_log" ] && [ -f "$stage_log" ]; then
+    echo "      last lines of $stage_log:"
+    tail -n 15 "$stage_log" | sed 's/^/        /'
   fi
 }
 
