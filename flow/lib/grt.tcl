@@ -34,6 +34,11 @@ hold_scan_enable_tree $scan_enable_port 0
 run_hook scan_enable_tree
 hold_scan_enable_tree $scan_enable_port 1
 repair_timing -setup
+# A level may time some inputs earlier for hold than its functional
+# constraints do, where another mode launches them sooner
+if {[llength [info procs hold_constraints]]} {
+  hold_constraints
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

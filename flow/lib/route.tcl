@@ -34,6 +34,9 @@ check_antennas -report_file $::env(STAGE_DIR)/antenna_global.rpt
 # Detailed route
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+if {[llength [info procs hold_constraints]]} {
+  hold_constraints
+}
 run_hook route_repair
 
 # ---------------------------------------------------------------------------

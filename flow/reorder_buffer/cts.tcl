@@ -90,9 +90,12 @@ foreach inst [$block getInsts] {
 puts "memory clock: [llength $leaves] free-running leaves"
 
 # Each bank's two macros, and each header macro, get one buffer of their
-# own beside their clock pins, on the nearest free-running leaf. The buffer
-# keeps the leaf's load small and sets the memories a little after the
-# registers, which leaves room for their hold.
+# own on the nearest free-running leaf. The buffer stands beside the leaf's
+# driver and drives the wire to the macros' pins, so the leaf itself keeps
+# its length and load. With the buffer at the pins instead, each leaf net
+# was drawn out by 50 to 80 um, and the routed memory clocks arrived from
+# 274 to 527 ps against 339 to 417 ps at the registers (run top-15); the
+# late ones cost the read path from the macros to its registers.
 proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
@@ -140,9 +143,11 @@ dict for {group iterms} $memory_groups {
     $iterm connect $best
     lappend pins [get_pins [[$iterm getInst] getName]/$memory_clock_pin]
   }
+  set driver_location [[[net_driver $best] getInst] getLocation]
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins \
-    -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+    -location [lmap value $driver_location {dbu_to_um $value}] \
     -buffer_name memory_clock_$group -net_name memory_clock_$group
+  [$block findNet memory_clock_$group] setSigType CLOCK
   puts [format "memory clock: %s (%d pins) on %s, %.1f um from its driver" \
     $group [llength $iterms] [$best getName] [dbu_to_um $best_distance]]
 }
@@ -167,6 +172,7 @@ hold_scan_enable_tree $scan_enable_port 1
 # ---------------------------------------------------------------------------
 repair_design
 repair_timing -setup
+hold_constraints
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

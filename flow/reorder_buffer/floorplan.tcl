@@ -74,12 +74,13 @@ set die_min_east [expr {($core_margin + $banks_east * $bank_slot + $column_half)
   / (1 - $keepout_x_share)}]
 set width_min    [expr {max($die_min_west, $die_min_east) - 2 * $core_margin}]
 set height_min   [expr {$port_band + $partition_height + $band_height_min + 2 * $bank_height \
-  + $macro_y_grid}]
+  + $bank_gap + $macro_y_grid}]
 
 set core_width  [expr {max(sqrt($needed * $core_aspect), $width_min)}]
 set core_width  [snap_up $core_width $partition_grid]
 set core_height [snap_up [expr {max($needed / $core_width, $height_min)}] $macro_y_grid]
-set band_height [expr {$core_height - $port_band - $partition_height - 2 * $bank_height}]
+set band_height [expr {$core_height - $port_band - $partition_height - 2 * $bank_height \
+  - $bank_gap}]
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros and partitions %.1f um2, needed %.1f um2" \
@@ -180,11 +181,13 @@ if {min($west_slot, $east_slot) < $bank_slot - 0.5} {
   error [format "bank slots of %.2f and %.2f um leave no logic channel" $west_slot $east_slot]
 }
 
-# The two macros of a bank abut. A slit between them would draw horizontal
-# routes into a gcell of almost no capacity. The macro height is a whole
-# number of M4 pitches, so the lower macro's pins stay on tracks too.
+# The two macros of a bank stand one bank gap apart. Abutting, the upper
+# macro's lowest pins and the lower macro's highest pins faced each other
+# across the edge, and the router left spacing faults and shorts on M4
+# there (run top-12). The macro height and the gap are whole numbers of M4
+# pitches, so the lower macro's pins stay on tracks too.
 set upper_y [snap_down [expr {$core_y1 - $bank_height}] $macro_y_grid]
-set lower_y [expr {$upper_y - $bank_height}]
+set lower_y [expr {$upper_y - $bank_height - $bank_gap}]
 puts [format "banks: west slots %.2f um, east slots %.2f um, rows at %.2f and %.2f" \
   $west_slot $east_slot $lower_y $upper_y]
 

@@ -24,7 +24,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump columns and rows are 50 um apart from a corner bump at half a pitch
 # in from the die corner, with VDD and VSS alternating. Each bump column
 # gets an M9 pair and each bump row an M8 pair, so every bump lands on a
-# strap of its own rail.
+# strap of its own rail. M8 pairs also stand between the bump rows: with
+# M8 only under the rows, the current from the M9 straps crossed up to
+# 25 um of thin M8 and M7 to the partitions, which dropped 6.7% (run
+# top-12).
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_x0 [dbu_to_um [$core xMin]]
@@ -49,7 +52,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
 add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing 0.512 \
   -pitch $strap_pitch_m7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width_top -spacing $pair_spacing \
-  -pitch $bump_pitch -offset [expr {$top_offset - $core_y0}]
+  -pitch $strap_pitch_m8 -offset [expr {$top_offset - $core_y0}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width_top -spacing $pair_spacing \
   -pitch $bump_pitch -offset [expr {$top_offset - $core_x0}]
 

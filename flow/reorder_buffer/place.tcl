@@ -43,7 +43,49 @@ foreach {index clock} $scan_chains {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
 }
+
+# The chain inputs were unconnected when the port buffers went in, so each
+# gets its own buffer now, ahead of the first flop of its chain. Without
+# it, hold repair, which keeps off the port nets below, could not pad the
+# path from the pin to that flop.
+foreach {index clock} $scan_chains {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set flop_net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "scan_in_${index}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] \
+    "scan_in_${index}_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $flop_net
+  foreach iterm [$flop_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      break
+    }
+  }
+  $buffer setPlacementStatus PLACED
+}
 global_connect
+
+# Each port keeps the buffer at its pin. Repair took some of them out and
+# drove ports from its own cells, and one input (egress_ready) then met
+# logic with no buffer (run top-12). Repair may change what lies behind a
+# port buffer, not the net to the pin. Clock ports and the scan enable,
+# whose trees are built on those nets, are left out.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in [concat $north_clock hclk $stack_clock_ports $scan_enable_port]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets held: $port_nets"
 
 # ---------------------------------------------------------------------------
 # Timing-driven placement with the chains in

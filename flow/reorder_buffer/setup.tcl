@@ -47,6 +47,8 @@ set bank_master       fakeram7_64x256
 set bank_pattern      {g_bank\[([0-9]+)\]\..*g_depth\[([0-9]+)\]\.g_half\[([0-9]+)\]}
 set banks_west        3
 set bank_channel_min  12.0
+# Between the two macros of a bank, one macro grid step (45 M4 tracks)
+set bank_gap          2.16
 set header_master     fakeram7_256x32
 set header_pattern    {g_header\[([0-9]+)\]}
 set header_gap        2.16
@@ -101,6 +103,8 @@ set strap_pitch_m6    4.32
 set strap_pitch_m7    10.8
 set strap_width_m7    0.544
 set strap_width_top   1.6
+# An M8 pair every fifth of the bump pitch, one of them under each bump row
+set strap_pitch_m8    10.0
 set power_pin_layer   M9
 
 # ---------------------------------------------------------------------------
@@ -130,6 +134,18 @@ set memory_clock_buffer BUFx4_ASAP7_75t_L
 
 # Hold is padded past the limit, as in the partition, for flat timing
 set hold_margin         8.0
+
+# The stack inputs' budget in scan shift starts 0 ps after the stack
+# clock's mean arrival, earlier than the functional 40 ps after the pin,
+# and shift hold missed by 8.5 ps at FF there (run top-12). Hold repair
+# times them from the earlier of the two, so that both modes meet. The
+# functional constraints stay as they are for setup.
+proc hold_constraints {} {
+  foreach stack {0 1 2 3} {
+    set ports [get_ports "stk${stack}_data\[*\] stk${stack}_check\[*\] stk${stack}_header\[*\] stk${stack}_valid"]
+    set_input_delay {*}[at_mean_arrival clk_stk$stack] -min 0.0 $ports
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains of the top by clock domain
