@@ -147,7 +147,7 @@ dict for {group iterms} $memory_groups {
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins \
     -location [lmap value $driver_location {dbu_to_um $value}] \
     -buffer_name memory_clock_$group -net_name memory_clock_$group
-  [$block findNet memory_clock_$group] setSigType CLOCK
+  [[lindex $iterms 0] getNet] setSigType CLOCK
   puts [format "memory clock: %s (%d pins) on %s, %.1f um from its driver" \
     $group [llength $iterms] [$best getName] [dbu_to_um $best_distance]]
 }

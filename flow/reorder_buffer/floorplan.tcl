@@ -284,33 +284,57 @@ puts "pins: $south_count stack ports under their partitions"
 # ---------------------------------------------------------------------------
 # Partition scan ports
 # ---------------------------------------------------------------------------
-# Each partition's chain ports sit on the south edge in the gap west of it,
-# so that a chain output doesn't cross the die to the west edge.
-set gap_x0 $core_x0
+# A partition's chain inputs stand at its west end and its chain outputs
+# at its east end, on its north edge. Their ports sit on the south edge in
+# the gap on the same side: inputs in the gap west of the partition,
+# outputs in the gap east of it. With both in the west gap, the wire from
+# partition 0's chain output ran round the partition and missed its
+# functional output budget by 19.7 ps (run top-12). Gap N lies west of
+# partition N, and the last gap east of the last partition.
+set gap_bounds [list $core_x0]
+foreach item $partitions {
+  set box [[lindex $item 1] getBBox]
+  lappend gap_bounds [dbu_to_um [$box xMin]] [dbu_to_um [$box xMax]]
+}
+lappend gap_bounds $core_x1
+set gap_ports [lrepeat [expr {[llength $partitions] + 1}] {}]
+
 foreach item $partitions {
   lassign $item index inst
-  set box [$inst getBBox]
-  set gap_x1 [dbu_to_um [$box xMin]]
-  set ports {}
+  set inputs {}
+  set outputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![string match $partition_scan [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match $partition_scan $pin] || $net eq "NULL"} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      lappend ports [$bterm getName]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getName]
+      } else {
+        lappend inputs [$bterm getName]
+      }
     }
   }
+  lset gap_ports $index [concat [lindex $gap_ports $index] [lsort -dictionary $inputs]]
+  set east [expr {$index + 1}]
+  lset gap_ports $east [concat [lsort -dictionary $outputs] [lindex $gap_ports $east]]
+}
+
+for {set gap 0} {$gap < [llength $gap_ports]} {incr gap} {
+  set ports  [lindex $gap_ports $gap]
+  set gap_x0 [lindex $gap_bounds [expr {2 * $gap}]]
+  set gap_x1 [lindex $gap_bounds [expr {2 * $gap + 1}]]
   set step [expr {($gap_x1 - $gap_x0) / ([llength $ports] + 1)}]
   set x $gap_x0
-  foreach port [lsort -dictionary $ports] {
+  foreach port $ports {
     set x [expr {$x + $step}]
     place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] \
       -force_to_die_boundary
   }
-  puts [format "pins: %d scan ports beside %s, %.2f to %.2f um" [llength $ports] \
-    [$inst getName] $gap_x0 $gap_x1]
-  set gap_x0 [dbu_to_um [$box xMax]]
+  puts [format "pins: %d scan ports in gap %d, %.2f to %.2f um: %s" [llength $ports] $gap \
+    $gap_x0 $gap_x1 $ports]
 }
 
 # ---------------------------------------------------------------------------
