@@ -13,6 +13,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include flow/$(DESIGN)/config.mk
 
+# The stage that the final database comes from: the routing stage, or on
+# a level that sets it, the ECO stage that mends its last violations
+FINAL_SOURCE ?= route
+
 LEVEL_DIR  := $(CURDIR)/flow/$(DESIGN)
 DESIGN_DIR := $(BUILD)/$(DESIGN)
 
@@ -20,7 +24,7 @@ DESIGN_DIR := $(BUILD)/$(DESIGN)
 SDC_FILE      ?= $(CURDIR)/flow/constraints/$(DESIGN).func.sdc
 VIEW_SDC_FILE ?= $(CURDIR)/flow/constraints/$(DESIGN).view.sdc
 
-export DESIGN THREADS PLATFORM_DIR FLOW_LIB LEVEL_DIR DESIGN_DIR SDC_FILE VIEW_SDC_FILE
+export DESIGN THREADS PLATFORM_DIR FLOW_LIB LEVEL_DIR DESIGN_DIR SDC_FILE VIEW_SDC_FILE FINAL_SOURCE
 export RTL_FILES MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT RESET_PORTS
 
 # ---------------------------------------------------------------------------
@@ -49,7 +53,9 @@ GRT_INPUTS       = $(DESIGN_DIR)/cts/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage
                    tools/hooks/scan_enable_tree.tcl
 ROUTE_INPUTS     = $(DESIGN_DIR)/grt/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,route) \
                    $(wildcard tools/hooks/route*.tcl)
-FINAL_INPUTS     = $(DESIGN_DIR)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)
+ROUTE_ECO_INPUTS = $(DESIGN_DIR)/route/$(DESIGN).odb $(DESIGN_DIR)/route/drc.rpt $(LAYOUT_COMMON) \
+                   $(call stage_script,route_eco)
+FINAL_INPUTS     = $(DESIGN_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)
 ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
                    $(LAYOUT_COMMON) $(LEVEL_DIR)/eco.tcl
 GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py $(MACRO_GDS)
@@ -65,7 +71,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check ci-flow \
-        cts grt route final gds views eco route-check scan-shift signoff clean FORCE
+        cts grt route route_eco final gds views eco route-check scan-shift signoff clean FORCE
 
 all: abstract-early abstract image flow-check
 
@@ -79,6 +85,7 @@ abstract-early: $(DESIGN_DIR)/abstract/early/done
 cts:            $(DESIGN_DIR)/cts/done
 grt:            $(DESIGN_DIR)/grt/done
 route:          $(DESIGN_DIR)/route/done
+route_eco:      $(DESIGN_DIR)/route_eco/done
 final:          $(DESIGN_DIR)/final/done
 gds:            $(DESIGN_DIR)/gds/done
 views:          $(DESIGN_DIR)/views/done
@@ -97,6 +104,7 @@ INPUTS_abstract  = $(ABSTRACT_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_route_eco = $(ROUTE_ECO_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 INPUTS_views     = $(VIEWS_INPUTS)
@@ -129,7 +137,8 @@ $(eval $(call layout_stage,place,scan))
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,route,grt))
-$(eval $(call layout_stage,final,route))
+$(eval $(call layout_stage,route_eco,route))
+$(eval $(call layout_stage,final,$(FINAL_SOURCE)))
 
 # Timing repair on the routed database, run only when sign-off asks for it
 $(eval $(call layout_stage,eco,final))

@@ -705,7 +705,9 @@ At the top, the four partitions sit in a row along the south edge, one under
 each PHY. The crossbar band above them carries the four cell buses east and
 west and holds each bank's landing buffer under its column. North of the band
 the eight banks stand in a row of column slots, each slot one bank of two
-macros stacked and a logic channel of 24 um on their pin side. The keep-out
+macros stacked 2.16 um apart and a logic channel of 24 um on their pin side.
+The gap keeps the two macros' pin rows, which fill every M4 track of their
+west edges, from facing each other across one shared edge. The keep-out
 is 30 x 30 um, centred at 40% of the die width (206 um) and 75% of its height
 (192.75 um). It holds no cells, and M1 to M5 are blocked over it. It takes one
 column slot, so three banks stand west of it and five east. The release loop,
@@ -773,8 +775,9 @@ Level          Grid
 =============  ===============================================================
 Partition      M1 and M2 rails, M5 straps, M6 straps that are the power pins
 Top            M1 and M2 rails, M5 and M6 straps over the top's own logic,
-               M7 straps over the partitions joining their M6 pins, M8 and M9
-               straps fed from a bump array of 50 um pitch
+               M7 straps over the partitions joining their M6 pins, an M9
+               pair under each column and an M8 pair under each row of a bump
+               array of 50 um pitch, and M8 pairs every 10 um between
 =============  ===============================================================
 
 Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V. The
@@ -835,7 +838,9 @@ partition's own tree is allowed up to 300 ps, which leaves the top
 350 ps to reach the furthest partition pin, about 330 um away.
 
 The macro clock pins are left out when the trees are built and are joined to
-the nearest leaf buffer of the register tree afterwards. The macro timing
+the register tree afterwards: each bank's two pins, and each header macro's
+pin, through a buffer of their own placed beside the driver of the nearest
+free-running leaf. The macro timing
 views carry no usable internal clock latency. The skew of the joined pins is
 checked against the same limits as the registers.
 

@@ -47,7 +47,13 @@ proc read_text {file} {
 set mode $::env(MODE)
 set base $::env(STAGE_DIR)/$::env(DESIGN)
 set sdc_file [file join [file dirname $::env(SDC_FILE)] $::env(DESIGN).$mode.sdc]
-set route_dir $::env(DESIGN_DIR)/route
+# The last routing stage: the routing stage, or the ECO stage after it
+# where the level has one
+set route_stage route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set route_stage $::env(FINAL_SOURCE)
+}
+set route_dir $::env(DESIGN_DIR)/$route_stage
 if {[info exists ::env(PENDING_FILE)]} {
   set pending_file $::env(PENDING_FILE)
 } else {

@@ -10,7 +10,8 @@ source $::env(FLOW_LIB)/corners.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
-load_tree_stage route $corners
+# The routing stage's database, or the ECO stage's that mends it
+load_tree_stage $::env(FINAL_SOURCE) $corners
 
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist
