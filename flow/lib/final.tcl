@@ -16,6 +16,21 @@ load_tree_stage $::env(FINAL_SOURCE) $corners
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
+# A net that bears a port's name but does not reach that port, such as the
+# net behind a chain input's buffer, is renamed first. The netlist writer
+# would rename it on its own, and the netlist and the parasitics would then
+# name it differently (run top-16).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    set new_name "[regsub -all {[][]} $name _]_internal"
+    $net rename $new_name
+    puts "final: net $name renamed $new_name"
+  }
+}
+
 # Written before extraction, which drops the router's patches. The netlist
 # leaves out taps and fillers, which have no function.
 set base $::env(STAGE_DIR)/$::env(DESIGN)
