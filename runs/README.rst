@@ -31,6 +31,11 @@ top-09   reorder_buffer  global rte   -273.6      -172,757  not read    23,739  
 top-10   reorder_buffer  global rte   -340.0      -111,189  not read    16,495     -      -                f40560a
 top-11   reorder_buffer  global rte   -548.1      -269,961  +33.2       2,610      -      -                4113fe1
 top-12   reorder_buffer  routed       -255.7      -36,114   +8.1        499 edges  14     -                4113fe1
+top-14   reorder_buffer  global rte   -290.5      -24,103   -26.5       499 edges  -      -                aa067f6
+top-13   reorder_buffer  global rte   -267.0      -42,429   -13.4       564 edges  -      -                5690d5b
+sc-06    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      9a74c4d
+top-15   reorder_buffer  routed       -252.1      -42,197   -28.6       853 edges  0      -                9a74c4d
+top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010      0      -                475e46f
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -42,4 +47,13 @@ use a route adjustment of 0.2 and count tracks over the derated capacity,
 top-11 uses 0.05. Run top-12 is the top routed by the make driver; its
 overflow is the gcell edges over the derated capacity at global route, and
 its DRC count is the router's. Run sc-05 is the partition's whole sign-off
-run (``sc_05_signoff.rst``).
+run (``sc_05_signoff.rst``), and sc-06 the same run on the partition rebuilt
+on this machine (``sc_06_signoff.rst``). Run top-14 rebuilt the top of
+commit 4113fe1 as a reference, and top-13 tried the egress mux over bank
+pairs on an unmerged branch (``top_13_read_pairs.rst``). Run top-15 was built
+from the working tree of commit 9a74c4d without its memory clock change
+(bank gap, held port nets, shift hold at the stack ports, denser M8), and
+top-16 from commit 475e46f with the ECO stage after routing
+(``top_16_signoff.rst``). For routed runs the overflow is the gcell edges
+over the derated capacity at global route and the DRC count is the last
+routing stage's; hold is the worse corner's.
