@@ -14,15 +14,24 @@ include tools/tools.mk
 include flow/$(DESIGN)/config.mk
 
 # The stage that the final database comes from: the routing stage, or on
-# a level that sets it, the ECO stage that mends its last violations
+# a level that sets it, the ECO stage that mends its last violations. Each
+# level's config.mk sets it, so that an exported value of the other level
+# is not taken.
+ifeq ($(origin FINAL_SOURCE),environment)
+FINAL_SOURCE := route
+endif
 FINAL_SOURCE ?= route
 
 LEVEL_DIR  := $(CURDIR)/flow/$(DESIGN)
 DESIGN_DIR := $(BUILD)/$(DESIGN)
 
-# Functional constraints, and those of the timing views without drivers
-SDC_FILE      ?= $(CURDIR)/flow/constraints/$(DESIGN).func.sdc
-VIEW_SDC_FILE ?= $(CURDIR)/flow/constraints/$(DESIGN).view.sdc
+# Functional constraints, and those of the timing views without drivers.
+# They follow DESIGN alone: exported by a make of one level, they would
+# otherwise reach a make of the other level started beneath it (make check
+# from the default level once gave the top the partition's constraints).
+# The command line still overrides them.
+SDC_FILE      := $(CURDIR)/flow/constraints/$(DESIGN).func.sdc
+VIEW_SDC_FILE := $(CURDIR)/flow/constraints/$(DESIGN).view.sdc
 
 export DESIGN THREADS PLATFORM_DIR FLOW_LIB LEVEL_DIR DESIGN_DIR SDC_FILE VIEW_SDC_FILE FINAL_SOURCE
 export RTL_FILES MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT RESET_PORTS
