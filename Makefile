@@ -49,7 +49,7 @@ LIB_TCL         := $(addprefix flow/lib/,platform.tcl stage.tcl utilization.tcl 
 # A stage's script: the level's own where it has one, else the library's
 stage_script = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) $(FLOW_LIB)/$(1).tcl)
 CONSTRAINTS      = $(SDC_FILE) $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).*.sdc)
-LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS)
+LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/*.tcl)
 SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk
 FLOORPLAN_INPUTS = $(DESIGN_DIR)/synth/$(DESIGN).v $(LAYOUT_COMMON) $(LEVEL_DIR)/floorplan.tcl
 PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/pdn.tcl

@@ -42,13 +42,15 @@ proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* SDF*}
 }
 
-# Wire values, routing layers from the level's setup, and barred cells
+# Wire values, routing layers from the level's setup, barred cells, and
+# the repair settings that the level asks for
 proc platform_settings {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   bar_cells
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_routing_layer-$::max_routing_layer
+  run_hook repair_settings
 }
 
 # A stage's design from the stage before, with libraries and constraints.

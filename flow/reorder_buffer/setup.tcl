@@ -115,6 +115,12 @@ set power_pin_layer   M9
 # over the banks, where M6 is the only horizontal layer (58,000 tracks over).
 # At 0.45 the logic reaches the outer bank channels and the band under them.
 set place_density 0.45
+
+# Timing repair may spend 20% of cell area for 1% of the period. The cells
+# fill under half the room, and with the default price repair stopped
+# after detailed routing with 108% of the cells' area still free and the
+# clock missed by 142 ps (run top-16).
+set repair_area_per_period 20
 set place_seed    1
 set scan_band_um  10.0
 set port_buffer   BUFx3_ASAP7_75t_R
