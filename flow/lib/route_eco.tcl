@@ -104,3 +104,11 @@ puts $out [format "%-20s %s" antenna_violations $antennas]
 close $out
 
 save_stage
+
+# ---------------------------------------------------------------------------
+# Parasitics for the final stage
+# ---------------------------------------------------------------------------
+# Extracted after the database is saved, since extraction drops the
+# router's patches. The final stage times its threshold recovery on them.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/$::env(DESIGN).spef

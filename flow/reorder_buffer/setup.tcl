@@ -138,6 +138,13 @@ set memory_clock_pin    clk
 set memory_clock_port   clk_core
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 
+# The final stage swaps SLVT cells with setup slack to spare for LVT until
+# they are under 24% of the cells, against the specification's 25%. With
+# the higher price of speed, repair on global routes left 31% (run top-17).
+set slvt_share_aim   24.0
+set slvt_swap_margin 40.0
+set slvt_swap_floor  10.0
+
 # Hold is padded past the limit, as in the partition, for flat timing
 set hold_margin         8.0
 
