@@ -787,6 +787,9 @@ power pins. The macro power budgets are 2.5 mW for each ``fakeram7_64x256``
 and 1.2 mW for each other macro. That is 3.6 mW per partition and 42.4 mW at
 the top, 56.8 mW in all. The cell power comes from the activity of the
 workload run. SLVT cells are held to at most 25% of the cells at each level.
+At the top, the final stage swaps SLVT cells that have setup slack to spare
+for their LVT twins, which share footprint and pins, until the share is
+under 24%.
 
 7.7 Partition boundary budgets
 ------------------------------
@@ -838,9 +841,12 @@ partition's own tree is allowed up to 300 ps, which leaves the top
 350 ps to reach the furthest partition pin, about 330 um away.
 
 The macro clock pins are left out when the trees are built and are joined to
-the register tree afterwards: each bank's two pins, and each header macro's
-pin, through a buffer of their own placed beside the driver of the nearest
-free-running leaf. The macro timing
+the register tree afterwards. Each bank's two pins, and each header macro's
+pin, get a buffer of their own beside the pins. The buffer is driven from
+the free-running net of the tree that brings the pins closest to the mean
+arrival of the top's registers, which is chosen by timing each candidate
+net at the clock tree stage. The nets of the tree arrive anywhere from about
+160 to 400 ps, so the nearest net is not a good choice. The macro timing
 views carry no usable internal clock latency. The skew of the joined pins is
 checked against the same limits as the registers.
 
