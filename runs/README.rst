@@ -36,6 +36,9 @@ top-13   reorder_buffer  global rte   -267.0      -42,429   -13.4       564 edge
 sc-06    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      9a74c4d
 top-15   reorder_buffer  routed       -252.1      -42,197   -28.6       853 edges  0      -                9a74c4d
 top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010      0      -                475e46f
+top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808        0      -                c00c789
+top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                08aa417+
+top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                08aa417+
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -56,4 +59,13 @@ from the working tree of commit 9a74c4d without its memory clock change
 top-16 from commit 475e46f with the ECO stage after routing
 (``top_16_signoff.rst``). For routed runs the overflow is the gcell edges
 over the derated capacity at global route and the DRC count is the last
-routing stage's; hold is the worse corner's.
+routing stage's; hold is the worse corner's. Run top-17 placed the memory
+clock pins in the tree's balance, raised the area price of repair and
+swapped SLVT cells back to LVT at the final stage (``top_17_signoff.rst``).
+Run top-18 was built from the working tree of commit 08aa417 with the
+memory clock pins aimed 40 ps after the registers' mean, and was stopped
+after global routing, since hold repair at the tree stage reached its
+buffer limit and global routing read worse than top-17. Run top-19 was
+built from the same commit with the top's stages at the router's high
+effort, which placed again on new logic; global routing read worse than
+top-17, so that was not kept either. Neither change was committed.
