@@ -64,7 +64,8 @@ ROUTE_INPUTS     = $(DESIGN_DIR)/grt/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage
                    $(wildcard tools/hooks/route*.tcl)
 ROUTE_ECO_INPUTS = $(DESIGN_DIR)/route/$(DESIGN).odb $(DESIGN_DIR)/route/drc.rpt $(LAYOUT_COMMON) \
                    $(call stage_script,route_eco)
-FINAL_INPUTS     = $(DESIGN_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final)
+FINAL_INPUTS     = $(DESIGN_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final) \
+                   $(FLOW_LIB)/port_nets.tcl
 ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
                    $(LAYOUT_COMMON) $(LEVEL_DIR)/eco.tcl
 GDS_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).def $(FLOW_LIB)/gds_merge.py $(MACRO_GDS)

@@ -146,28 +146,9 @@ if {[info exists slvt_share_aim]} {
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
-# Each port's net bears the port's name, as a netlist reads it. The flow
-# gives a chain port's net a name of its own when it puts a buffer at the
-# port, and the net behind that buffer keeps the port's name; sign-off then
-# read the port as unread and the buffer's input as undriven (run top-16).
-# A net that bears a port's name without reaching the port is renamed
-# first, then the port's net takes the name.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set port_net [$bterm getNet]
-  if {$port_net eq "NULL" || [$port_net getName] eq $name} {
-    continue
-  }
-  set other [$block findNet $name]
-  if {$other ne "NULL"} {
-    set new_name "[regsub -all {[][]} $name _]_internal"
-    $other rename $new_name
-    puts "final: net $name renamed $new_name"
-  }
-  puts "final: net [$port_net getName] renamed $name"
-  $port_net rename $name
-}
+# Each port's net bears the port's name (port_nets.tcl)
+source $::env(FLOW_LIB)/port_nets.tcl
+name_port_nets final
 
 # Written before extraction, which drops the router's patches. The netlist
 # leaves out taps and fillers, which have no function.

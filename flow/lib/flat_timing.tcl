@@ -143,11 +143,13 @@ proc read_flat_design {check corner stage} {
   global partition_master
   set top_base    $::env(DESIGN_DIR)/$stage/$::env(DESIGN)
   set block_base  $::env(PARTITION_DIR)/$partition_master
+  set top_netlist $top_base.v
   set top_spef    $top_base.spef
   if {$stage eq "place"} {
-    set top_spef $::env(ESTIMATED_SPEF)
+    set top_netlist $::env(ESTIMATED_NETLIST)
+    set top_spef    $::env(ESTIMATED_SPEF)
   }
-  require_files $check $top_base.v $block_base.v $block_base.spef $top_spef
+  require_files $check $top_netlist $block_base.v $block_base.spef $top_spef
 
   set done {}
   foreach lib [concat [corner_libraries $corner] $::env(PARTITION_MACRO_LIBS_$corner)] {
@@ -157,13 +159,13 @@ proc read_flat_design {check corner stage} {
     }
   }
   read_verilog $block_base.v
-  read_verilog $top_base.v
+  read_verilog $top_netlist
   link_design $::env(DESIGN)
   check_cells_linked $check
 
   set copies [get_cells -quiet -filter "ref_name == $partition_master" *]
   if {[llength $copies] == 0} {
-    stop $check "no instance of $partition_master in $top_base.v"
+    stop $check "no instance of $partition_master in $top_netlist"
   }
   foreach copy $copies {
     read_spef -path [get_full_name $copy] $block_base.spef
@@ -348,8 +350,13 @@ if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "estimate"} {
   read_corner $corner
   read_db $database
   platform_settings
+  # The netlist is written here too, with each port's net under the port's
+  # name, so that the estimates and the netlist name every net alike
+  source $::env(FLOW_LIB)/port_nets.tcl
+  name_port_nets "flat_timing estimate"
+  write_verilog $::env(ESTIMATED_NETLIST)
   estimate_parasitics -placement -spef_file $::env(ESTIMATED_SPEF)
-  puts "PASS flat_timing estimate: parasitics of the placed top in $::env(ESTIMATED_SPEF)"
+  puts "PASS flat_timing estimate: netlist and parasitics of the placed top in $::env(ESTIMATED_NETLIST) and $::env(ESTIMATED_SPEF)"
   exit 0
 }
 

@@ -53,16 +53,19 @@ def test_chain_through_port_buffers():
 # One fault of each kind in a copy of the placed top
 def test_bad_top_fails():
     text = (ROOT / "build" / "reorder_buffer" / "place" / "reorder_buffer.def").read_text()
+    # The bank macro and the cell moved into the keep-out are found by
+    # pattern, since their places follow the floorplan and the placement
+    macro = re.search(r"g_bank\\\[0\\\]\.u_bank\.u_ram\.g_depth\\\[0\\\]\.g_half\\\[0\\\]\.u_macro "
+                      r"fakeram7_64x256 \+ FIXED \( \d+ \d+ \) FN ;", text).group(0)
+    cell = re.search(r"_\d+_ INVx1_ASAP7_75t_R \+ PLACED \( \d+ \d+ \) N ;", text).group(0)
     edits = [
         ("+ FIXED ( 231756 235398 ) N ;", "+ FIXED ( 100044 235398 ) N ;"),
-        ("g_half\\[0\\].u_macro fakeram7_64x256 + FIXED ( 2160 138960 ) FN ;",
-         "g_half\\[0\\].u_macro fakeram7_64x256 + FIXED ( 2160 138960 ) N ;"),
+        (macro, macro[:-len("FN ;")] + "N ;"),
         ("BLOCKAGES 6 ;", "BLOCKAGES 5 ;"),
         ("    - LAYER M3 RECT ( 170208 161595 ) ( 200208 191595 ) ;\n", ""),
         ("+ FIXED ( 83052 42 ) N ;", "+ FIXED ( 200004 42 ) N ;"),
         ("+ PLACED ( 42 80652 ) N ;", "+ PLACED ( 150000 12 ) N ;"),
-        ("_080588_ INVx1_ASAP7_75t_R + PLACED ( 3726 84240 ) N ;",
-         "_080588_ INVx1_ASAP7_75t_R + PLACED ( 180000 170100 ) N ;"),
+        (cell, re.sub(r"\( \d+ \d+ \)", "( 180000 170100 )", cell)),
         ("u_channel3 stack_channel + FIXED ( 352080 6480 ) N ;", "u_channel3 stack_channel + FIXED ( 357480 6480 ) N ;"),
         (" ( g_bank\\[1\\].u_bank.read_data\\[182\\]$_SDFF_PP0_ SI )", ""),
         ("( u_channel0 scan_out[0] ) ", ""),

@@ -110,8 +110,9 @@ def test_bad_inputs_fail():
     text = cut_routes(text, "_00002_", "_00001_")
     (work / "final" / f"{LEVEL}.def").write_text(text)
     spef = work / "final" / f"{LEVEL}.spef"
-    if not spef.exists():
-        spef.symlink_to(LEVEL_DIR / "final" / f"{LEVEL}.spef")
+    # A link left by an earlier run may point into another checkout
+    spef.unlink(missing_ok=True)
+    spef.symlink_to(LEVEL_DIR / "final" / f"{LEVEL}.spef")
     (work / "route" / "drc.rpt").write_text(
         "violation type: Short\n"
         "\tsrcs: net:_00001_ net:_00002_\n"

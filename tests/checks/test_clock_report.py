@@ -49,8 +49,9 @@ def test_missing_parasitics_fails():
     routed = BUILD / "no_spef"
     routed.mkdir(parents=True, exist_ok=True)
     database = routed / "stack_channel.odb"
-    if not database.exists():
-        database.symlink_to(ROUTED / "stack_channel.odb")
+    # A link left by an earlier run may point into another checkout
+    database.unlink(missing_ok=True)
+    database.symlink_to(ROUTED / "stack_channel.odb")
     result, _ = run("no_spef", ROUTED_DIR=routed)
     assert result.returncode != 0
     assert f"FAIL clock_report SS: missing input {routed}/stack_channel.spef" in result.stdout

@@ -31,9 +31,10 @@ def partition_copy(name, spef=None):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     for file in ("stack_channel.v", "stack_channel.SS.lib", "stack_channel.FF.lib"):
+        # A link left by an earlier run may point into another checkout
         link = folder / file
-        if not link.exists():
-            link.symlink_to(PARTITION / file)
+        link.unlink(missing_ok=True)
+        link.symlink_to(PARTITION / file)
     (folder / "stack_channel.spef").unlink(missing_ok=True)
     if spef is not None:
         (folder / "stack_channel.spef").write_text(spef)
