@@ -79,6 +79,46 @@ macro has -33.2 ps on one bit). The worst path::
     clock network delay at the macro                      344.2
     slack (VIOLATED)                                      -51.4
 
+Sign-off run
+============
+
+``signoff run signoff/reorder_buffer.toml -j 8 --record`` was run whole on
+this layout, in the clone that built it, from 06:08 to 08:53 (about
+9,300 s). It ended ``SIGNOFF FAIL``: 23 checks passed, routing, ir and
+levels failed, and slack and electrical were open under their pending rows.
+Its check lines are in ``runs/reports/reorder_buffer_signoff.txt``. One
+line is left out there: the lock check was not applicable in that clone,
+which stands outside the folder that holds the locked limits. The locked
+limits files are unchanged since the runs in which lock passed.
+
+==============  ==========================================================
+Check           Result
+==============  ==========================================================
+slack           open: setup -41.1 ps at SS in func, 103 of 55,783
+                endpoints, 1.136 ns in all, worst from bank 5's
+                ``entry_data_done[0]`` to ``wd_in[98]`` of its lower macro;
+                TT, FF, hold and shift pass
+electrical      open: 366 pins over the 0.32 ns slew limit at SS (worst
+                0.536 ns), 48 at TT, 28 at FF
+ir              drop 0.93% on VDD and 1.04% on VSS against 2%; fails only
+                because its pending row was still listed
+routing         no violation, no open or short; fails only because its
+                pending row was still listed
+levels          the partition's GDS of that clone had no whole run of its
+                own (see below)
+all others      pass: size, structure, design, bench, coverage, equiv,
+                crossings, rtl, grid, gatesim, mutants, power, macros,
+                parasitics, corners, lvs, drc, exceptions, constrained,
+                clocks, sdc, placement and goals
+==============  ==========================================================
+
+Of the 366 slew misses at SS, 294 are scan enable pins of flops. The flow's
+own extraction reads at most 0.322 ns there (three pins over), so the
+scan enable tree was repaired to the limit with no margin for sign-off's
+higher reading. Sign-off reads setup 10 ps better than the flow
+(-41.1 ps against -51.4 ps). The IR and routing rows left the pending list
+with this run.
+
 The project's own scripts
 =========================
 
