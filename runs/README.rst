@@ -39,6 +39,7 @@ top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010   
 top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808        0      -                c00c789
 top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                08aa417+
 top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                08aa417+
+sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      561cdc9
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -68,4 +69,9 @@ after global routing, since hold repair at the tree stage reached its
 buffer limit and global routing read worse than top-17. Run top-19 was
 built from the same commit with the top's stages at the router's high
 effort, which placed again on new logic; global routing read worse than
-top-17, so that was not kept either. Neither change was committed.
+top-17, so that was not kept either. Neither change was committed. Run sc-07 is the partition's whole sign-off run on
+the partition rebuilt at commit 561cdc9 (``SIGNOFF PASS``, 27 checks, in
+918 s, with the figures of sc-05 and sc-06;
+``reports/stack_channel_signoff.txt``). With it in the build folder, the
+top's levels check passed on its own (``--only levels``), which the whole
+run of top-17, made in a clone without a partition run, had failed.

@@ -105,7 +105,8 @@ ir              drop 0.93% on VDD and 1.04% on VSS against 2%; fails only
 routing         no violation, no open or short; fails only because its
                 pending row was still listed
 levels          the partition's GDS of that clone had no whole run of its
-                own (see below)
+                own; after run sc-07 in the main build, ``--only levels``
+                passed there
 all others      pass: size, structure, design, bench, coverage, equiv,
                 crossings, rtl, grid, gatesim, mutants, power, macros,
                 parasitics, corners, lvs, drc, exceptions, constrained,
