@@ -40,6 +40,7 @@ top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808     
 top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                08aa417+
 top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                08aa417+
 sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      561cdc9
+top-20   reorder_buffer  routed       -43.1       -3,197    +2.5 (FF)   381        0      -                43bb6de+
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -74,4 +75,10 @@ the partition rebuilt at commit 561cdc9 (``SIGNOFF PASS``, 27 checks, in
 918 s, with the figures of sc-05 and sc-06;
 ``reports/stack_channel_signoff.txt``). With it in the build folder, the
 top's levels check passed on its own (``--only levels``), which the whole
-run of top-17, made in a clone without a partition run, had failed.
+run of top-17, made in a clone without a partition run, had failed. Run top-20 was built from the working tree
+of commit 43bb6de with 40% of the slew limit kept in hand on the scan
+enable tree. The flow then read no slew miss, but sign-off's electrical
+check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
+scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
+margin does not reach the cause of sign-off's higher reading, so the
+change was not kept.

@@ -115,8 +115,10 @@ all others      pass: size, structure, design, bench, coverage, equiv,
 
 Of the 366 slew misses at SS, 294 are scan enable pins of flops. The flow's
 own extraction reads at most 0.322 ns there (three pins over), so the
-scan enable tree was repaired to the limit with no margin for sign-off's
-higher reading. Sign-off reads setup 10 ps better than the flow
+scan enable tree was repaired to the limit. Run top-20 kept 40% of the
+limit in hand on that tree: the flow then read no miss, but sign-off found
+528 pins over at SS, 440 of them scan enable pins, so a repair margin does
+not reach the cause, which is not yet known. Sign-off reads setup 10 ps better than the flow
 (-41.1 ps against -51.4 ps). The IR and routing rows left the pending list
 with this run.
 
