@@ -30,8 +30,14 @@ global_route -allow_congestion -congestion_iterations 50 \
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
+# The enable's case analysis is lifted for its repair: with it, the timer
+# gave the driver of a held net no output slew and read such a net's slew
+# as its wire's alone, 0.25 ns where sign-off read 0.53 ns on one net of
+# run top-17.
 hold_scan_enable_tree $scan_enable_port 0
+unset_case_analysis [get_ports $scan_enable_port]
 run_hook scan_enable_tree
+set_case_analysis 0 [get_ports $scan_enable_port]
 hold_scan_enable_tree $scan_enable_port 1
 repair_timing -setup
 # A level may time some inputs earlier for hold than its functional
