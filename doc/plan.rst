@@ -536,6 +536,11 @@ there to the macro write, 14 in all. The sixth edge is a register on each
 cell bus at the top, because partition 0's bus needs about 490 ps of wire and
 buffers to reach banks 6 and 7 (run top-04), so the path has no margin left. The first transfer is held in the landing
 buffer, and the second is written into the bank straight from the bus. The
+selects of the write data (which landing entry, or which bus) reach all 512
+data pins of the bank's macros, so they are registers of their own, loaded
+with the value that the landing state gives after the edge; the paths to the
+macros' data pins then start at a flop and its buffer tree, not behind the
+landing state's logic. The
 header write follows at least one edge later, and the cell is made present two
 edges after the bank write. In time the path takes at most 2 x 0.833 + 14 x 0.678 = 11.16 ns, exactly
 the limit, and it is met only because the sequence check and the staging load

@@ -68,15 +68,14 @@ module window_bank
   // --------------------------------------------------------------------------
 
   // Sources of the pulled cells, oldest first. The source at the head is kept one-hot
-  // in a register of its own because it selects all the bus bits, and a copy of that
-  // register selects the bus bits for the straight write.
+  // in a register of its own because it selects all the bus bits; the straight write's
+  // select below is loaded from the same next value.
   logic [1:0][1:0]   source_queue;
   logic              source_write;
   logic              source_read;
   logic [1:0]        source_count;
   logic [STACKS-1:0] source_select;
   logic [STACKS-1:0] source_select_next;
-  logic [STACKS-1:0] straight_select;
   logic [1:0]        source_count_next;
   logic              source_read_next;
 
@@ -133,7 +132,6 @@ module window_bank
       source_read     <= 1'b0;
       source_count    <= '0;
       source_select   <= '0;
-      straight_select <= '0;
     end else begin
       if (pull_valid) begin
         source_write <= !source_write;
@@ -141,7 +139,6 @@ module window_bank
       source_read     <= source_read_next;
       source_count    <= source_count_next;
       source_select   <= source_select_next;
-      straight_select <= source_select_next;
     end
   end
 
@@ -181,6 +178,9 @@ module window_bank
   logic       write_straight;
   logic       write_any;
   logic       write_select;
+  logic [1:0] data_waiting_next;
+  logic       data_candidate_next;
+  logic       data_candidate_valid_next;
   logic       retire_ready;
   logic       retire_pass;
   logic       landing_drop;
@@ -212,7 +212,6 @@ module window_bank
   assign write_entry    = data_candidate_valid && !read_valid && !entry_held[data_candidate];
   assign write_straight = straight_candidate && !read_valid && !entry_held[newest];
   assign write_any      = write_entry || write_straight;
-  assign write_select   = data_candidate_valid ? data_candidate : newest;
 
   assign landing_drop = second_transfer && !bus_pass;
 
@@ -278,6 +277,28 @@ module window_bank
   end
 
   assign oldest_next = (&order_valid) ? !newest_next : order_valid[1];
+
+  // The write selects reach all 512 bits at the macros, so they come from registers of
+  // their own, loaded with what the entry state gives after the edge. Each equals its
+  // function of the entry state in every cycle, reset included.
+  logic [STACKS-1:0] straight_source;
+  logic [1:0]        entry_source;
+
+  assign data_waiting_next         = valid_next & complete_next & ~data_done_next;
+  assign data_candidate_next       = data_waiting_next[oldest_next] ? oldest_next : !oldest_next;
+  assign data_candidate_valid_next = |data_waiting_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select    <= 1'b0;
+      entry_source    <= '0;
+      straight_source <= '0;
+    end else begin
+      write_select    <= data_candidate_valid_next ? data_candidate_next : newest_next;
+      entry_source    <= data_candidate_valid_next ? (2'b01 << data_candidate_next) : 2'b00;
+      straight_source <= data_candidate_valid_next ? '0 : source_select_next;
+    end
+  end
 
   // Its context is also decoded a cycle ahead, for the state lookups of the check
   descriptor_t retire_next;
@@ -402,12 +423,7 @@ module window_bank
 
   // Upper half straight from the cell buses. The selects come from flops, so the late bus
   // bits pass one AND-OR level on their way to the macro.
-  logic [STACKS-1:0]    straight_source;
-  logic [1:0]           entry_source;
   logic [HALF_BITS-1:0] upper_data;
-
-  assign straight_source = data_candidate_valid ? '0 : straight_select;
-  assign entry_source    = data_candidate_valid ? (2'b01 << data_candidate) : 2'b00;
 
   always_comb begin
     upper_data = '0;
