@@ -483,9 +483,12 @@ The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two
 multiplexer stages that also compute the CRC. The egress register drives the
 port. ``egress_ready`` is registered at its entry for the credit count.
-Within its own cycle it reaches only the clock-gate enable of the egress
-register and a late select between values prepared from registers, the skid
-buffer's read pointer and count, which the handshake needs. A skid buffer
+Within its own cycle it reaches only the load enable of the egress register,
+a select at each of its flops, and a late select between values prepared
+from registers, the skid buffer's read pointer and count, which the
+handshake needs. The egress register has no clock gate: a gate's enable
+must arrive ahead of the gate's own clock, which comes early by the depth
+of the tree below it, and ``egress_ready`` comes late. A skid buffer
 holds every cell granted before a low ``egress_ready`` stops the grants. The
 credit loop runs from a grant through six edges to the egress register, the
 transfer, the registered credit return and the registered credit check, 9

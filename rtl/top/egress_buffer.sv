@@ -33,7 +33,6 @@ module egress_buffer
   logic                              empty;
   logic                              load;
   logic                              take;
-  logic                              output_clock;
 
   // Every cell is written at the write pointer. When the buffer is empty and the
   // egress register is free, the same cell also goes straight to the register.
@@ -84,16 +83,13 @@ module egress_buffer
     end
   end
 
-  // Egress register
-  clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (take),
-    .scan_en   (scan_en),
-    .gated_clk (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    egress_data <= empty ? cell_data : entry[read_pointer];
+  // Egress register. Its load enable is a select at each flop, not a clock gate: a
+  // gate's enable would have to arrive ahead of the gate's own clock, which comes early
+  // by the depth of the gated tree, and egress_ready comes late.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      egress_data <= empty ? cell_data : entry[read_pointer];
+    end
   end
 
   always_ff @(posedge clk) begin
