@@ -105,6 +105,10 @@ set planned 0
 set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max $eco_setup_target]
 foreach path $ends {
+  # A port has no buffer of hold repair in front of it
+  if {[[$path endpoint] is_top_level_port]} {
+    continue
+  }
   set end [get_full_name [$path endpoint]]
   set slack [expr {[$path slack] * 1e12}]
   set chain [hold_chain $end]
