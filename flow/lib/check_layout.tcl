@@ -375,7 +375,8 @@ verdict slvt_share [expr {$slvt <= $target_slvt_share * $logic}] \
 # Scan chains
 # ---------------------------------------------------------------------------
 # A chain is followed link by link from its scan input, through buffers and
-# inverters, to the next SI pin, a partition's scan input or a scan output.
+# inverters (synthesis also uses the clock inverters CKINVDC in logic; in
+# run top-24 one stood in the core chain at placement), to the next SI pin, a partition's scan input or a scan output.
 # Functional loads of a flop are left out. The read-data flops of the AHB
 # slave drive output ports through their port buffers, so a trace that took
 # any port as the end would stop at one of those.
@@ -405,7 +406,7 @@ proc chain_links {net} {
         if {[string match scan_in* $pin]} {
           lappend found [list pin "[$inst getName]/$pin"]
         }
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -520,8 +521,8 @@ while {[llength $pending] > 0} {
       if {$net eq $enable_net} {
         incr direct
       }
-    } elseif {[regexp {^(BUF|INV)} $master kind]} {
-      set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+    } elseif {[regexp {^(BUF|INV|CKINVDC)} $master kind]} {
+      set next [expr {$kind eq "BUF" ? $parity : 1 - $parity}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet] $next

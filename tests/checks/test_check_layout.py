@@ -58,11 +58,16 @@ def test_bad_top_fails():
     macro = re.search(r"g_bank\\\[0\\\]\.u_bank\.u_ram\.g_depth\\\[0\\\]\.g_half\\\[0\\\]\.u_macro "
                       r"fakeram7_64x256 \+ FIXED \( \d+ \d+ \) FN ;", text).group(0)
     cell = re.search(r"_\d+_ INVx1_ASAP7_75t_R \+ PLACED \( \d+ \d+ \) N ;", text).group(0)
+    # The outline follows the synthesized cell count, so the clock pin and
+    # the keep-out's blockage are found by pattern too
+    clock_pin = re.search(r"- clk_core \+ NET clk_core .*?\+ FIXED \( \d+ \d+ \) N ;", text, re.S).group(0)
+    clock_pin_moved = re.sub(r"\+ FIXED \( \d+ (\d+) \) N ;$", r"+ FIXED ( 100044 \1 ) N ;", clock_pin)
+    keepout_m3 = re.search(r"^    - LAYER M3 RECT \( \d+ \d+ \) \( \d+ \d+ \) ;\n", text, re.M).group(0)
     edits = [
-        ("+ FIXED ( 231756 235398 ) N ;", "+ FIXED ( 100044 235398 ) N ;"),
+        (clock_pin, clock_pin_moved),
         (macro, macro[:-len("FN ;")] + "N ;"),
         ("BLOCKAGES 6 ;", "BLOCKAGES 5 ;"),
-        ("    - LAYER M3 RECT ( 170208 161595 ) ( 200208 191595 ) ;\n", ""),
+        (keepout_m3, ""),
         ("+ FIXED ( 83052 42 ) N ;", "+ FIXED ( 200004 42 ) N ;"),
         ("+ PLACED ( 42 80652 ) N ;", "+ PLACED ( 150000 12 ) N ;"),
         (cell, re.sub(r"\( \d+ \d+ \)", "( 180000 170100 )", cell)),
