@@ -6,14 +6,15 @@
 # miss setup at the slow corner while their hold slack is large. This stage
 # takes such buffers out where the endpoint's hold slack, at both corners,
 # covers their delay with the hold margin to spare, routes the joined nets
-# again, and runs the routed repair once more. A level with no setup miss
-# passes through unchanged.
+# again, and runs the routed repair once more, with the scan enable tree
+# open to it.
 
 source $::env(FLOW_LIB)/platform.tcl
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/utilization.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/corners.tcl
+source $::env(FLOW_LIB)/scan.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
@@ -188,23 +189,28 @@ if {[llength $removals] > 0} {
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
 }
 
-# The routed repair once more, on the new wires, where setup still misses;
-# here it takes a round for any gain
+# The routed repair once more, on the new wires; here it takes a round for
+# any gain. The scan enable tree is released and its case analysis lifted,
+# as on global routes, so that the repair sees the whole slew of its nets:
+# after detailed routing of run top-24 sign-off found 10 enable pins over
+# the limit at SS (0.399 ns) that the global-route stage had left within it.
 set setup_worst [worst_slack -max]
 puts [format "timing_eco: setup %.1f ps before the routed repair" $setup_worst]
-if {[llength $removals] > 0 || $setup_worst < 0} {
-  if {[llength $removals] == 0} {
-    remove_fillers
-  }
-  if {[llength [info procs hold_constraints]]} {
-    hold_constraints
-  }
-  set route_repair_all_gains 1
-  run_hook route_repair
-  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-  global_connect
-  check_placement
+if {[llength $removals] == 0} {
+  remove_fillers
 }
+if {[llength [info procs hold_constraints]]} {
+  hold_constraints
+}
+hold_scan_enable_tree $scan_enable_port 0
+unset_case_analysis [get_ports $scan_enable_port]
+set route_repair_all_gains 1
+run_hook route_repair
+set_case_analysis 0 [get_ports $scan_enable_port]
+hold_scan_enable_tree $scan_enable_port 1
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
 
 # ---------------------------------------------------------------------------
 # Checks
