@@ -41,6 +41,13 @@ top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965     
 top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                08aa417+
 sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      561cdc9
 top-20   reorder_buffer  routed       -43.1       -3,197    +2.5 (FF)   381        0      -                43bb6de+
+top-21   reorder_buffer  global rte   -93.5       -21,860   -16.5       318        -      -                1d75799+
+top-22   reorder_buffer  routed       -51.4       -2,443    +8.1 (FF)   808        0      -                74251cd
+sc-08    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      8ab6eb6
+top-23   reorder_buffer  routed       -65.7       -2,949    +8.1 (FF)   181        0      -                8ab6eb6
+top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      19,721 cells     b863283
+top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427 cells     b863283
+top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                8914433
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -82,3 +89,32 @@ check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
 scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
 margin does not reach the cause of sign-off's higher reading, so the
 change was not kept.
+
+Runs top-21 to top-24 are recorded in ``top_24_signoff.rst``. The cause of
+sign-off's higher slew on the scan enable nets was found in the flow's
+timer: it gives the driver of a net held by case analysis no output slew.
+Run top-21 lifted the case analysis around the scan enable repair at
+placement and on global routes, from the working tree of commit 1d75799, and
+was stopped at global routing, which read -93.5 ps and -21.9 ns against
+top-17's -61.7 ps and -1.6 ns on a new placement. Run top-22 ran the new
+timing ECO stage alone on top-17's routed database (scripts of commit
+74251cd): it took 42 hold buffers out in front of 36 setup-failing
+endpoints, and the routed repair after it moved the total from -2.99 to
+-2.44 ns, the worst endpoint unchanged. Run sc-08 is the partition's whole
+sign-off run after the flow changes of 74251cd (the partition was rebuilt
+from its floorplan on): ``SIGNOFF PASS``, 27 checks, the figures of sc-07. Run
+top-23 rebuilt the top at commit 8ab6eb6 (write selects from registers,
+scan enable lift at global routing only, timing ECO stage); the write side
+improved (worst macro data pin -32.7 ps) and sign-off's electrical check
+passed all its items, but the egress register's clock gate enable became
+the worst endpoint (-65.7 ps in the flow, -54.1 ps in sign-off's slack
+check). Run top-24 rebuilt the top at commit 42591ed with the egress
+register's load enable as a select at each flop, and ran the timing ECO
+stage at b863283: the routed repair closed setup at SS (+3.8 ps, no
+failing endpoint) with hold met at both corners. Its whole sign-off run
+ended ``SIGNOFF FAIL`` with 25 checks passed, slack among them, and ir
+(3.52%), electrical (10 scan enable pins) and levels failed
+(``reports/reorder_buffer_signoff.txt``). Run top-25 is the timing ECO
+and final stages of commit 8914433 on top-24's routed database, with the
+scan enable tree open to the routed repair; sign-off's electrical and
+slack checks passed on it (``--only electrical,slack``).

@@ -13,19 +13,19 @@ reorder_buffer,bench_release_burst_cycles,512
 reorder_buffer,bench_release_gbps,755.3
 reorder_buffer,bench_skew_episodes,7
 reorder_buffer,bench_sustained_gbps,573.7
-reorder_buffer,cell_area_um2,20225.2
-reorder_buffer,core_area_um2,106134
-reorder_buffer,die_area_um2,109135
+reorder_buffer,cell_area_um2,19426.8
+reorder_buffer,core_area_um2,106234
+reorder_buffer,die_area_um2,109237
 reorder_buffer,excepted_endpoints,240
 reorder_buffer,exceptions,6
-reorder_buffer,hold_slack_ns,0.003902
+reorder_buffer,hold_slack_ns,0.005442
 reorder_buffer,max_delays_ns,0.6
 reorder_buffer,period_ns,0.6779
-reorder_buffer,power_mw,162.074
-reorder_buffer,setup_slack_ns,-0.041063
-reorder_buffer,synth_cells,74445
-reorder_buffer,timed_endpoints,112886
-reorder_buffer,wire_length_um,2.53049e+06
+reorder_buffer,power_mw,291.381
+reorder_buffer,setup_slack_ns,0.003192
+reorder_buffer,synth_cells,74990
+reorder_buffer,timed_endpoints,112980
+reorder_buffer,wire_length_um,2.49652e+06
 stack_channel,bench_cycles,7147
 stack_channel,bench_high_water_stk0,20
 stack_channel,bench_high_water_stk1,12

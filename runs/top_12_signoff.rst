@@ -32,8 +32,9 @@ Route gate               14 router violations, setup at SS and FF        fail
 =======================  ==============================================  =======
 
 ``signoff run signoff/reorder_buffer.toml -j 4 --record`` was then run
-whole on this layout. Its check lines stand in
-``runs/reports/reorder_buffer_signoff.txt``. It ran 10,041 s and ended
+whole on this layout. Its check lines stood in
+``runs/reports/reorder_buffer_signoff.txt`` until later runs replaced them
+(that file's history holds them). It ran 10,041 s and ended
 ``SIGNOFF FAIL reorder_buffer (not signed off): 24 passed; failed:
 structure, routing, ir, slack, electrical``. DRC, LVS, clocks, crossings,
 equivalence, gate-level runs, mutants and coverage passed. The failing classes were:

@@ -86,7 +86,7 @@ Sign-off run
 this layout, in the clone that built it, from 06:08 to 08:53 (about
 9,300 s). It ended ``SIGNOFF FAIL``: 23 checks passed, routing, ir and
 levels failed, and slack and electrical were open under their pending rows.
-Its check lines are in ``runs/reports/reorder_buffer_signoff.txt``. One
+Its check lines are in ``runs/reports/reorder_buffer_signoff_top17.txt``. One
 line is left out there: the lock check was not applicable in that clone,
 which stands outside the folder that holds the locked limits. The locked
 limits files are unchanged since the runs in which lock passed.
