@@ -48,6 +48,7 @@ top-23   reorder_buffer  routed       -65.7       -2,949    +8.1 (FF)   181     
 top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      19,721 cells     b863283
 top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427 cells     b863283
 top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                8914433
+sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      79f3cf2
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -117,4 +118,7 @@ ended ``SIGNOFF FAIL`` with 25 checks passed, slack among them, and ir
 (``reports/reorder_buffer_signoff.txt``). Run top-25 is the timing ECO
 and final stages of commit 8914433 on top-24's routed database, with the
 scan enable tree open to the routed repair; sign-off's electrical and
-slack checks passed on it (``--only electrical,slack``).
+slack checks passed on it (``--only electrical,slack``). Run sc-09 is the
+partition's whole sign-off run again at commit 79f3cf2, after the egress
+RTL change (``SIGNOFF PASS``, 28 checks); with it beside top-24, the top's
+levels check passed on its own (``--only levels``).

@@ -158,6 +158,11 @@ no pin over a limit, setup +3.2 ps at SS, hold +5.4 ps at FF. The other
 checks were not run on top-25; it differs from top-24 in those 10 cells
 and their wires.
 
-After this run a whole sign-off run of the partition at the final commit
-was started, for the levels check; see ``runs/README.rst`` for whether it
-finished.
+Levels
+======
+
+After these runs the partition's whole sign-off run was made again at
+commit 79f3cf2 (run sc-09, layout unchanged since sc-08): ``SIGNOFF PASS``,
+28 checks, in about 660 s at 12 jobs
+(``reports/stack_channel_signoff.txt``). With it in the build folder of
+top-24, ``signoff run signoff/reorder_buffer.toml --only levels`` passed.
