@@ -74,7 +74,7 @@ clk_core skew / insertion, FF (flat)   59.0 / 285.0 ps     -                   4
 
 Global routing read worse in both new runs than in top-17, and the routed
 repair after detailed routing took top-24 from there to met setup in six
-rounds (route stage log, ``RCX-0911``). Judged at global route, as the
+rounds (the routing stage's log). Judged at global route, as the
 flow's practice is, top-24 would have been stopped; the figures above are
 why it was not. The final stage found the SLVT share under its aim of 24%
 and swapped nothing.
