@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 76000
 
 [limits]
-ir_drop_pct = 2.0
+# Share of the 3% rail budget; each partition holds the other 0.6%
+ir_drop_pct = 2.4
 
 [timing]
 max_delay_ns = 0.6
@@ -95,3 +96,8 @@ fakeram7_256x32 = 1.2
 [[goal]]
 figure = "bench_release_gbps"
 min = 755
+
+# Outline at 62% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 109500

@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 116000
 
 [limits]
-ir_drop_pct = 1.0
+# Share of the 3% rail budget; the top holds the other 2.4%
+ir_drop_pct = 0.6
 
 [timing]
 max_delay_ns = 0.6
@@ -33,3 +34,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.2
+
+# Outline at 62% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6600
