@@ -683,6 +683,10 @@ bank column (2 x 46.8 = 93.6 um), which gives 257 um. The top then holds
 in 131,455 um², which is 63%. This is above the starting 62%, so the outlines
 are set again from the first synthesis.
 
+The outlines derived from the first synthesis at 62% utilization were fixed
+at RTL freeze as limits on the die area: at most 6,600 um² for the partition
+and 109,500 um² for the top.
+
 7.2 Placement
 -------------
 
@@ -783,15 +787,21 @@ Level          Grid
 =============  ===============================================================
 Partition      M1 and M2 rails, M5 straps, M6 straps that are the power pins
 Top            M1 and M2 rails, M5 and M6 straps over the top's own logic,
-               M7 straps over the partitions joining their M6 pins, an M9
-               pair under each column and an M8 pair under each row of a bump
-               array of 50 um pitch, and M8 pairs every 10 um between
+               M7 straps every 10.8 um, an M9 pair under each column of a
+               bump array of 50 um pitch, M8 pairs every 5 um from the south
+               core edge, one of them under each bump row, and over each
+               partition a grid of its own: M7 pairs every 10.8 um and a
+               wide M7 pair astride its vertical center line, joined to its
+               M6 pins and to M8
 =============  ===============================================================
 
-Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V. The
-drops of the two levels add, so the limit is split as 1.0% (6.3 mV) in the
-partition and 2.0% (12.6 mV) at the top, each measured from that level's own
-power pins. The macro power budgets are 2.5 mW for each ``fakeram7_64x256``
+Static IR drop must stay within 3% of the supply per rail. The drops of the
+two levels add, so the limit is split as 0.6% in the partition and 2.4% at
+the top, each measured from that level's own power pins. The first split,
+1.0% and 2.0%, was moved once the partition's sign-off runs had measured
+0.42%. The top's drop is counted with each partition's power on its pins.
+M8 is the only layer that carries current sideways over the partitions, so
+it runs in pairs every 5 um over the whole height of the core. The macro power budgets are 2.5 mW for each ``fakeram7_64x256``
 and 1.2 mW for each other macro. That is 3.6 mW per partition and 42.4 mW at
 the top, 56.8 mW in all. The cell power comes from the activity of the
 workload run. SLVT cells are held to at most 25% of the cells at each level.
@@ -1009,8 +1019,10 @@ Elastic buffer at +/-300 ppm           no overflow or         pending   test=ppm
 and 100 ns skew                        underflow
 Worst elastic-buffer fill              below 64 beats         pending   test=aligned
 Utilization, start                     62%                    pending   placement
-Static IR drop                         1.0% partition,        pending   sign-off
-                                       2.0% top
+Die area, partition and top            6,600 um² and          pending   sign-off
+                                       109,500 um²
+Static IR drop                         0.6% partition,        pending   sign-off
+                                       2.4% top
 SLVT share                             25%                    pending   netlist count
 Cells, partition                       estimate 58,000        pending   first synthesis
 Cells, top                             estimate 38,000        pending   first synthesis
