@@ -8,48 +8,51 @@ Runs
 
 Every run that decided something is listed in the following table, failed
 ones too. Slack is at SS with the functional constraints; placement figures
-use ideal clocks. Overflow is global-route tracks over capacity.
+use ideal clocks. Overflow is global-route tracks over capacity. Cell area
+is the standard cells' area in um² at the run's stage (at synthesis for
+top-05, with the RAMs for sc-01), and Cells counts its standard cells other
+than fill, tap and decap cells; runs whose count was not read say so.
 
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
-Run      Level           Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC    Area (um2)       Commit
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
-sc-01    stack_channel   synthesis    not timed   -         -           -          -      3,830 with RAMs  d70e4c1
-sc-02    stack_channel   placement    +30.5       0         not read    64,341     -      -                d70e4c1
-sc-02    stack_channel   placement    +24.1       0         not read    10         -      -                85ad4c7
-sc-03    stack_channel   placement    +31.5       0         +2.8        11         -      4,514 cells      82a3599
-sc-04    stack_channel   routed       +28.7       0         +7.3 (FF)   0          0      4,034 cells      1c583f0
-top-01   reorder_buffer  global rte   -268.7      -121,808  not read    2,160      -      -                6bece9d
-top-02   reorder_buffer  placement    -101.8      -101,288  not read    3,984      -      -                6bece9d
-top-03   reorder_buffer  global rte   -107        -9,484    +32         4,727      -      -                18b67e9
-top-04   reorder_buffer  placement    -6.6        -6.6      +36         not run    -      -                fff0586
-top-05   reorder_buffer  placement    +27.2       0         +34.4       not run    -      12,934 synth     f40560a
-sc-05    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      4113fe1
-top-06   reorder_buffer  global rte   -725.6      -193,663  +36.3       58,495     -      -                f40560a
-top-07   reorder_buffer  global rte   -252.2      -113,018  +31.5       25,180     -      -                f40560a
-top-08   reorder_buffer  global rte   not read    -         -           108,231    -      -                f40560a
-top-09   reorder_buffer  global rte   -273.6      -172,757  not read    23,739     -      -                f40560a
-top-10   reorder_buffer  global rte   -340.0      -111,189  not read    16,495     -      -                f40560a
-top-11   reorder_buffer  global rte   -548.1      -269,961  +33.2       2,610      -      -                4113fe1
-top-12   reorder_buffer  routed       -255.7      -36,114   +8.1        499 edges  14     -                4113fe1
-top-14   reorder_buffer  global rte   -290.5      -24,103   -26.5       499 edges  -      -                aa067f6
-top-13   reorder_buffer  global rte   -267.0      -42,429   -13.4       564 edges  -      -                5690d5b
-sc-06    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      9a74c4d
-top-15   reorder_buffer  routed       -252.1      -42,197   -28.6       853 edges  0      -                9a74c4d
-top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010      0      -                475e46f
-top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808        0      -                c00c789
-top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                08aa417+
-top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                08aa417+
-sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      561cdc9
-top-20   reorder_buffer  routed       -43.1       -3,197    +2.5 (FF)   381        0      -                43bb6de+
-top-21   reorder_buffer  global rte   -93.5       -21,860   -16.5       318        -      -                1d75799+
-top-22   reorder_buffer  routed       -51.4       -2,443    +8.1 (FF)   808        0      -                74251cd
-sc-08    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      8ab6eb6
-top-23   reorder_buffer  routed       -65.7       -2,949    +8.1 (FF)   181        0      -                8ab6eb6
-top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      19,721 cells     b863283
-top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427 cells     b863283
-top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                8914433
-sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023 cells      79f3cf2
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  ========
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
+Run      Level           Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC    Cell area (um2)  Cells      Commit
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
+sc-01    stack_channel   synthesis    not timed   -         -           -          -      3,830 with RAMs  17,147     d70e4c1
+sc-02    stack_channel   placement    +30.5       0         not read    64,341     -      -                -          d70e4c1
+sc-02    stack_channel   placement    +24.1       0         not read    10         -      -                -          85ad4c7
+sc-03    stack_channel   placement    +31.5       0         +2.8        11         -      4,514            not read   82a3599
+sc-04    stack_channel   routed       +28.7       0         +7.3 (FF)   0          0      4,034            not read   1c583f0
+top-01   reorder_buffer  global rte   -268.7      -121,808  not read    2,160      -      -                -          6bece9d
+top-02   reorder_buffer  placement    -101.8      -101,288  not read    3,984      -      -                -          6bece9d
+top-03   reorder_buffer  global rte   -107        -9,484    +32         4,727      -      -                -          18b67e9
+top-04   reorder_buffer  placement    -6.6        -6.6      +36         not run    -      -                -          fff0586
+top-05   reorder_buffer  placement    +27.2       0         +34.4       not run    -      12,934           not read   f40560a
+sc-05    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   4113fe1
+top-06   reorder_buffer  global rte   -725.6      -193,663  +36.3       58,495     -      -                -          f40560a
+top-07   reorder_buffer  global rte   -252.2      -113,018  +31.5       25,180     -      -                -          f40560a
+top-08   reorder_buffer  global rte   not read    -         -           108,231    -      -                -          f40560a
+top-09   reorder_buffer  global rte   -273.6      -172,757  not read    23,739     -      -                -          f40560a
+top-10   reorder_buffer  global rte   -340.0      -111,189  not read    16,495     -      -                -          f40560a
+top-11   reorder_buffer  global rte   -548.1      -269,961  +33.2       2,610      -      -                -          4113fe1
+top-12   reorder_buffer  routed       -255.7      -36,114   +8.1        499 edges  14     -                -          4113fe1
+top-14   reorder_buffer  global rte   -290.5      -24,103   -26.5       499 edges  -      -                -          aa067f6
+top-13   reorder_buffer  global rte   -267.0      -42,429   -13.4       564 edges  -      -                -          5690d5b
+sc-06    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   9a74c4d
+top-15   reorder_buffer  routed       -252.1      -42,197   -28.6       853 edges  0      -                -          9a74c4d
+top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010      0      -                -          475e46f
+top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808        0      -                -          c00c789
+top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                -          08aa417+
+top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                -          08aa417+
+sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   561cdc9
+top-20   reorder_buffer  routed       -43.1       -3,197    +2.5 (FF)   381        0      -                -          43bb6de+
+top-21   reorder_buffer  global rte   -93.5       -21,860   -16.5       318        -      -                -          1d75799+
+top-22   reorder_buffer  routed       -51.4       -2,443    +8.1 (FF)   808        0      -                -          74251cd
+sc-08    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   8ab6eb6
+top-23   reorder_buffer  routed       -65.7       -2,949    +8.1 (FF)   181        0      -                -          8ab6eb6
+top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      19,721           126,611    b863283
+top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,611    b863283
+top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                -          8914433
+sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            21,312     79f3cf2
+=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
 driver while the top's flow was brought up. Run top-04 was placed from a
@@ -78,7 +81,7 @@ after global routing, since hold repair at the tree stage reached its
 buffer limit and global routing read worse than top-17. Run top-19 was
 built from the same commit with the top's stages at the router's high
 effort, which placed again on new logic; global routing read worse than
-top-17, so that was not kept either. Neither change was committed. Run sc-07 is the partition's whole sign-off run on
+top-17, so that was not kept either. Neither change was committed. Run sc-07 is the partition's whole sign-not read   off run on
 the partition rebuilt at commit 561cdc9 (``SIGNOFF PASS``, 27 checks, in
 918 s, with the figures of sc-05 and sc-06;
 ``reports/stack_channel_signoff.txt``). With it in the build folder, the
