@@ -66,6 +66,7 @@ ROUTE_ECO_INPUTS = $(DESIGN_DIR)/route/$(DESIGN).odb $(DESIGN_DIR)/route/drc.rpt
                    $(call stage_script,route_eco)
 TIMING_ECO_INPUTS = $(DESIGN_DIR)/route_eco/$(DESIGN).odb $(DESIGN_DIR)/route_eco/$(DESIGN).spef \
                    $(LAYOUT_COMMON) $(call stage_script,timing_eco) $(wildcard tools/hooks/route*.tcl)
+GRID_ECO_INPUTS  = $(DESIGN_DIR)/timing_eco/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,grid_eco)
 FINAL_INPUTS     = $(DESIGN_DIR)/$(FINAL_SOURCE)/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,final) \
                    $(FLOW_LIB)/port_nets.tcl
 ECO_INPUTS       = $(DESIGN_DIR)/final/$(DESIGN).odb $(DESIGN_DIR)/final/$(DESIGN).spef \
@@ -83,7 +84,7 @@ TIMED = /usr/bin/time -o $(@D)/runtime.txt -f '%e s wall, %M kB peak'
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: all synth floorplan pdn scan place abstract abstract-early image flow-check check ci-flow \
-        cts grt route route_eco timing_eco final gds views eco route-check scan-shift signoff clean FORCE
+        cts grt route route_eco timing_eco grid_eco final gds views eco route-check scan-shift signoff clean FORCE
 
 all: abstract-early abstract image flow-check
 
@@ -99,6 +100,7 @@ grt:            $(DESIGN_DIR)/grt/done
 route:          $(DESIGN_DIR)/route/done
 route_eco:      $(DESIGN_DIR)/route_eco/done
 timing_eco:     $(DESIGN_DIR)/timing_eco/done
+grid_eco:       $(DESIGN_DIR)/grid_eco/done
 final:          $(DESIGN_DIR)/final/done
 gds:            $(DESIGN_DIR)/gds/done
 views:          $(DESIGN_DIR)/views/done
@@ -119,6 +121,7 @@ INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_route_eco = $(ROUTE_ECO_INPUTS)
 INPUTS_timing_eco = $(TIMING_ECO_INPUTS)
+INPUTS_grid_eco  = $(GRID_ECO_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 INPUTS_views     = $(VIEWS_INPUTS)
@@ -153,6 +156,7 @@ $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,route,grt))
 $(eval $(call layout_stage,route_eco,route))
 $(eval $(call layout_stage,timing_eco,route_eco))
+$(eval $(call layout_stage,grid_eco,timing_eco))
 $(eval $(call layout_stage,final,$(FINAL_SOURCE)))
 
 # Timing repair on the routed database, run only when sign-off asks for it

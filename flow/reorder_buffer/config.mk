@@ -39,6 +39,7 @@ EQUIV_CLOCKS = clk_core hclk clk_stk0 clk_stk1 clk_stk2 clk_stk3
 
 CI_STAGE = final
 
-# The routing stage's last violations are mended by an ECO stage, and its
-# setup misses by a second one, before the final database is written
-FINAL_SOURCE = timing_eco
+# The routing stage's last violations are mended by an ECO stage, its setup
+# misses by a second one, and a third adds the supply straps over the
+# partitions, before the final database is written
+FINAL_SOURCE = grid_eco
