@@ -67,8 +67,10 @@ clock-report:
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Gray pointer buses of the routed level, one session per corner
+# Gray pointer buses, one session per corner
 # ---------------------------------------------------------------------------
+# The partition is read alone, and the top linked flat with its partitions,
+# so that each copy's buses are timed under the top's trees.
 gray-report:
 	@mkdir -p $(GRAY_DIR)
 	@status=0; \
