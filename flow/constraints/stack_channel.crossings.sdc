@@ -13,8 +13,15 @@ set_max_delay 600.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_stk]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_stk]
 
-# Gray pointers: at most 600 ps from the pointer flop to the first stage, named
-# apart so that the pointer keeps its bound whatever the clock-wide one becomes.
-# Their 200 ps skew between bits has no SDC form and is measured on the layout.
+# Gray pointers, one bound per bus: the write pointer from clk_stk to the core
+# side and the read pointer from clk_core to the stack side. Each bit must reach
+# its first stage within 600 ps of the launching edge, clock latency left out,
+# and the seven bits of a bus within 200 ps of each other. Both keep one pointer
+# step well inside the 677.9 ps core period, so a capture edge sees at most one
+# bit in change and the synchronized value is the old pointer or the new one.
+# The bound is named per bus so that it holds whatever the clock-wide one
+# becomes. Skew has no SDC form. It is held by the partition's short trees and
+# pointer wires, and make gray-report measures it on the routed layout at SS
+# and FF.
 set_max_delay 600.0 -ignore_clock_latency -from [get_cells u_buffer_write.write_pointer_gray*] -to [get_cells u_buffer_read.g_write_sync*.u_sync.first_stage*]
 set_max_delay 600.0 -ignore_clock_latency -from [get_cells u_buffer_read.read_pointer_gray*]  -to [get_cells u_buffer_write.g_read_sync*.u_sync.first_stage*]
