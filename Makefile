@@ -25,13 +25,13 @@ FINAL_SOURCE ?= route
 LEVEL_DIR  := $(CURDIR)/flow/$(DESIGN)
 DESIGN_DIR := $(BUILD)/$(DESIGN)
 
-# Functional constraints, and those of the timing views without drivers.
-# They follow DESIGN alone: exported by a make of one level, they would
-# otherwise reach a make of the other level started beneath it (make check
-# from the default level once gave the top the partition's constraints).
-# The command line still overrides them.
+# Functional constraints, and those of the timing views where a level has
+# its own. They follow DESIGN alone: exported by a make of one level, they
+# would otherwise reach a make of the other level started beneath it (make
+# check from the default level once gave the top the partition's
+# constraints). The command line still overrides them.
 SDC_FILE      := $(CURDIR)/flow/constraints/$(DESIGN).func.sdc
-VIEW_SDC_FILE := $(CURDIR)/flow/constraints/$(DESIGN).view.sdc
+VIEW_SDC_FILE := $(firstword $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).view.sdc) $(SDC_FILE))
 
 export DESIGN THREADS PLATFORM_DIR FLOW_LIB LEVEL_DIR DESIGN_DIR SDC_FILE VIEW_SDC_FILE FINAL_SOURCE
 export RTL_FILES MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT RESET_PORTS
@@ -179,9 +179,10 @@ $(DESIGN_DIR)/gds/done: $(DESIGN_DIR)/gds/inputs.sha
 	@touch $@
 
 # ---------------------------------------------------------------------------
-# Views of the routed partition for the level above, one session per corner
+# Views of the routed level, one session per corner
 # ---------------------------------------------------------------------------
-# Written into the final folder, beside the layout they come from
+# Written into the final folder, beside the layout they come from. The top
+# reads the partition's from there.
 VIEW_CORNERS ?= SS FF TT
 
 $(DESIGN_DIR)/views/inputs.sha: | $(DESIGN_DIR)/final/done
@@ -189,6 +190,50 @@ $(DESIGN_DIR)/views/done: $(DESIGN_DIR)/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),STAGE_DIR=$(DESIGN_DIR)/final VIEW_LOG_DIR=$(@D) CORNER=$(corner) \
 	  /usr/bin/time -o $(@D)/runtime_$(corner).txt -f '%e s wall, %M kB peak' \
 	  $(LAYOUT_RUN) $(FLOW_LIB)/views.tcl > $(@D)/views_$(corner).log 2>&1 &&) true
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off of the routed level
+# ---------------------------------------------------------------------------
+# One folder a level: database, GDS, netlist, LEF, Liberty and SPEF of each
+# corner, and each mode's constraints written out resolved. The platform
+# has one set of extraction rules, so each corner's SPEF is the final
+# stage's extraction under the corner's name.
+HANDOFF_DIR     = $(DESIGN_DIR)/handoff
+HANDOFF_LOG_DIR = $(HANDOFF_DIR)/log
+HANDOFF_MODES  ?= func shift
+HANDOFF_VIEWS   = $(addprefix $(DESIGN_DIR)/final/$(DESIGN),.odb .gds .v .lef $(VIEW_CORNERS:%=.%.lib))
+HANDOFF_INPUTS  = $(HANDOFF_VIEWS) $(DESIGN_DIR)/final/$(DESIGN).spef $(CONSTRAINTS) \
+                  $(FLOW_LIB)/handoff_sdc.tcl $(FLOW_LIB)/handoff_check.tcl
+OPEN_TIMER     ?= sta -threads $(THREADS) -no_splash -exit
+
+# One session: log name, tool, script and settings. It fails without a
+# verdict line of its own.
+define handoff_session
+MODE=$(3) STAGE_DIR=$(DESIGN_DIR)/final HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LOG_DIR=$(HANDOFF_LOG_DIR) $(5) \
+  $(2) $(FLOW_LIB)/$(4) > $(HANDOFF_LOG_DIR)/$(1).log 2>&1 && \
+  grep '^PASS ' $(HANDOFF_LOG_DIR)/$(1).log || { tail -n 5 $(HANDOFF_LOG_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: handoff
+handoff: $(HANDOFF_LOG_DIR)/done
+
+$(HANDOFF_LOG_DIR)/inputs.sha: FORCE | $(DESIGN_DIR)/views/done $(DESIGN_DIR)/gds/done
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(HANDOFF_INPUTS)
+
+# Each mode's file is read back from the netlist in a fresh session of the
+# router's timer, which must time it as the writing session did, and in the
+# open timer at each corner alone, which must read it without the helper.
+$(HANDOFF_LOG_DIR)/done: $(HANDOFF_LOG_DIR)/inputs.sha
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(DESIGN_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).$(corner).spef &&) true
+	@$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff_session,sdc_$(mode),$(LAYOUT_RUN),$(mode),handoff_sdc.tcl,) && \
+	  $(call handoff_session,check_$(mode),$(LAYOUT_RUN),$(mode),handoff_check.tcl,CHECK_CORNERS="SS FF" CHECK_COMPARE=1) && \
+	  $(foreach corner,SS FF,\
+	    $(call handoff_session,check_$(mode)_$(corner),$(OPEN_TIMER),$(mode),handoff_check.tcl,CHECK_CORNERS=$(corner) CHECK_COMPARE=0) &&)) true
+	cd $(HANDOFF_DIR) && sha256sum $(DESIGN).* > SHA256SUMS
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -255,7 +300,7 @@ signoff:
 	@status=0; \
 	for level in stack_channel reorder_buffer; do \
 	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) final gds equivalence || status=1; \
-	  [ $$level = stack_channel ] && { $(MAKE) DESIGN=$$level THREADS=$(THREADS) views || status=1; }; \
+	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) handoff || status=1; \
 	  signoff run signoff/$$level.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$level \
 	    | tail -n 1 | grep -q '^SIGNOFF PASS' || status=1; \
 	  for target in flow-check route-check clock-report scan-shift; do \
