@@ -10,52 +10,149 @@ Reorder Buffer Integration Notes
 =============
 
 The reorder buffer is delivered as one hard block, ``reorder_buffer``, with
-its four ``stack_channel`` partitions inside. Its outline from the estimates
-is about 515 x 257 um, and the outline from the first synthesis replaces it.
-The block sits with its south edge against the four stack PHYs, one partition
-under each. The ports themselves are specified in the Reorder Buffer
-Interface Specification.
+its four ``stack_channel`` partitions inside. Its outline is 463.968 x
+235.440 um (run top-24), and each partition's is 103.518 x 63.450 um (run
+sc-09). The block sits with its south edge against the four stack PHYs, one
+partition under each. The ports themselves are specified in the Reorder
+Buffer Interface Specification.
 
-2 Clocks
+The block is not signed off. The layout of run top-24 meets setup and hold
+in sign-off, but misses the static IR drop limit at the partitions' supply
+pins (section 10). Every figure below names the run whose layout it comes
+from.
+
+2 Hand-off views
+================
+
+``make DESIGN=LEVEL handoff`` writes the views of one level into
+``build/LEVEL/handoff``, and ``make signoff`` writes them for both levels.
+None of them is committed. The views of each level are given in the
+following table, with ``LEVEL`` standing for ``reorder_buffer`` or
+``stack_channel``.
+
+=======================  ==========================  =========================================
+View                     File                        Use
+=======================  ==========================  =========================================
+Routed database          ``LEVEL.odb``               ECOs and reports in the router
+GDS                      ``LEVEL.gds``               chip assembly. The top's holds the
+                                                     partitions' layout. The SRAM and
+                                                     register-file cells are empty, because
+                                                     the platform has no layout for them.
+LEF abstract             ``LEVEL.lef``               placement and routing at the level above
+Liberty                  ``LEVEL.SS.lib``,           timing at the level above, one corner a
+                         ``LEVEL.TT.lib``,           file, with the clock tree paths
+                         ``LEVEL.FF.lib``
+Netlist                  ``LEVEL.v``                 the final layout's Verilog, without taps
+                                                     and fillers. The top's instantiates
+                                                     ``stack_channel``.
+SPEF                     ``LEVEL.SS.spef``,          parasitics of the level's own nets
+                         ``LEVEL.TT.spef``,
+                         ``LEVEL.FF.spef``
+Constraints              ``LEVEL.func.sdc``,         the ``func`` and ``shift`` modes, as
+                         ``LEVEL.shift.sdc``         applied to the routed layout
+Checksums                ``SHA256SUMS``              the files above
+=======================  ==========================  =========================================
+
+The LEF and Liberty files are first written into ``build/LEVEL/final``,
+beside the layout, where the top's flow reads the partition's. The abstract
+closes every layer that the level uses over its whole area,
+except that the top's keep-out stays open on M1 to M5. The Liberty files are
+written one corner to a session, from the functional constraints without
+port drivers, so that the level above adds its own drivers. The platform has
+one set of extraction rules, so the three SPEF files hold the same
+extraction. The constraints are written by the timer after the routed level
+is read, with propagated clocks and each port budget referenced to a named
+register, so they source no helper. Each file is read back from the netlist
+in a fresh timer session, which must give the same slack as the session that
+wrote it. The views of both levels were written from the layouts of runs
+sc-09 and top-24, and the top's ``func`` file gives setup +3.8 ps at SS and
+hold +8.0 ps at FF, as the flow does.
+
+3 Pins
+======
+
+The pins lie on the edges given in the following table. North and south
+pins are on M5, west pins on M4, with exact positions in each LEF.
+
+====================  ======  ======================================================
+Level                 Edge    Pins
+====================  ======  ======================================================
+``reorder_buffer``    south   each stack's port under its partition (``stkS_*``,
+                              ``clk_stkS``, ``rst_stkS_n``), and ``scan_in`` and
+                              ``scan_out`` 0 to 7 (668 pins)
+``reorder_buffer``    north   ``egress_*``, ``clk_core`` and ``rst_core_n`` (580 pins)
+``reorder_buffer``    west    ``ctx_*``, AHB-Lite, ``hclk``, ``scan_en``, and
+                              ``scan_in`` and ``scan_out`` 8 and 9 (165 pins)
+``stack_channel``     south   ``stk_*``, ``clk_stk`` and ``rst_stk_n`` (163 pins)
+``stack_channel``     north   every other pin (435 pins)
+====================  ======  ======================================================
+
+4 Clocks
 ========
 
 The chip provides the six clocks in the following table. They need no phase
-relation to each other.
+relation to each other. In the shift mode every clock runs at 100 MHz from
+its own pin and ``scan_en`` is high.
 
 =================  ===========================  =============  ===================================
-Pin                Source                       Frequency      Notes
+Pin                Source                       Frequency      Position (run top-24)
 =================  ===========================  =============  ===================================
-``clk_core``       core PLL                     1.475 GHz      enters at the middle of the north
-                                                               edge, 650 ps insertion to the
-                                                               registers
-``clk_stk0`` to    read-return clock of PHY S   1.2 GHz,       beside that PHY's data on the south
-``clk_stk3``                                    +/-300 ppm     edge, 380 ps insertion
-``hclk``           fabric                       400 MHz        west edge
+``clk_core``       core PLL                     1.475 GHz      north edge, x = 232.0 um
+``clk_stk0`` to    read-return clock of PHY S   1.2 GHz,       south edge, x = 60.4, 174.9, 289.4
+``clk_stk3``                                    +/-300 ppm     and 403.8 um, beside the PHY's data
+``hclk``           fabric                       400 MHz        west edge, y = 80.7 um
 =================  ===========================  =============  ===================================
 
-In the shift mode every clock runs at 100 MHz from its own pin and
-``scan_en`` is high.
+The insertion delay from each pin to its registers is given in the following
+table. It is the latest arrival at a register, partitions included, from the
+top's clock report of run top-24 (routed, extracted parasitics). The limits
+are 650 ps for ``clk_core`` and 380 ps for each stack clock. The top's
+Liberty files give each clock pin's latency as clock tree paths.
 
-3 Resets
+=================  ==========  ==========  ==========  ==========
+Pin                SS          SS skew     FF          FF skew
+=================  ==========  ==========  ==========  ==========
+``clk_core``       439.0 ps    74.2 ps     261.7 ps    48.1 ps
+``clk_stk0`` to    102.8 to    31.1 ps     69.7 to     27.0 ps
+``clk_stk3``       103.2 ps                69.9 ps
+``hclk``           104.9 ps    5.0 ps      59.0 ps     1.6 ps
+=================  ==========  ==========  ==========  ==========
+
+At the partition's own pins (run sc-09, from its views) the registers are
+clocked 134.6 to 167.1 ps after ``clk_core`` and 54.9 to 73.4 ps after
+``clk_stk`` at SS, and 81.6 to 104.8 ps and 34.1 to 48.9 ps at FF.
+
+5 Resets
 ========
 
-The chip provides one reset per domain, as given in the following table. Each
-reset is active low and must be asserted and released synchronously to its
-own clock. The block synchronizes each one into the other domains that need
-it, so the resets may come in any order.
+The chip provides one reset per domain, as given in the following table.
+Each reset is active low and must be asserted and released synchronously to
+its own clock. The block synchronizes each one into the other domains that
+need it, so the resets may come in any order, and each may be applied alone.
 
-=================  ===========  ===============  ===========================================
-Pin                Clock        Minimum length   Notes
-=================  ===========  ===============  ===========================================
-``rst_stkS_n``     clk_stkS     16 stack cycles  Apply while stack S returns nothing.
-``rst_core_n``     clk_core     2 us             See the scheduler's rules below.
-``ahb_hresetn``    hclk         8 hclk cycles    Core-side registers keep their values.
-=================  ===========  ===============  ===========================================
+=================  ===========  ================  ===========================================
+Pin                Clock        Minimum length    Condition
+=================  ===========  ================  ===========================================
+``rst_stkS_n``     clk_stkS     16 stack cycles   Apply while stack S returns nothing.
+                                (13.3 ns)
+``rst_core_n``     clk_core     2 us              The scheduler makes no request while it
+                                (2,950 cycles)    is low and restarts its open counts
+                                                  when it ends.
+``ahb_hresetn``    hclk         8 hclk cycles     Core-side registers keep their values.
+                                (20 ns)
+=================  ===========  ================  ===========================================
 
-A stack reset while the PHY is part way through a cell misframes the next
-cells. The block recovers by realignment and counts a few CRC errors.
+The core reset passes two flops at the top, and one more in each partition
+and in the register file's core end. A ``ctx_valid`` is therefore taken from
+the third ``clk_core`` edge that samples ``rst_core_n`` high, and stack beats
+from 2 to 3 stack cycles after the fourth. A beat sampled at the first edge
+after a stack reset is taken as beat 0. A stack reset while the PHY is part
+way through a cell misframes the next cells, which the block recovers from
+by realignment with a few counted CRC errors. The effect of each reset at
+the ports is specified in the Reorder Buffer Interface Specification,
+section 10.
 
-4 Scheduler rules
+6 Scheduler rules
 =================
 
 The dequeue scheduler must keep the following rules, because the block cannot
@@ -110,46 +207,62 @@ cell's slot be skipped as a loss. A higher value slows loss detection and
 lengthens every drain, which lasts at least ``GAP_TIMEOUT`` cycles. The largest value is
 65,535 cycles (44.4 us).
 
-5 Stack PHYs
+7 Stack PHYs
 ============
 
 The PHYs are abutted on the south edge. Partition S lies under PHY S, with
 S = 0 at the west. Each port's 163 pins are spread over the partition's
-112 um on M5, with ``clk_stkS`` in the middle. Their exact positions are in the
-block's LEF. The PHY launches data with its clock, valid from 40 ps to 290 ps
-after the clock edge at the pin. The port has no ready signal. The block
-absorbs +/-300 ppm on each stack and 100 ns of skew between stacks.
+width on M5, with ``clk_stkS`` near its middle. The PHY launches data with
+its clock, valid from 40 ps to 290 ps after the clock edge at the pin. The
+port has no ready signal. The block absorbs +/-300 ppm on each stack and
+100 ns of skew between stacks.
 
-6 Egress and register ports
+8 Egress and register ports
 ===========================
 
 The egress port leaves on the north edge, above the keep-out column, with an
 output delay of 305 ps and 270 ps of input delay on ``egress_ready``. The
-context port and the AHB-Lite port are on the west edge. ``ahb_irq`` is a level
-on ``hclk``.
+context port and the AHB-Lite port are on the west edge. ``ahb_irq`` is a
+level on ``hclk``.
 
-7 Keep-out
+9 Keep-out
 ==========
 
 The block reserves a 30 x 30 um site for the chip's thermal diode and process
-monitor, with its south-west corner at (191.0, 177.75) um from the block's
-origin on the estimated outline. It holds no cells, and M1 to M5 are empty
-over it. The block routes M6 and M7 signals and its M8 and M9 power straps
-across it. The layers on which the chip connects the diode and monitor must
-be agreed before the top is routed.
+monitor, from (170.640, 161.595) to (200.640, 191.595) um from the block's
+origin (run top-24). It holds no cells, and M1 to M5 are empty over it, as
+the LEF shows. The block routes M6 and M7 signals and its M8 and M9 power
+straps across it. The layers on which the chip connects the diode and
+monitor must be agreed before the top is routed again.
 
-8 Power
+10 Power
+========
+
+The power pins of the block are ``VDD`` and ``VSS`` straps on M9, 1.6 um
+wide, running south to north over the core (y = 2.151 to 233.4 um). One strap of each rail
+lies under each column of the chip's bump array of 50 um pitch, as given in
+the following table (run top-24). M8 straps under the bump rows and every
+10 um between them carry the current across, but are no pins.
+
+======  =======  ================================================
+Rail    Straps   Strap left edges (um)
+======  =======  ================================================
+VDD     9        25.0, 75.0, ... 425.0, at 50 um pitch
+VSS     9        21.8, 71.8, ... 421.8, at 50 um pitch
+======  =======  ================================================
+
+Inside the block each partition's supply pins are M6 straps (14 for VDD and
+15 for VSS, 0.288 um wide at 4.32 um pitch), which the top joins through M7.
+Static IR drop is held to 3% per rail at 0.63 V, measured from these pins,
+as 0.6% in the partitions and 2.4% at the top. The partition measured 0.42%
+(run sc-05). The top measured 3.52% on VDD and 3.49% on VSS (run top-24),
+worst at partition 2's supply pins, so the top's share is not met. The chip's
+own drop to the pins is outside that budget. The macros are budgeted at
+56.8 mW in all, and the cell power comes from the activity of the workload
+run.
+
+11 Scan
 =======
-
-The power pins are ``VDD`` and ``VSS`` straps on M9, placed under the chip's
-bump array of 50 um pitch. Static IR drop within the block is held to 3% per
-rail, measured from these pins, 1.0% in the partitions and 2.0% at the top.
-The chip's own drop to the pins is outside that budget. The macros are
-budgeted at 56.8 mW in all. The cell power comes from the activity of the
-workload run.
-
-9 Scan
-======
 
 The block has ten scan chains, one per clock domain in each partition and at
 the top. ``scan_en`` goes to the SE pin of every clock gate. The chains are
@@ -169,21 +282,14 @@ Chain      Domain
 The stitched lengths are given in the Reorder Buffer Specification,
 section 9.
 
-10 Hand-off views
-=================
+12 Basis of the figures
+=======================
 
-The block is handed over with the views in the following table. The Makefile
-builds them all from a clean checkout. Figures that rest on the macros'
-typical-only timing views are estimates.
-
-=================  ============================================================
-View               Contents
-=================  ============================================================
-GDS                the top with the partitions and macros merged
-LEF                abstract of the top, pins and blockages included
-Liberty            timing model of the top for each mode, at the slow corner
-                   and at the fast corner for hold
-Netlist            Verilog of the top and the partitions
-SPEF               parasitics of the top and of each partition
-SDC                constraints for the ``func`` and ``shift`` modes
-=================  ============================================================
+Timing figures are read at SS (0.63 V, 100 C) and FF with 5% on-chip
+variation and parasitics extracted from the routed layout. The SRAM and
+register-file macros have a typical view only, which is used at every corner
+with a 10% derate, so every SS and FF figure on a path through a macro is an
+estimate. The SPEF files come from the platform's single set of extraction
+rules, so they do not vary with the corner. The hand-off views were written
+from existing layouts, as stated above, and not from a new ``make signoff``
+run.
