@@ -20,6 +20,14 @@ foreach file [list $base.v $base.SS.spef $base.$mode.sdc $::env(HANDOFF_LOG_DIR)
   }
 }
 
+# The file must stand alone, whether or not this machine holds the helper
+set handle [open $base.$mode.sdc]
+set text [read $handle]
+close $handle
+if {[regexp -line {^\s*source\s} $text] || [regexp {at_mean_arrival|mean_clock_arrival|/opt/} $text]} {
+  stop $check "$base.$mode.sdc sources a helper or names one"
+}
+
 # ---------------------------------------------------------------------------
 # Netlist, parasitics and the written constraints
 # ---------------------------------------------------------------------------
@@ -29,8 +37,26 @@ set corners $::env(CHECK_CORNERS)
 read_corners $corners
 read_verilog $base.v
 link_design $::env(DESIGN)
-if {[catch {read_sdc $base.$mode.sdc} message]} {
-  stop $check "the constraints do not read back: $message"
+# A name that no longer matches is only a warning to the timer, so any
+# warning while the file is read fails the check. The open timer runs the
+# captured command in a scope of its own and drops its errors, so the read
+# keeps its error in a global.
+proc read_constraints {file} {
+  if {[catch {read_sdc $file} message]} {
+    set ::read_error $message
+  }
+}
+
+set ::read_error ""
+with_output_to_variable messages [list read_constraints $base.$mode.sdc]
+if {$::read_error ne ""} {
+  stop $check "the constraints do not read back: $::read_error"
+}
+if {[regexp -nocase -line {^.*warning.*$} $messages first]} {
+  stop $check "the constraints read back with warnings, first: $first"
+}
+if {[llength [all_clocks]] == 0} {
+  stop $check "no clock defined after reading $base.$mode.sdc"
 }
 read_spef $base.SS.spef
 
