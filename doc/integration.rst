@@ -63,8 +63,9 @@ one set of extraction rules, so the three SPEF files hold the same
 extraction. The constraints are written by the timer after the routed level
 is read, with propagated clocks and each port budget referenced to a named
 register, so they source no helper. Each file is read back from the netlist
-in a fresh timer session, which must give the same slack as the session that
-wrote it. The views of both levels were written from the layouts of runs
+in a fresh session of the router's timer, which must give the same slack as
+the session that wrote it, and in the open timer (``sta``) at SS and at FF
+alone, which must read it without a warning. The views of both levels were written from the layouts of runs
 sc-09 and top-24, and the top's ``func`` file gives setup +3.8 ps at SS and
 hold +8.0 ps at FF, as the flow does.
 
