@@ -311,7 +311,9 @@ signoff:
 	    $(MAKE) DESIGN=$$level THREADS=$(THREADS) $$target || status=1; \
 	  done; \
 	done; \
-	$(MAKE) DESIGN=stack_channel THREADS=$(THREADS) gray-report || status=1; \
+	for level in stack_channel reorder_buffer; do \
+	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) gray-report || status=1; \
+	done; \
 	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) flat-timing || status=1; \
 	exit $$status
 
