@@ -127,6 +127,8 @@ module context_scheduler
       if (ctx_advance_valid === 1'b1) begin
         automatic int c = int'(ctx_advance_context);
         ctx_advanced[c]++;
+        ctx_advance_before[c] = ctx_advance_time[c];
+        ctx_advance_time[c] = $realtime;
         advance_total++;
         if (ctx_advanced[c] > ctx_issued[c])
           fail($sformatf("advance reported for context %0d beyond its %0d issued cells", c, ctx_issued[c]));

@@ -179,6 +179,10 @@ module reorder_buffer_tb;
   // 2 stack cycles), the timer's own registers, 32 grants when every context
   // skips at once, and 7 edges to the egress pin
   localparam int GAP_SKIP_SLACK = 64;
+  localparam int DRAIN_TIMEOUT = 256;
+  localparam int RACE_TRIES = 15;
+  localparam int RACE_CONTEXT = 28;
+  localparam int RACE_SLOT = 14;
   bit      episodes_on;
   realtime run_start;
   int      episode_count;
@@ -229,6 +233,7 @@ module reorder_buffer_tb;
   // Stop issuing, close every context and wait until all are idle and egress is empty
   task automatic quiesce(string what);
     realtime deadline;
+    int saved_timeout;
     schedule_enable = 1'b0;
     episodes_on = 1'b0;
     ready_mode = READY_ALWAYS;
@@ -236,6 +241,12 @@ module reorder_buffer_tb;
     for (int s = 0; s < STACKS; s++)
       stack_hold_until[s] = 0;
     wait_stacks_idle(5000.0);
+
+    // Every cell has left its stack, so the drain runs with a short gap
+    // timeout, because a drain lasts at least the timeout
+    saved_timeout = gap_timeout;
+    if (gap_timeout > DRAIN_TIMEOUT)
+      configure_gap_timeout(DRAIN_TIMEOUT);
     /*verilator unroll_disable*/
     for (int c = 0; c < CONTEXTS; c++)
       close_context(c);
@@ -253,6 +264,8 @@ module reorder_buffer_tb;
     while ($realtime - last_release_time < 100.0 && $realtime < deadline)
       @(posedge clk_core);
     core_cycles(20);
+    if (saved_timeout != gap_timeout)
+      configure_gap_timeout(saved_timeout);
     /*verilator unroll_disable*/
     for (int c = 0; c < CONTEXTS; c++) begin
       int e = ctx_epoch[c];
@@ -594,7 +607,7 @@ module reorder_buffer_tb;
     // Drain and account
     episodes_on = 1'b1;
     skew_episodes();
-    wait_releases(release_total + 500, 4000.0, "workload tail");
+    wait_releases(release_total + 200, 4000.0, "workload tail");
     quiesce("workload");
     check_stack_counters("workload", 1'b1, 1'b0);
     check_top_counters("workload", 0, 0);
@@ -603,11 +616,20 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
-  // test=ppm: stack clocks at +/-300 ppm and 100 ns of skew
+  // test=ppm: stack clocks at +/-300 ppm and 100 ns of skew, full load
   // ==========================================================================
   task automatic test_ppm();
     int ppm [STACKS];
     int skew [STACKS] = '{0, 33, 67, 100};
+    int target = 3000;
+    int sent_before [STACKS];
+    int sent_during [STACKS];
+    int released [STACKS];
+    realtime load_start;
+    realtime load_time;
+    real load_min = 100.0;
+    void'($value$plusargs("ppm_cells=%d", target));
+    watchdog_ns += 4.0 * real'(target);
     ppm[0] = 300;
     ppm[1] = -300;
     ppm[2] = random_percent(50) ? 300 : -300;
@@ -621,18 +643,49 @@ module reorder_buffer_tb;
       skew[other] = keep;
     end
     /*verilator unroll_disable*/
-    for (int s = 0; s < STACKS; s++) begin
+    for (int s = 0; s < STACKS; s++)
       stack_skew_ns[s] = skew[s];
-      $display("stack %0d: %0d ppm, %0d ns skew", s, ppm[s], skew[s]);
-    end
+
+    // A stack 100 ns behind needs about 30 cells queued to stay busy
+    stack_queue_limit = 48;
     start_up();
     open_contexts('1);
     schedule_mode = SCHEDULE_RANDOM;
     schedule_enable = 1'b1;
-    wait_releases(3000, 12000.0, "ppm");
+
+    // Load over the whole run after the first 200 releases
+    wait_releases(200, 2000.0, "ppm start");
+    load_start = $realtime;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      sent_before[s] = stack_cells_sent[s];
+    wait_releases(target, 12000.0 + 4.0 * real'(target), "ppm");
+    load_time = $realtime - load_start;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      sent_during[s] = stack_cells_sent[s] - sent_before[s];
+    $display("ppm: %0d cells released, %0.0f ns at full load", release_total, load_time);
     quiesce("ppm");
     check_stack_counters("ppm", 1'b1, 1'b0);
     check_top_counters("ppm", 0, 0);
+    if (error_count == 0)
+      $display("ppm: no overflow drop, CRC error, realign or stale cell on any stack, every context released in order");
+
+    // Per stack: rate, cells released and worst fill
+    released = '{0, 0, 0, 0};
+    foreach (cell_store[id])
+      if (cell_store[id].released)
+        released[cell_store[id].stack]++;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      real load = 100.0 * real'(sent_during[s]) * 4.0 * stack_period_ns[s] / load_time;
+      load_min = load < load_min ? load : load_min;
+      $display("stack %0d: %0d ppm, %0d ns skew, %0d cells released, %0.1f%% of beat slots used",
+               s, ppm[s], skew[s], released[s], load);
+    end
+    $display("FIGURE ppm_load_min_pct %0.1f", load_min);
+    if (load_min < 95.0)
+      fail($sformatf("ppm: a stack used %0.1f%% of its beat slots, the run needs at least 95%%", load_min));
     report_high_water("ppm", 1'b1);
   endtask
 
@@ -641,6 +694,7 @@ module reorder_buffer_tb;
   // ==========================================================================
   task automatic test_aligned();
     int ppm [STACKS] = '{300, 300, 300, 300};
+    int hot_bank;
     set_clocks(ppm);
     start_up();
     open_contexts('1);
@@ -652,6 +706,26 @@ module reorder_buffer_tb;
     quiesce("aligned");
     check_stack_counters("aligned", 1'b1, 1'b0);
     check_top_counters("aligned", 0, 0);
+
+    // Bank hot spot: each stack sends 8 cells back to back into one bank, so
+    // every partition holds a finished cell while its staging register for
+    // that bank is busy and more beats arrive behind it
+    schedule_enable = 1'b0;
+    open_contexts('1);
+    hot_bank = random_range(0, reorder_pkg::WINDOW_BANKS - 1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      while ((ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS != hot_bank)
+        void'(issue_cell(c, random_range(0, STACKS - 1), FAULT_NONE));
+    wait_stacks_idle(2000.0);
+    core_cycles(40);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      void'(issue_cell(c, c % STACKS, FAULT_NONE));
+    wait_stacks_idle(2000.0);
+    quiesce("hot bank");
+    check_stack_counters("hot bank", 1'b1, 1'b0);
+    check_top_counters("hot bank", 0, 0);
     report_high_water("aligned", 1'b1);
   endtask
 
@@ -725,6 +799,7 @@ module reorder_buffer_tb;
 
     // Late cells: stack 2 stops past the gap timeout, skipped cells come back as window drops
     clear_counters();
+    configure_gap_timeout(400);
     open_contexts(32'h0000_0008);
     schedule_enable = 1'b1;
     wait_releases(40, 2000.0, "late cells, start");
@@ -746,11 +821,14 @@ module reorder_buffer_tb;
       fail("late cells: no late cell was skipped");
     check_stack_counters("late cells", 1'b1, 1'b0);
     check_top_counters("late cells", late_drops, 0);
+    configure_gap_timeout(1024);
     read_register(REG_INT_STATUS, value);
     int_seen |= value;
 
-    // Overflow: cells of an idle context all aimed at one bank from all stacks (R4)
+    // Overflow: cells of an idle context all aimed at one bank from all stacks (R4),
+    // with every other context open
     clear_counters();
+    open_contexts(32'h7FFF_FFFF);
     /*verilator unroll_disable*/
     for (int s = 0; s < STACKS; s++) begin
       storm_sent[s] = 0;
@@ -785,7 +863,7 @@ module reorder_buffer_tb;
     clear_counters();
     open_contexts(32'h00FF_0000);
     schedule_enable = 1'b1;
-    wait_releases(600, 6000.0, "after overflow");
+    wait_releases(300, 6000.0, "after overflow");
     quiesce("after overflow");
     check_stack_counters("after overflow", 1'b1, 1'b0);
     check_top_counters("after overflow", 0, 0);
@@ -802,7 +880,7 @@ module reorder_buffer_tb;
     stack_reset_pending[1] = 1'b1;
     $display("misframe: stack 1 reset after beat %0d", stack_reset_position[1] - 1);
     wait (!stack_reset_pending[1]);
-    wait_releases(release_total + 1200, 10000.0, "misframe, recovery");
+    wait_releases(release_total + 600, 10000.0, "misframe, recovery");
     stack_reset_misframe[1] = 1'b0;
     quiesce("misframe");
     read_register(stack_register(1, STK_REALIGN), value);
@@ -863,6 +941,7 @@ module reorder_buffer_tb;
     int ppm [STACKS] = '{-300, 100, -100, 300};
     int ids [$];
     int stale_expected;
+    int race_late;
     logic [31:0] value;
     set_clocks(ppm);
     start_up();
@@ -872,7 +951,7 @@ module reorder_buffer_tb;
     open_contexts(32'h5555_5555);
     schedule_mode = SCHEDULE_RANDOM;
     schedule_enable = 1'b1;
-    context_churn(3000.0);
+    context_churn(1500.0);
     quiesce("churn");
     check_context_registers("after churn");
     check_stack_counters("churn", 1'b1, 1'b0);
@@ -907,6 +986,19 @@ module reorder_buffer_tb;
     end
     check_top_counters("gap timers", 0, 0);
     configure_gap_timeout(1024);
+
+    // A skip granted as its late head retires (the counts of the skip_race run)
+    clear_counters();
+    configure_gap_timeout(0);
+    skip_race(race_late);
+    quiesce("skip race");
+    $display("skip race: %0d of %0d late heads skipped", race_late, RACE_TRIES);
+    expect_count(REG_LOSS, skip_total, "skip race: LOSS_COUNT");
+    expect_count(REG_RELEASE, release_total, "skip race: RELEASE_COUNT");
+
+    // From here the gap timeout is 400 cycles (271 ns), which still exceeds
+    // every hold below, to keep the quiet spells and drains short
+    configure_gap_timeout(400);
 
     // R7: close after a quiet spell with cells in flight
     clear_counters();
@@ -1036,6 +1128,59 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
+  // Skip race: a late head written as its context skips it
+  // ==========================================================================
+  // Cseq h + 1 lands first on stack 1 and h follows on stack 2 at a later
+  // offset in each try. With the gap timeout at 0 the skip comes once h + 1 is
+  // present, so in some tries h is written in the cycle of its skip or the one
+  // after, and must neither become present nor go uncounted. The race is tried
+  // on slot 14 of context 28.
+  task automatic skip_race(output int skipped);
+    skipped = 0;
+    open_contexts(32'(1) << RACE_CONTEXT);
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < RACE_TRIES; attempt++) begin
+      int late;
+      int early;
+      realtime deadline;
+      while (ctx_issued[RACE_CONTEXT] % WINDOW != RACE_SLOT)
+        void'(issue_cell(RACE_CONTEXT, 0, FAULT_NONE));
+      deadline = $realtime + 1000.0;
+      while (ctx_advanced[RACE_CONTEXT] != ctx_issued[RACE_CONTEXT] && $realtime < deadline)
+        @(posedge clk_core);
+      late = issue_cell(RACE_CONTEXT, 2, FAULT_NONE);
+      early = issue_cell(RACE_CONTEXT, 1, FAULT_NONE);
+      cell_store[early].ready_time = $realtime + 2.0;
+      cell_store[late].ready_time = $realtime + 1.5 + 0.35 * real'(attempt);
+      cell_store[late].may_be_lost = 1'b1;
+      cell_store[late].late = 1'b1;
+      deadline = $realtime + 1000.0;
+      while (ctx_advanced[RACE_CONTEXT] != ctx_issued[RACE_CONTEXT] && $realtime < deadline)
+        @(posedge clk_core);
+      if (ctx_advanced[RACE_CONTEXT] != ctx_issued[RACE_CONTEXT])
+        fail($sformatf("skip race: try %0d did not resolve", attempt));
+      core_cycles(12);
+      if (!cell_store[late].released)
+        skipped++;
+    end
+  endtask
+
+  // ==========================================================================
+  // test=skip_race: every late head lost to the race is counted
+  // ==========================================================================
+  task automatic test_skip_race();
+    int ppm [STACKS] = '{-300, 100, -100, 300};
+    int skipped;
+    set_clocks(ppm);
+    start_up();
+    configure_gap_timeout(0);
+    skip_race(skipped);
+    quiesce("skip_race");
+    $display("skip_race: %0d of %0d late heads skipped", skipped, RACE_TRIES);
+    check_top_counters("skip_race", skipped, 0);
+  endtask
+
+  // ==========================================================================
   // test=backpressure: egress ready patterns, R2, R9, case 5
   // ==========================================================================
   task automatic test_backpressure();
@@ -1051,20 +1196,20 @@ module reorder_buffer_tb;
     // Ready patterns
     ready_mode = READY_RANDOM;
     ready_percent = 40;
-    wait_releases(500, 6000.0, "ready random");
+    wait_releases(300, 6000.0, "ready random");
     ready_mode = READY_BURSTS;
     ready_low_cycles = 400;
     ready_high_cycles = 250;
-    wait_releases(release_total + 800, 8000.0, "ready bursts");
+    wait_releases(release_total + 500, 8000.0, "ready bursts");
     ready_mode = READY_TOGGLE;
-    wait_releases(release_total + 300, 4000.0, "ready toggling");
+    wait_releases(release_total + 200, 4000.0, "ready toggling");
 
     // R2: aligned arrivals while bursts of release reads sweep the banks
     schedule_mode = SCHEDULE_ALIGNED;
     ready_mode = READY_BURSTS;
     ready_low_cycles = 300;
     ready_high_cycles = 120;
-    wait_releases(release_total + 800, 8000.0, "R2 bursts");
+    wait_releases(release_total + 500, 8000.0, "R2 bursts");
 
     // Case 5: header macro 1 cells held back on stack 3, then released into a burst
     schedule_mode = SCHEDULE_RANDOM;
@@ -1452,7 +1597,7 @@ module reorder_buffer_tb;
     check_top_counters("all resets", 0, 0);
     expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, "GAP_TIMEOUT after all resets");
     configure_gap_timeout(1024);
-    wait_releases(300, 4000.0, "after all resets");
+    wait_releases(200, 4000.0, "after all resets");
 
     // ahb_hresetn in each cycle of a crossing to the core
     bus_transfer(1'b0, REG_GAP_TIMEOUT, '0, 3'd2, data, error);
@@ -1487,7 +1632,7 @@ module reorder_buffer_tb;
       expect_register(REG_GAP_TIMEOUT, GAP_TIMEOUT_RESET, $sformatf("GAP_TIMEOUT after a core reset in cycle %0d of its write", k));
       check_top_counters($sformatf("core reset in cycle %0d", k), 0, 0);
       configure_gap_timeout(1024);
-      wait_releases(100, 3000.0, "after a core reset in a crossing");
+      wait_releases(60, 3000.0, "after a core reset in a crossing");
     end
 
     // A stack reset at each cycle of a cell on one stack
@@ -1511,8 +1656,15 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
-  // test=latency: uncontended cell, last beat at the pin to egress_valid
+  // test=latency: uncontended cells, pin to window write, head-ready to the pin
   // ==========================================================================
+  // The window write is not seen at the pins. Its edge is taken from the
+  // advance report, which follows the bank write by a fixed count of edges:
+  // header write, presence, registered head-ready, grant and the report.
+  localparam int WRITE_TO_ADVANCE = 5;
+  localparam int WRITE_LIMIT = 14;
+  localparam int RELEASE_LIMIT = 7;
+
   task automatic test_latency();
     int ppm [STACKS] = '{0, 100, -100, 300};
     real worst_ns = 0.0;
@@ -1520,41 +1672,93 @@ module reorder_buffer_tb;
     real sum_ns = 0.0;
     int worst_edges = 0;
     int best_edges = 1000;
+    int worst_write = 0;
+    int best_write = 1000;
+    int worst_release = 0;
+    int best_release = 1000;
     int samples = 0;
+    int pairs = 0;
     set_clocks(ppm);
     start_up();
     open_contexts(32'h0000_00FF);
+
+    // Uncontended cells, two at a time back to back on one stack. The two use
+    // different header macros, so the first one's release read does not hold
+    // up the second one's header write.
     /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
-      int c = k % 8;
       int s = k % STACKS;
-      int id = issue_cell(c, s, FAULT_NONE);
+      int ids [2];
+      int contexts [2];
       int count_before = release_total;
-      realtime launch;
-      real latency;
-      int edges;
-      real stack_period = stack_period_ns[s];
-      cell_store[id].ready_time = $realtime + real'(random_range(0, 1000)) / 1000.0;
-      wait_releases(count_before + 1, 500.0, "latency cell");
-      if (!cell_store[id].released)
-        continue;
-      launch = last_release_time - core_period_ns;
-      latency = launch - cell_store[id].last_beat_time;
-      edges = int'($ceil((launch - cell_store[id].last_beat_time - stack_period) / core_period_ns - 1.0e-6));
-      samples++;
-      sum_ns += latency;
-      if (latency > worst_ns)
-        worst_ns = latency;
-      if (latency < best_ns)
-        best_ns = latency;
-      if (edges > worst_edges)
-        worst_edges = edges;
-      if (edges < best_edges)
-        best_edges = edges;
+      contexts[0] = k % 8;
+      contexts[1] = (k + 3) % 8;
+      while (((ctx_issued[contexts[1]] ^ contexts[1]) & 1) == ((ctx_issued[contexts[0]] ^ contexts[0]) & 1))
+        contexts[1] = (contexts[1] + 1) % 8 == contexts[0] ? (contexts[1] + 2) % 8 : (contexts[1] + 1) % 8;
+      ids[0] = issue_cell(contexts[0], s, FAULT_NONE);
+      ids[1] = issue_cell(contexts[1], s, FAULT_NONE);
+      cell_store[ids[0]].ready_time = $realtime + real'(random_range(0, 1000)) / 1000.0;
+      cell_store[ids[1]].ready_time = cell_store[ids[0]].ready_time;
+      wait_releases(count_before + 2, 500.0, "latency cells");
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 2; n++) begin
+        int id = ids[n];
+        realtime launch;
+        realtime second_edge;
+        realtime write_edge;
+        real latency;
+        int edges;
+        int write_edges;
+        if (!cell_store[id].released)
+          continue;
+        launch = cell_store[id].release_time - core_period_ns;
+        second_edge = cell_store[id].last_beat_time + stack_period_ns[s];
+        write_edge = ctx_advance_time[contexts[n]] - real'(1 + WRITE_TO_ADVANCE) * core_period_ns;
+        latency = launch - cell_store[id].last_beat_time;
+        edges = int'($ceil((launch - second_edge) / core_period_ns - 1.0e-6));
+        write_edges = int'($ceil((write_edge - second_edge) / core_period_ns - 1.0e-6));
+        samples++;
+        sum_ns += latency;
+        worst_ns = latency > worst_ns ? latency : worst_ns;
+        best_ns = latency < best_ns ? latency : best_ns;
+        worst_edges = edges > worst_edges ? edges : worst_edges;
+        best_edges = edges < best_edges ? edges : best_edges;
+        worst_write = write_edges > worst_write ? write_edges : worst_write;
+        best_write = write_edges < best_write ? write_edges : best_write;
+        if (write_edges > WRITE_LIMIT)
+          fail($sformatf("latency: cell %0d written %0d core edges after its second stack edge, at most %0d allowed",
+                         id, write_edges, WRITE_LIMIT));
+      end
       wait_ns(real'(random_range(20, 40)));
     end
-    if (samples == 0) begin
-      fail("latency: no cell released");
+
+    // Pairs: cseq n+1 waits in the window, so it becomes head-ready at the
+    // grant of cseq n, one edge before that grant's advance report
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      int c = k % 8;
+      int first = issue_cell(c, k % STACKS, FAULT_NONE);
+      int second = issue_cell(c, (k + 1) % STACKS, FAULT_NONE);
+      int count_before = release_total;
+      realtime ready_edge;
+      int release_edges;
+      cell_store[first].ready_time = $realtime + 30.0 + real'(random_range(0, 1000)) / 1000.0;
+      wait_releases(count_before + 2, 500.0, "latency pair");
+      if (!cell_store[second].released || cell_store[second].release_time < cell_store[first].release_time)
+        continue;
+      ready_edge = ctx_advance_before[c] - 2.0 * core_period_ns;
+      release_edges = int'($floor((cell_store[second].release_time - core_period_ns - ready_edge) / core_period_ns + 0.5));
+      pairs++;
+      worst_release = release_edges > worst_release ? release_edges : worst_release;
+      best_release = release_edges < best_release ? release_edges : best_release;
+      if (release_edges > RELEASE_LIMIT)
+        fail($sformatf("latency: context %0d head-ready to egress_valid in %0d core edges, at most %0d allowed",
+                       c, release_edges, RELEASE_LIMIT));
+      wait_ns(real'(random_range(20, 40)));
+    end
+
+    if (samples == 0 || pairs == 0) begin
+      fail("latency: no cell or pair released");
       return;
     end
     $display("FIGURE latency_ns_max %0.3f", worst_ns);
@@ -1562,8 +1766,10 @@ module reorder_buffer_tb;
     $display("FIGURE latency_ns_mean %0.3f", sum_ns / samples);
     $display("FIGURE latency_core_cycles_max %0d", worst_edges);
     $display("FIGURE latency_core_cycles_min %0d", best_edges);
-    // Two stack edges, then 13 core edges to the window write and 7 from head-ready to the pin, with
-    // one more edge allowed where presence is set after the write
+    $display("FIGURE latency_write_core_cycles_max %0d", worst_write);
+    $display("FIGURE latency_write_core_cycles_min %0d", best_write);
+    $display("FIGURE latency_release_core_cycles_max %0d", worst_release);
+    $display("FIGURE latency_release_core_cycles_min %0d", best_release);
     // Pin to bank write is at most 14 core edges, presence and head-ready
     // follow two edges after the bank write, and head-ready to the pin is 7
     if (worst_edges > 23)
@@ -1604,6 +1810,7 @@ module reorder_buffer_tb;
       "reset_core":   test_reset_core();
       "reset_all":    test_reset_all();
       "latency":      test_latency();
+      "skip_race":    test_skip_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -133,6 +133,8 @@ package reorder_tb_pkg;
   int           ctx_epoch [CONTEXTS];
   int           ctx_issued [CONTEXTS];
   int           ctx_advanced [CONTEXTS];
+  realtime      ctx_advance_time [CONTEXTS];
+  realtime      ctx_advance_before [CONTEXTS];
   int           ctx_opens [CONTEXTS];
   int           sseq_next [CONTEXTS][STACKS];
   logic [31:0]  ctx_open_drive;
