@@ -10,38 +10,31 @@ cd "$(dirname "$0")/.."
 # one CI run built the layouts with 4 threads, and the top's final stage
 # failed there. CHECK_THREADS changes the count on purpose.
 THREADS="${CHECK_THREADS:-8}"
+
+# Threads of the steps beside the flows
+# A flow, the bench and the checks beside them share 15 cores. None of
+# these steps writes a layout, so their thread count changes no result.
+BENCH_THREADS=4
+EQUIVALENCE_THREADS=4
+SIDE_THREADS=2
+
+STEP_LIMIT=5400
 OUT=build/ci
 mkdir -p "$OUT"
-passed=0
-failed=0
-listed=0
-failures=()
+rm -f "$OUT"/*.result "$OUT"/*.report
+export OUT SIDE_THREADS
+
+CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_check_channel
+                clock_report_channel gray_report_channel)
+TOP_PLACED_CHECKS=(early_top layout_check_top)
+TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
+ALL_STEPS=(model_tests function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
+           place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}")
 
 # A step that fails and has a row of its own name in signoff/pending is a
 # listed miss: it is still run and printed, and does not fail the suite.
 is_listed() {
   grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-# One step: name, then the command; its output goes to OUT/name.log
-step() {
-  local name="$1"
-  shift
-  local start=$SECONDS
-  if "$@" > "$OUT/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
-  elif is_listed "$name"; then
-    listed=$((listed + 1))
-    echo "MISS  $name  ($((SECONDS - start)) s), listed in signoff/pending, last lines of $OUT/$name.log:"
-    tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
-    tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
-    stage_log_tail "$OUT/$name.log"
-  fi
 }
 
 # Where a flow step failed in a tool run, the last lines of that run's own
@@ -55,55 +48,178 @@ stage_log_tail() {
   fi
 }
 
-# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL
-signoff_step() {
+# Verdict of a step: name, exit status, start. The verdict goes to
+# OUT/name.result, and the report is printed whole, since steps end side
+# by side.
+finish() {
+  local name="$1" status="$2" start="$3"
+  local wall=$((SECONDS - start))
+  local log="$OUT/$name.log"
+  local verdict
+  if [ "$status" -eq 0 ]; then
+    verdict=PASS
+    echo "PASS  $name  ($wall s)" > "$OUT/$name.report"
+  else
+    if is_listed "$name"; then
+      verdict=MISS
+      echo "MISS  $name  ($wall s), listed in signoff/pending, last lines of $log:"
+    else
+      verdict=FAIL
+      echo "FAIL  $name  ($wall s), last lines of $log:"
+    fi > "$OUT/$name.report"
+    {
+      if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+        echo "      timed out after $STEP_LIMIT s"
+      fi
+      tail -n 15 "$log" | sed 's/^/      /'
+      [ "$verdict" = MISS ] || stage_log_tail "$log"
+    } >> "$OUT/$name.report"
+  fi
+  echo "$verdict $name $start $wall" > "$OUT/$name.result"
+  flock "$OUT/.print" cat "$OUT/$name.report"
+  return "$status"
+}
+
+# One step: name, then the command, which may be a function of this file.
+# Its output goes to OUT/name.log.
+step() {
   local name="$1"
   shift
-  step "$name" bash -c "signoff run $* -j $THREADS --out $OUT/$name | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+  local start=$SECONDS
+  timeout --kill-after=60 "$STEP_LIMIT" bash -c '"$@"' "$name" "$@" > "$OUT/$name.log" 2>&1
+  finish "$name" "$?" "$start"
+}
+
+# Steps whose input step failed are not run, and fail unless listed
+not_run() {
+  local cause="$1" name
+  shift
+  for name in "$@"; do
+    echo "not run: $cause" > "$OUT/$name.log"
+    finish "$name" 1 "$SECONDS"
+  done
+}
+
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL
+signoff_run() {
+  local name="$1" threads="$2"
+  shift 2
+  signoff run "$@" -j "$threads" --out "$OUT/$name" | tee "$OUT/$name.verdict"
+  tail -n 1 "$OUT/$name.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# The route check's two modes run side by side
+route_check() {
+  local design="$1" mode status=0
+  local pids=()
+  for mode in func shift; do
+    make DESIGN="$design" THREADS="$SIDE_THREADS" ROUTE_CHECK_MODES="$mode" route-check \
+      > "$OUT/route_check_${design}_$mode.log" 2>&1 &
+    pids+=("$!")
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  cat "$OUT/route_check_${design}_func.log" "$OUT/route_check_${design}_shift.log"
+  return "$status"
+}
+
+export -f signoff_run route_check
+
+# ---------------------------------------------------------------------------
+# Function: models, lock, design and bench with mutants and coverage
+# ---------------------------------------------------------------------------
+function_lane() {
+  step function_top      signoff_run function_top "$BENCH_THREADS" signoff/reorder_buffer.toml \
+                           --only lock,design,bench,mutants,coverage
+  step function_channel  signoff_run function_channel "$SIDE_THREADS" signoff/stack_channel.toml \
+                           --only lock,design
+  step model_tests       python3 -m pytest -q -p no:cacheprovider model/test_reference_model.py
 }
 
 # ---------------------------------------------------------------------------
-# Models and the project's own checks
+# Partition: constraints and taps before routing, floorplan and scan
+# targets, equivalence, the route gate, clocks and Gray buses
 # ---------------------------------------------------------------------------
-step model_tests python3 -m pytest -q model/test_reference_model.py
+channel_checks() {
+  step early_channel         signoff_run early_channel "$SIDE_THREADS" signoff/stack_channel.toml \
+                               --early build/stack_channel/place/stack_channel.def
+  step layout_check_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" flow-check
+  step equivalence_channel   make DESIGN=stack_channel THREADS="$EQUIVALENCE_THREADS" equivalence
+  step route_check_channel   route_check stack_channel
+  step clock_report_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" clock-report
+  step gray_report_channel   make DESIGN=stack_channel THREADS="$SIDE_THREADS" gray-report
+}
 
 # ---------------------------------------------------------------------------
-# Function: lock, design and bench with mutants and coverage
+# Top: placed checks beside its routing, then the routed checks
 # ---------------------------------------------------------------------------
-signoff_step function_top     signoff/reorder_buffer.toml --only lock,design,bench,mutants,coverage
-signoff_step function_channel signoff/stack_channel.toml --only lock,design
+top_placed_checks() {
+  step early_top         signoff_run early_top "$SIDE_THREADS" signoff/reorder_buffer.toml \
+                           --early build/reorder_buffer/place/reorder_buffer.def
+  step layout_check_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flow-check
+}
+
+top_lane() {
+  if ! step place_top make DESIGN=reorder_buffer THREADS="$THREADS" place; then
+    not_run "place_top failed" flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}"
+    return
+  fi
+  top_placed_checks &
+
+  if step flow_top make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow; then
+    step equivalence_top   make DESIGN=reorder_buffer THREADS="$EQUIVALENCE_THREADS" equivalence &
+    step route_check_top   route_check reorder_buffer &
+    step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report &
+    step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing &
+    # The SLVT and scan shift checks read both levels' netlists
+    step own_checks        env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q -p no:cacheprovider \
+                             --durations=10 tests/checks &
+  else
+    not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
+  fi
+  wait
+}
 
 # ---------------------------------------------------------------------------
-# Layout at full size, each level as far as its flow goes
+# Lanes
 # ---------------------------------------------------------------------------
-step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow
-step flow_top     make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow
-# The SLVT and scan shift checks read both levels' netlists
-step own_checks  env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q tests/checks
-step equivalence_channel make DESIGN=stack_channel THREADS="$THREADS" equivalence
-step equivalence_top     make DESIGN=reorder_buffer THREADS="$THREADS" equivalence
+# The top's synthesis reads the partition's views, so the top starts once
+# the partition's flow has passed.
+function_lane &
 
-# ---------------------------------------------------------------------------
-# Constraints and taps before routing, and the floorplan and scan targets
-# ---------------------------------------------------------------------------
-signoff_step early_channel signoff/stack_channel.toml --early build/stack_channel/place/stack_channel.def
-signoff_step early_top     signoff/reorder_buffer.toml --early build/reorder_buffer/place/reorder_buffer.def
-step layout_check_channel make DESIGN=stack_channel THREADS="$THREADS" flow-check
-step layout_check_top     make DESIGN=reorder_buffer THREADS="$THREADS" flow-check
-
-# ---------------------------------------------------------------------------
-# Routed layouts: the route gate, clocks, Gray buses and flat timing
-# ---------------------------------------------------------------------------
-step route_check_channel  make DESIGN=stack_channel THREADS="$THREADS" route-check
-step route_check_top      make DESIGN=reorder_buffer THREADS="$THREADS" route-check
-step clock_report_channel make DESIGN=stack_channel THREADS="$THREADS" clock-report
-step gray_report_channel  make DESIGN=stack_channel THREADS="$THREADS" gray-report
-step clock_report_top     make DESIGN=reorder_buffer THREADS="$THREADS" clock-report
-step flat_timing_top      make DESIGN=reorder_buffer THREADS="$THREADS" flat-timing
+if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
+  top_lane &
+  channel_checks
+else
+  not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
+    "${TOP_ROUTED_CHECKS[@]}"
+fi
+wait
 
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
+passed=0
+failed=0
+listed=0
+failures=()
+for name in "${ALL_STEPS[@]}"; do
+  verdict=FAIL
+  [ -f "$OUT/$name.result" ] && read -r verdict _ < "$OUT/$name.result"
+  case "$verdict" in
+    PASS) passed=$((passed + 1)) ;;
+    MISS) listed=$((listed + 1)) ;;
+    *)    failed=$((failed + 1)); failures+=("$name") ;;
+  esac
+done
+
+echo "step times in seconds, start and wall:"
+sort -n -k3 "$OUT"/*.result | while read -r verdict name start wall; do
+  printf '  %-22s %-5s %6d %6d\n' "$name" "$verdict" "$start" "$wall"
+done
+echo "suite: $SECONDS s wall"
+
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
