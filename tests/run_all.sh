@@ -14,9 +14,12 @@ THREADS="${CHECK_THREADS:-8}"
 # Threads of the steps beside the flows
 # A flow, the bench and the checks beside them share 15 cores. None of
 # these steps writes a layout, so their thread count changes no result.
+# They run at a lower priority, because the top's flow sets the wall time.
 BENCH_THREADS=4
 EQUIVALENCE_THREADS=4
 SIDE_THREADS=2
+SIDE_PRIORITY=10
+FLOW_STEPS=(flow_channel place_top flow_top)
 
 STEP_LIMIT=5400
 OUT=build/ci
@@ -25,7 +28,7 @@ rm -f "$OUT"/*.result "$OUT"/*.report
 export OUT SIDE_THREADS
 
 CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_check_channel
-                clock_report_channel gray_report_channel)
+                clock_report_channel gray_report_channel own_checks_channel)
 TOP_PLACED_CHECKS=(early_top layout_check_top)
 TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
 ALL_STEPS=(model_tests function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
@@ -86,7 +89,10 @@ step() {
   local name="$1"
   shift
   local start=$SECONDS
-  timeout --kill-after=60 "$STEP_LIMIT" bash -c '"$@"' "$name" "$@" > "$OUT/$name.log" 2>&1
+  local priority=$SIDE_PRIORITY
+  [[ " ${FLOW_STEPS[*]} " == *" $name "* ]] && priority=0
+  timeout --kill-after=60 "$STEP_LIMIT" nice -n "$priority" bash -c '"$@"' "$name" "$@" \
+    > "$OUT/$name.log" 2>&1
   finish "$name" "$?" "$start"
 }
 
@@ -124,7 +130,16 @@ route_check() {
   return "$status"
 }
 
-export -f signoff_run route_check
+# The project's own checks: those of the partition alone, then the rest
+PARTITION_TESTS=(tests/checks/test_check_route.py tests/checks/test_clock_report.py
+                 tests/checks/test_gray_report.py tests/checks/test_four_state_reset.py)
+
+own_checks() {
+  env THREADS="$SIDE_THREADS" CHECK_BUILD="$PWD/$OUT/checks" \
+    python3 -m pytest -q -p no:cacheprovider --durations=10 "$@"
+}
+
+export -f signoff_run route_check own_checks
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -173,8 +188,7 @@ top_lane() {
     step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report &
     step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing &
     # The SLVT and scan shift checks read both levels' netlists
-    step own_checks        env CHECK_BUILD="$PWD/$OUT/checks" python3 -m pytest -q -p no:cacheprovider \
-                             --durations=10 tests/checks &
+    step own_checks        own_checks tests/checks "${PARTITION_TESTS[@]/#/--ignore=}" &
   else
     not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
   fi
@@ -190,6 +204,7 @@ function_lane &
 
 if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
   top_lane &
+  step own_checks_channel own_checks "${PARTITION_TESTS[@]}" &
   channel_checks
 else
   not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
