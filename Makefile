@@ -299,13 +299,15 @@ check:
 # the sign-off command, then through the project's own scripts. Every step
 # runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# Sign-off checks run side by side; the layouts keep THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	@status=0; \
 	for level in stack_channel reorder_buffer; do \
 	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) final gds equivalence || status=1; \
 	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) handoff || status=1; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
 	    | tail -n 1 | grep -q '^SIGNOFF PASS' || status=1; \
 	  for target in flow-check route-check clock-report scan-shift; do \
 	    $(MAKE) DESIGN=$$level THREADS=$(THREADS) $$target || status=1; \
