@@ -987,7 +987,7 @@ module reorder_buffer_tb;
     check_top_counters("gap timers", 0, 0);
     configure_gap_timeout(1024);
 
-    // A skip granted as its late head retires (the counts of the skip_race run)
+    // A skip granted as its late head retires; the skip_race run checks its window drops
     clear_counters();
     configure_gap_timeout(0);
     skip_race(race_late);
