@@ -53,7 +53,6 @@ for a stall. No overflow drop was counted, and no beat was lost or repeated:
 an underflow would show as a CRC error or a realign, and every cell was
 released with its data in order.
 
-What was not run: other seeds, a stack at -300 ppm together with 100 ns of
-skew on one stack (the shuffle put the 100 ns skew on a +300 ppm or a random
-stack in these seeds), and skew that changes during a run. The runs use
-RTL, not a netlist.
+What was not run: other seeds, stack 1 at -300 ppm with the 100 ns skew
+(in these seeds it went to stacks at +228, -289 and +300 ppm), and skew that
+changes during a run. The runs use RTL, not a netlist.
