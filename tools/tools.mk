@@ -21,3 +21,9 @@ HOOK_DIR   = $(CURDIR)/tools/hooks
 VIEW_RUN   = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 export HOOK_DIR
+
+# ---------------------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------------------
+# One run of the testbench outside sign-off, in the team's simulator
+BENCH_RUN  = tools/bench_run.sh
