@@ -288,6 +288,14 @@ CI_STAGE ?= final
 
 ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done $(CI_EXTRA)
 
+# One testbench run outside sign-off (make bench-run BENCH_TEST=NAME)
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+
+.PHONY: bench-run
+bench-run:
+	$(BENCH_RUN) $(BENCH_TEST) $(BENCH_SEED)
+
 # The project's test suite, both levels
 check:
 	tests/run_all.sh

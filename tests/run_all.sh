@@ -31,7 +31,7 @@ CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_che
                 clock_report_channel gray_report_channel own_checks_channel)
 TOP_PLACED_CHECKS=(early_top layout_check_top)
 TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
-ALL_STEPS=(model_tests function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
+ALL_STEPS=(model_tests bench_skip_race function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
            place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}")
 
 # A step that fails and has a row of its own name in signoff/pending is a
@@ -150,6 +150,7 @@ function_lane() {
   step function_channel  signoff_run function_channel "$SIDE_THREADS" signoff/stack_channel.toml \
                            --only lock,design
   step model_tests       python3 -m pytest -q -p no:cacheprovider model/test_reference_model.py
+  step bench_skip_race   make bench-run BENCH_TEST=skip_race
 }
 
 # ---------------------------------------------------------------------------
