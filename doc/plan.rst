@@ -565,11 +565,13 @@ Egress register                              1       7
 ===========================================  ======  ==============
 
 That is 7 of the specification's 7 core cycles. The path has no margin, and no
-stage can be added to it. Between the two budgets, the header write, the
-presence bit and the registered head-ready bit take two edges after the bank
-write, which neither limit covers. From the last beat at the pin to
-``egress_valid``, for a head cell with ``egress_ready`` high, the block
-therefore takes at most 2 stack and 14 + 2 + 7 = 23 core edges.
+stage can be added to it. Between the two budgets, the presence bit and the
+registered head-ready bit take three edges after the bank write, which neither
+limit covers. The bench's ``latency`` run measures 13 core edges from the
+second stack edge after the last beat to the bank write, 7 from head-ready to
+``egress_valid`` and 23 in all, so from the last beat at the pin to
+``egress_valid``, for a head cell with ``egress_ready`` high, the block takes
+2 stack and 13 + 3 + 7 = 23 core edges.
 
 6.2 Bandwidth
 -------------
