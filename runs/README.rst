@@ -52,6 +52,8 @@ top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233     
 top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,611    b863283
 top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                -          8914433
 sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            21,312     79f3cf2
+top-26   reorder_buffer  timing ECO   -85.9       -101,298  +4.6 (FF)   178        0      -                -          111311e+
+top-27   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,721           126,611    8e833c0
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -93,6 +95,14 @@ check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
 scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
 margin does not reach the cause of sign-off's higher reading, so the
 change was not kept.
+
+Runs top-26 and top-27 are recorded in ``top_26_grid.rst``. Run top-26 put
+denser M8 and an M7 pair at each partition's center into the grid stage; its
+placement moved and it missed setup by 85.9 ps after both ECO stages, so it
+was stopped. Run top-27 adds the same straps after routing, as the grid ECO
+stage, on top-25's routed database: the static drop fell from 3.52% to 2.08%
+on VDD and from 3.49% to 1.76% on VSS, with slack unchanged (figures of
+``signoff run --only ir,electrical,slack``).
 
 Runs top-21 to top-24 are recorded in ``top_24_signoff.rst``. The cause of
 sign-off's higher slew on the scan enable nets was found in the flow's
