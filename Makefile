@@ -312,11 +312,13 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	@status=0; \
+	mkdir -p $(SIGNOFF_OUT); \
 	for level in stack_channel reorder_buffer; do \
 	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) final gds equivalence || status=1; \
 	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) handoff || status=1; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
-	    | tail -n 1 | grep -q '^SIGNOFF PASS' || status=1; \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  for target in flow-check route-check clock-report scan-shift; do \
 	    $(MAKE) DESIGN=$$level THREADS=$(THREADS) $$target || status=1; \
 	  done; \
