@@ -16,10 +16,11 @@ sc-09). The block sits with its south edge against the four stack PHYs, one
 partition under each. The ports themselves are specified in the Reorder
 Buffer Interface Specification.
 
-The block is not signed off. The layout of run top-24 meets setup and hold
-in sign-off, but misses the static IR drop limit at the partitions' supply
-pins (section 10). Every figure below names the run whose layout it comes
-from.
+The block is signed off: runs sc-10 and top-28, one ``make signoff`` run
+from a clean checkout at commit 90bf2b9, ended ``SIGNOFF PASS`` at both
+levels. Every figure below names the run whose layout it comes
+from. Runs top-24, top-27 and top-28 share one placement and one set of
+signal routes; top-27 and top-28 add the supply straps over the partitions.
 
 2 Hand-off views
 ================
@@ -243,7 +244,9 @@ The power pins of the block are ``VDD`` and ``VSS`` straps on M9, 1.6 um
 wide, running south to north over the core (y = 2.151 to 233.4 um). One strap of each rail
 lies under each column of the chip's bump array of 50 um pitch, as given in
 the following table (run top-24). M8 straps under the bump rows and every
-10 um between them carry the current across, but are no pins.
+10 um between them carry the current across, but are no pins. Over each
+partition M8 straps stand every 5 um and are 2 um wide, and an M7 pair runs
+along the partition's center line (runs top-27 and top-28).
 
 ======  =======  ================================================
 Rail    Straps   Strap left edges (um)
@@ -254,11 +257,10 @@ VSS     9        21.8, 71.8, ... 421.8, at 50 um pitch
 
 Inside the block each partition's supply pins are M6 straps (14 for VDD and
 15 for VSS, 0.288 um wide at 4.32 um pitch), which the top joins through M7.
-Static IR drop is held to 3% per rail at 0.63 V, measured from these pins,
-as 0.6% in the partitions and 2.4% at the top. The partition measured 0.42%
-(run sc-05). The top measured 3.52% on VDD and 3.49% on VSS (run top-24),
-worst at partition 2's supply pins, so the top's share is not met. The chip's
-own drop to the pins is outside that budget. The macros are budgeted at
+Static IR drop is held to 3% of the supply per rail, measured from these
+pins, as 0.6% in the partitions and 2.4% at the top. The partition measured
+0.42% (run sc-10). The top measured 2.08% on VDD and 1.76% on VSS (run top-28), worst at partition 3's supply
+pins. The chip's own drop to the pins is outside that budget. The macros are budgeted at
 56.8 mW in all, and the cell power comes from the activity of the workload
 run.
 

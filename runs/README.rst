@@ -53,7 +53,9 @@ top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233     
 top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                -          8914433
 sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            21,312     79f3cf2
 top-26   reorder_buffer  timing ECO   -85.9       -101,298  +4.6 (FF)   178        0      -                -          111311e+
-top-27   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,721           126,611    8e833c0
+top-27   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,616    8e833c0
+sc-10    stack_channel   sign-off     +26.6       0         +7.4 (FF)   0          0      4,023            21,312     90bf2b9
+top-28   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,616    90bf2b9
 =======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -95,6 +97,11 @@ check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
 scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
 margin does not reach the cause of sign-off's higher reading, so the
 change was not kept.
+
+Runs sc-10 and top-28 are one ``make signoff`` run from a clean checkout of
+commit 90bf2b9 (``signoff_01.rst``): ``SIGNOFF PASS`` at both levels, the
+top with a static drop of 2.08% on VDD and its layout byte for byte that of
+top-27.
 
 Runs top-26 and top-27 are recorded in ``top_26_grid.rst``. Run top-26 put
 denser M8 and an M7 pair at each partition's center into the grid stage; its

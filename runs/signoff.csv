@@ -1,19 +1,24 @@
 name,figure,value
-reorder_buffer,bench_cycles,7147
+reorder_buffer,bench_cycles,6321
 reorder_buffer,bench_high_water_stk0,20
 reorder_buffer,bench_high_water_stk1,12
 reorder_buffer,bench_high_water_stk2,16
 reorder_buffer,bench_high_water_stk3,33
 reorder_buffer,bench_latency_core_cycles_max,23
 reorder_buffer,bench_latency_core_cycles_min,23
-reorder_buffer,bench_latency_ns_max,16.381
-reorder_buffer,bench_latency_ns_mean,16.036
+reorder_buffer,bench_latency_ns_max,16.415
+reorder_buffer,bench_latency_ns_mean,16.112
 reorder_buffer,bench_latency_ns_min,15.76
+reorder_buffer,bench_latency_release_core_cycles_max,7
+reorder_buffer,bench_latency_release_core_cycles_min,7
+reorder_buffer,bench_latency_write_core_cycles_max,13
+reorder_buffer,bench_latency_write_core_cycles_min,13
+reorder_buffer,bench_ppm_load_min_pct,100
 reorder_buffer,bench_release_burst_cycles,512
 reorder_buffer,bench_release_gbps,755.3
 reorder_buffer,bench_skew_episodes,7
 reorder_buffer,bench_sustained_gbps,573.7
-reorder_buffer,cell_area_um2,19426.8
+reorder_buffer,cell_area_um2,19427.1
 reorder_buffer,core_area_um2,106234
 reorder_buffer,die_area_um2,109237
 reorder_buffer,excepted_endpoints,240
@@ -21,21 +26,26 @@ reorder_buffer,exceptions,6
 reorder_buffer,hold_slack_ns,0.005442
 reorder_buffer,max_delays_ns,0.6
 reorder_buffer,period_ns,0.6779
-reorder_buffer,power_mw,291.381
+reorder_buffer,power_mw,292.636
 reorder_buffer,setup_slack_ns,0.003192
 reorder_buffer,synth_cells,74990
 reorder_buffer,timed_endpoints,112980
 reorder_buffer,wire_length_um,2.49652e+06
-stack_channel,bench_cycles,7147
+stack_channel,bench_cycles,6321
 stack_channel,bench_high_water_stk0,20
 stack_channel,bench_high_water_stk1,12
 stack_channel,bench_high_water_stk2,16
 stack_channel,bench_high_water_stk3,33
 stack_channel,bench_latency_core_cycles_max,23
 stack_channel,bench_latency_core_cycles_min,23
-stack_channel,bench_latency_ns_max,16.381
-stack_channel,bench_latency_ns_mean,16.036
+stack_channel,bench_latency_ns_max,16.415
+stack_channel,bench_latency_ns_mean,16.112
 stack_channel,bench_latency_ns_min,15.76
+stack_channel,bench_latency_release_core_cycles_max,7
+stack_channel,bench_latency_release_core_cycles_min,7
+stack_channel,bench_latency_write_core_cycles_max,13
+stack_channel,bench_latency_write_core_cycles_min,13
+stack_channel,bench_ppm_load_min_pct,100
 stack_channel,bench_release_burst_cycles,512
 stack_channel,bench_release_gbps,755.3
 stack_channel,bench_skew_episodes,7
@@ -48,7 +58,7 @@ stack_channel,exceptions,8
 stack_channel,hold_slack_ns,0.00737
 stack_channel,max_delays_ns,0.6
 stack_channel,period_ns,0.6779
-stack_channel,power_mw,32.5043
+stack_channel,power_mw,32.5467
 stack_channel,setup_slack_ns,0.026631
 stack_channel,synth_cells,17212
 stack_channel,timed_endpoints,28698
