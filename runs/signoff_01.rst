@@ -11,7 +11,7 @@ commit 90bf2b9, with ``build/`` linked to an empty cache folder. It built
 the partition (run sc-10) and then the top (run top-28) from synthesis to
 GDS, proved each final netlist equal to its RTL, wrote each level's hand-off
 views, ran the sign-off command whole on each level and then the project's
-scripts. Its wall time is given below.
+scripts. It took 13,254 s (3 h 41 min) and exited 0.
 
 The partition's final DEF and netlist are byte for byte those that runs
 top-24 and top-27 read. The top's global route gave top-24's DEF and slack
@@ -64,12 +64,12 @@ Script            Partition               Top
 ================  ======================  ======================================
 equivalence       equal (exit 0)          equal (exit 0)
 handoff           passed, both modes      passed, both modes
-flow-check        passed                  @TFLOW@
-route-check       passed, both modes      @TROUTE@
-clock-report      passed, SS and FF       @TCLOCK@
-scan-shift        2 chains, no bit lost   @TSCAN@
-gray-report       @GRAYC@                 @GRAYT@
-flat-timing       -                       @FLAT@
+flow-check        passed                  passed
+route-check       passed, both modes      passed, both modes
+clock-report      passed, SS and FF       passed, SS and FF
+scan-shift        2 chains, no bit lost   10 chains, no bit lost
+gray-report       2 buses, SS and FF                 8 buses, SS and FF
+flat-timing       -                       +3.8 ps setup SS, +7.5 ps hold FF
 ================  ======================  ======================================
 
 Before and after
@@ -90,4 +90,6 @@ Mutants, all / control          90% / 95%           93.3% / 100%
 Coverage, lines / branches      99.8% / 99.1%       99.8% / 99.1%
 ==============================  ==================  ==================
 
-@FAILED@
+Nothing failed in the run. Not run in it: the bench's ``skip_race`` run,
+which fails on the frozen RTL and stands in ``signoff/pending``, and the
+long drift runs, which ran separately (``bench_drift_long.rst``).
