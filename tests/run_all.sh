@@ -139,7 +139,20 @@ own_checks() {
     python3 -m pytest -q -p no:cacheprovider --durations=10 "$@"
 }
 
-export -f signoff_run route_check own_checks
+# The partition's step runs beside the top's flow, so a test in those
+# files that reads the routed top runs in the top's step. One CI run read
+# the top's Gray buses before the top was routed, and failed. The steps
+# run in a new shell, so the test's name is passed as an argument.
+TOP_TEST_OF_PARTITION_FILES=tests/checks/test_gray_report.py::test_top_buses
+
+# Arguments: the routed top's test, then the files to leave out
+own_checks_top() {
+  local top_test="$1"
+  shift
+  own_checks tests/checks "$@" && own_checks "$top_test"
+}
+
+export -f signoff_run route_check own_checks own_checks_top
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -189,7 +202,7 @@ top_lane() {
     step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report &
     step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing &
     # The SLVT and scan shift checks read both levels' netlists
-    step own_checks        own_checks tests/checks "${PARTITION_TESTS[@]/#/--ignore=}" &
+    step own_checks        own_checks_top "$TOP_TEST_OF_PARTITION_FILES" "${PARTITION_TESTS[@]/#/--ignore=}" &
   else
     not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
   fi
@@ -205,7 +218,7 @@ function_lane &
 
 if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
   top_lane &
-  step own_checks_channel own_checks "${PARTITION_TESTS[@]}" &
+  step own_checks_channel own_checks "${PARTITION_TESTS[@]}" --deselect "$TOP_TEST_OF_PARTITION_FILES" &
   channel_checks
 else
   not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
