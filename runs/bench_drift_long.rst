@@ -27,23 +27,23 @@ The runs are listed in the following table. Skew is the delay of a stack's
 returns in ns, cells are those released from that stack, and the worst fill
 is ``HIGH_WATER`` in beats of the 64-entry buffer.
 
-====  =====  =====  =====  ======  =========  =============  ==============  ====  ======
-Seed  Stack  ppm    Skew   Cells   Use of     Full load,     Simulated,      Wall  Worst
-                                   beat slots simulated      whole run (us)  (s)   fill
-====  =====  =====  =====  ======  =========  =============  ==============  ====  ======
-1     0      +300   33     25,059  100.0%     83.1 us        86.4            50.2  24
-1     1      -300   67     25,040  100.0%                                          27
-1     2      +300   0      25,076  100.0%                                          19
-1     3      +228   100    25,044  100.0%                                          25
-2     0      +300   33     25,067  100.0%     83.2 us        86.4            50.6  28
-2     1      -300   0      25,065  100.0%                                          20
-2     2      +300   67     25,060  100.0%                                          24
-2     3      -289   100    25,028  100.0%                                          24
-3     0      +300   33     25,068  100.0%     83.2 us        86.4            49.1  27
-3     1      -300   0      25,061  100.0%                                          25
-3     2      +300   100    25,046  100.0%                                          29
-3     3      -204   67     25,044  100.0%                                          24
-====  =====  =====  =====  ======  =========  =============  ==============  ====  ======
+====  =====  ====  ====  ======  ==========  ==========  ==============  ====  =====
+Seed  Stack  ppm   Skew  Cells   Use of      Full load,  Simulated,      Wall  Worst
+                                 beat slots  simulated   whole run (us)  (s)   fill
+====  =====  ====  ====  ======  ==========  ==========  ==============  ====  =====
+1     0      +300  33    25,059  100.0%      83.1 us     86.4            50.2  24
+1     1      -300  67    25,040  100.0%                                        27
+1     2      +300  0     25,076  100.0%                                        19
+1     3      +228  100   25,044  100.0%                                        25
+2     0      +300  33    25,067  100.0%      83.2 us     86.4            50.6  28
+2     1      -300  0     25,065  100.0%                                        20
+2     2      +300  67    25,060  100.0%                                        24
+2     3      -289  100   25,028  100.0%                                        24
+3     0      +300  33    25,068  100.0%      83.2 us     86.4            49.1  27
+3     1      -300  0     25,061  100.0%                                        25
+3     2      +300  100   25,046  100.0%                                        29
+3     3      -204  67    25,044  100.0%                                        24
+====  =====  ====  ====  ======  ==========  ==========  ==============  ====  =====
 
 The worst fill over the three seeds is 29 beats of 64, on stack 2 at
 +300 ppm and 100 ns of skew (seed 3). The 3,000-cell run at seed 1 reaches

@@ -2,9 +2,9 @@
 .. sc_03_top_pitch.rst : partition outline set by the top's pitch
 .. ============================================================================
 
-==============================================
+===============================================
 Run sc-03: partition outline at the top's pitch
-==============================================
+===============================================
 
 With a square partition of 82 um, four partitions and three 12 um channels
 span 364 um, while the top at 62% and about 2:1 is some 451 um wide. The

@@ -2,9 +2,9 @@
 .. top_12_signoff.rst : the routed top and its whole sign-off run
 .. ============================================================================
 
-============================================================
+=============================================================
 Run top-12: the top routed to GDS and signed off as it stands
-============================================================
+=============================================================
 
 The top was built by ``make DESIGN=reorder_buffer final gds`` at commit
 4113fe1 (the GDS rule fixed in the commit after it), on the partition views

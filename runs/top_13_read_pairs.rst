@@ -2,10 +2,9 @@
 .. top_13_read_pairs.rst : first egress mux level over bank pairs
 .. ============================================================================
 
-=================================================================
-Runs top-13 and top-14: the egress mux over bank pairs, and where
-the top's misses lie
-=================================================================
+======================================================================================
+Runs top-13 and top-14: the egress mux over bank pairs, and where the top's misses lie
+======================================================================================
 
 Run top-14 rebuilt the top of commit 4113fe1 to global route on this
 machine (``make DESIGN=reorder_buffer grt``, 8 threads) as a reference. It
@@ -22,15 +21,15 @@ registers stay beside its macros. The bench's workload, backpressure,
 latency, errors and aligned runs passed on it (latency 23 core cycles,
 release 755.3 Gb/s). It was built with the same command.
 
-==============================  ==============  ==============
-Figure                          top-14          top-13
-==============================  ==============  ==============
-Cells at synthesis              74,445          86,774
-Die (um)                        463.5 x 235.4   469.6 x 237.6
-Placement WNS / TNS             -9.7 / -0.03 ns  -78.6 / -13.8 ns
-Global route WNS / TNS          -290.5 / -24.1 ns  -267.0 / -42.4 ns
-Gcell edges over derated        499             564
-==============================  ==============  ==============
+========================  ================  ====================
+Figure                    top-14            top-13
+========================  ================  ====================
+Cells at synthesis        74,445            86,774
+Die (um)                  463.5 x 235.4     469.6 x 237.6
+Placement WNS / TNS       -9.7 / -0.03 ns   -78.6 / -13.8 ns
+Global route WNS / TNS    -290.5 / -24.1 n  s  -267.0 / -42.4 ns
+Gcell edges over derated  499               564
+========================  ================  ====================
 
 The failing endpoints were then sorted by start and end register after a
 second global route of each saved database (5 congestion iterations,
@@ -38,17 +37,17 @@ scratch script, SS, functional constraints). Top-14 had 1,435 failing
 endpoints on clk_core and top-13 had 968. The classes were the same in
 both:
 
-========================================================  ==============  ==============
-Start to end                                              top-14          top-13
-========================================================  ==============  ==============
-Bank entry select to macro write data (``wd_in``)         262, -198 ps    249, -82 ps
-Read register to first-level CRC register                 276, -115 ps    117, -80 ps
-Cell bus register to macro write data                     224, -97 ps     101, -66 ps
-Entry data done to macro write data                       123, -102 ps    100, -132 ps
-Egress register to ``egress_data`` pins                   103, -49 ps     98, -53 ps
-Cell bus register to retire hit                           108, -48 ps     92, -40 ps
-Entry valid to macro write data                           20, -168 ps     18, -184 ps
-========================================================  ==============  ==============
+=================================================  ============  ============
+Start to end                                       top-14        top-13
+=================================================  ============  ============
+Bank entry select to macro write data (``wd_in``)  262, -198 ps  249, -82 ps
+Read register to first-level CRC register          276, -115 ps  117, -80 ps
+Cell bus register to macro write data              224, -97 ps   101, -66 ps
+Entry data done to macro write data                123, -102 ps  100, -132 ps
+Egress register to ``egress_data`` pins            103, -49 ps   98, -53 ps
+Cell bus register to retire hit                    108, -48 ps   92, -40 ps
+Entry valid to macro write data                    20, -168 ps   18, -184 ps
+=================================================  ============  ============
 
 The pairs shortened the read side, but the stage's own report at global
 route was worse in total (-42.4 ns against -24.1 ns), its worst path moved
