@@ -85,7 +85,8 @@ after global routing, since hold repair at the tree stage reached its
 buffer limit and global routing read worse than top-17. Run top-19 was
 built from the same commit with the top's stages at the router's high
 effort, which placed again on new logic; global routing read worse than
-top-17, so that was not kept either. Neither change was committed. Run sc-07 is the partition's whole sign-not read   off run on
+top-17, so that was not kept either. Neither change was committed. Run
+sc-07 is the partition's whole sign-off run on
 the partition rebuilt at commit 561cdc9 (``SIGNOFF PASS``, 27 checks, in
 918 s, with the figures of sc-05 and sc-06;
 ``reports/stack_channel_signoff.txt``). With it in the build folder, the
