@@ -740,6 +740,8 @@ module reorder_buffer_tb;
     int storm_sent [STACKS];
     int overflow_total = 0;
     int window_before;
+    int before_quiet [$];
+    int after_quiet [$];
     set_clocks(ppm);
     start_up();
     write_register(REG_INT_MASK, 32'hFF);
@@ -898,6 +900,42 @@ module reorder_buffer_tb;
         expect_register(stack_register(s, STK_REALIGN), 0, $sformatf("misframe: stack %0d REALIGN", s));
       end
     expect_register(REG_LOSS, skip_total, "misframe: LOSS_COUNT");
+    read_register(REG_INT_STATUS, value);
+    int_seen |= value;
+
+    // Realign across a quiet spell on stack 0
+    // A reset after beat 2 puts every later cell one beat out of frame, which
+    // one slip restores. The request of the fourth failing cell reaches the
+    // stack side while it is quiet, so the slip falls on the first beat after
+    // the quiet spell. The cell in flight and the next five are lost, four of
+    // them on their CRC and the fifth to the slip, and every later one passes.
+    clear_counters();
+    open_contexts(32'h0000_000F);
+    stack_misframe_lost[0] = 5;
+    stack_reset_length[0] = 16;
+    stack_reset_position[0] = 3;
+    stack_reset_misframe[0] = 1'b1;
+    stack_reset_garbage[0] = 1'b0;
+    stack_reset_pending[0] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 5; k++)
+      before_quiet.push_back(issue_cell(k % 4, 0, FAULT_NONE));
+    while (!cell_store[before_quiet[4]].sent)
+      @(posedge clk_core);
+    stack_reset_misframe[0] = 1'b0;
+    stack_misframe_lost[0] = 40;
+    wait_ns(100.0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      after_quiet.push_back(issue_cell((k + 1) % 4, 0, FAULT_NONE));
+    quiesce("realign across a quiet spell");
+    /*verilator unroll_disable*/
+    for (int k = 1; k < after_quiet.size(); k++)
+      if (!cell_store[after_quiet[k]].released)
+        fail($sformatf("realign across a quiet spell: cell %0d after the slip (context %0d cseq %0d) was not released",
+                       k, cell_store[after_quiet[k]].context_id, cell_store[after_quiet[k]].sequence_number % 64));
+    expect_register(stack_register(0, STK_CRC_ERROR), 4, "realign across a quiet spell: stack 0 CRC_ERROR");
+    expect_register(stack_register(0, STK_REALIGN), 1, "realign across a quiet spell: stack 0 REALIGN");
     read_register(REG_INT_STATUS, value);
     int_seen |= value;
 
@@ -1503,6 +1541,26 @@ module reorder_buffer_tb;
   // ==========================================================================
   // test=reset_core: core reset alone in mid-traffic (case 2)
   // ==========================================================================
+  // Cell across the partitions' release
+  // Called at the edge that drives rst_core_n high, so R follows and the
+  // partitions run from R+3. Beat 0 of each cell is sampled within half a
+  // stack cycle of R+3, where beats are still ignored, and beat 3 carries a
+  // corrected bit and arrives after the stack side sees the release. The
+  // cell is lost without a count, so SEC_CORRECTED must not count beat 3.
+  task automatic straddle_release();
+    realtime partitions_running = $realtime + 4.0 * core_period_ns;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      int id = make_cell(0, s, 0, 0, 0);
+      cell_store[id].is_copy = 1'b1;
+      cell_store[id].uncounted = 1'b1;
+      cell_store[id].ready_time = partitions_running - 1.5 * stack_period_ns[s];
+      draw_fault_bits(id, FAULT_SEC_DATA);
+      cell_store[id].fault_beat = 3;
+      stack_queue[s].push_back(id);
+    end
+  endtask
+
   task automatic core_reset_in_traffic(string what, logic [31:0] open_after);
     logic [31:0] data;
     bit error;
@@ -1519,6 +1577,7 @@ module reorder_buffer_tb;
     if (!error)
       fail({what, ": CTRL write during core reset without ERROR"});
     wait (rst_core_n === 1'b1);
+    straddle_release();
     skip_total = 0;
     release_total = 0;
     @(posedge clk_core);

@@ -86,6 +86,7 @@ package reorder_tb_pkg;
     int           fault_bit_b;
     bit           is_copy;
     bit           may_be_lost;
+    bit           uncounted;
     bit           late;
     bit           sent;
     bit           released;
@@ -117,6 +118,7 @@ package reorder_tb_pkg;
   int           stack_reset_length [STACKS];
   int           stack_reset_position [STACKS];
   bit           stack_reset_misframe [STACKS];
+  int           stack_misframe_lost [STACKS] = '{40, 40, 40, 40};
   bit           stack_reset_pending [STACKS];
   bit           stack_reset_garbage [STACKS];
   int           stack_consecutive_bad [STACKS];
@@ -483,6 +485,7 @@ package reorder_tb_pkg;
     record.fault_beat = -1;
     record.is_copy = 0;
     record.may_be_lost = 0;
+    record.uncounted = 0;
     record.late = 0;
     record.sent = 0;
     record.released = 0;
@@ -605,6 +608,8 @@ package reorder_tb_pkg;
     int s = record.stack;
     int c = record.context_id;
     int distance;
+    if (record.uncounted)
+      return;
     case (record.fault)
       FAULT_SEC_DATA, FAULT_SEC_CHECK: expect_sec[s]++;
       FAULT_DED: begin

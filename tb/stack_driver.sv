@@ -123,7 +123,7 @@ module stack_driver
         current_id = -1;
     end
     if (stack_reset_misframe[s])
-      lossy_left = 40;
+      lossy_left = stack_misframe_lost[s];
   endtask
 
   // ==========================================================================
