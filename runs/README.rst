@@ -13,50 +13,53 @@ is the standard cells' area in um² at the run's stage (at synthesis for
 top-05, with the RAMs for sc-01), and Cells counts its standard cells other
 than fill, tap and decap cells; runs whose count was not read say so.
 
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
-Run      Level           Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC    Cell area (um2)  Cells      Commit
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
-sc-01    stack_channel   synthesis    not timed   -         -           -          -      3,830 with RAMs  17,147     d70e4c1
-sc-02    stack_channel   placement    +30.5       0         not read    64,341     -      -                -          d70e4c1
-sc-02    stack_channel   placement    +24.1       0         not read    10         -      -                -          85ad4c7
-sc-03    stack_channel   placement    +31.5       0         +2.8        11         -      4,514            not read   82a3599
-sc-04    stack_channel   routed       +28.7       0         +7.3 (FF)   0          0      4,034            not read   1c583f0
-top-01   reorder_buffer  global rte   -268.7      -121,808  not read    2,160      -      -                -          6bece9d
-top-02   reorder_buffer  placement    -101.8      -101,288  not read    3,984      -      -                -          6bece9d
-top-03   reorder_buffer  global rte   -107        -9,484    +32         4,727      -      -                -          18b67e9
-top-04   reorder_buffer  placement    -6.6        -6.6      +36         not run    -      -                -          fff0586
-top-05   reorder_buffer  placement    +27.2       0         +34.4       not run    -      12,934           not read   f40560a
-sc-05    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   4113fe1
-top-06   reorder_buffer  global rte   -725.6      -193,663  +36.3       58,495     -      -                -          f40560a
-top-07   reorder_buffer  global rte   -252.2      -113,018  +31.5       25,180     -      -                -          f40560a
-top-08   reorder_buffer  global rte   not read    -         -           108,231    -      -                -          f40560a
-top-09   reorder_buffer  global rte   -273.6      -172,757  not read    23,739     -      -                -          f40560a
-top-10   reorder_buffer  global rte   -340.0      -111,189  not read    16,495     -      -                -          f40560a
-top-11   reorder_buffer  global rte   -548.1      -269,961  +33.2       2,610      -      -                -          4113fe1
-top-12   reorder_buffer  routed       -255.7      -36,114   +8.1        499 edges  14     -                -          4113fe1
-top-14   reorder_buffer  global rte   -290.5      -24,103   -26.5       499 edges  -      -                -          aa067f6
-top-13   reorder_buffer  global rte   -267.0      -42,429   -13.4       564 edges  -      -                -          5690d5b
-sc-06    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   9a74c4d
-top-15   reorder_buffer  routed       -252.1      -42,197   -28.6       853 edges  0      -                -          9a74c4d
-top-16   reorder_buffer  routed       -142.1      -58,072   +3.3 (FF)   1,010      0      -                -          475e46f
-top-17   reorder_buffer  routed       -51.4       -2,989    +8.1 (FF)   808        0      -                -          c00c789
-top-18   reorder_buffer  global rte   -126.5      -8,079    -26.9       965        -      -                -          08aa417+
-top-19   reorder_buffer  global rte   -121.7      -5,937    -25.2       1,029      -      -                -          08aa417+
-sc-07    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   561cdc9
-top-20   reorder_buffer  routed       -43.1       -3,197    +2.5 (FF)   381        0      -                -          43bb6de+
-top-21   reorder_buffer  global rte   -93.5       -21,860   -16.5       318        -      -                -          1d75799+
-top-22   reorder_buffer  routed       -51.4       -2,443    +8.1 (FF)   808        0      -                -          74251cd
-sc-08    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            not read   8ab6eb6
-top-23   reorder_buffer  routed       -65.7       -2,949    +8.1 (FF)   181        0      -                -          8ab6eb6
-top-24   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      19,721           126,611    b863283
-top-24   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,611    b863283
-top-25   reorder_buffer  routed       +3.8        0         +8.0 (FF)   233        0      -                -          8914433
-sc-09    stack_channel   sign-off     +26.6       0         +7.4        0          0      4,023            21,312     79f3cf2
-top-26   reorder_buffer  timing ECO   -85.9       -101,298  +4.6 (FF)   178        0      -                -          111311e+
-top-27   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,616    8e833c0
-sc-10    stack_channel   sign-off     +26.6       0         +7.4 (FF)   0          0      4,023            21,312     90bf2b9
-top-28   reorder_buffer  sign-off     +3.2        0         +5.4 (FF)   233        0      19,427           126,616    90bf2b9
-=======  ==============  ===========  ==========  ========  ==========  =========  =====  ===============  =========  ========
+======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
+Run     Level           Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC  Cell area (um2)  Cells     Commit
+======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
+sc-01   stack_channel   synthesis   not timed  -         -          -          -    3,830 with RAMs  17,147    d70e4c1
+sc-02   stack_channel   placement   +30.5      0         not read   64,341     -    -                -         d70e4c1
+sc-02   stack_channel   placement   +24.1      0         not read   10         -    -                -         85ad4c7
+sc-03   stack_channel   placement   +31.5      0         +2.8       11         -    4,514            not read  82a3599
+sc-04   stack_channel   routed      +28.7      0         +7.3 (FF)  0          0    4,034            not read  1c583f0
+top-01  reorder_buffer  global rte  -268.7     -121,808  not read   2,160      -    -                -         6bece9d
+top-02  reorder_buffer  placement   -101.8     -101,288  not read   3,984      -    -                -         6bece9d
+top-03  reorder_buffer  global rte  -107       -9,484    +32        4,727      -    -                -         18b67e9
+top-04  reorder_buffer  placement   -6.6       -6.6      +36        not run    -    -                -         fff0586
+top-05  reorder_buffer  placement   +27.2      0         +34.4      not run    -    12,934           not read  f40560a
+sc-05   stack_channel   sign-off    +26.6      0         +7.4       0          0    4,023            not read  4113fe1
+top-06  reorder_buffer  global rte  -725.6     -193,663  +36.3      58,495     -    -                -         f40560a
+top-07  reorder_buffer  global rte  -252.2     -113,018  +31.5      25,180     -    -                -         f40560a
+top-08  reorder_buffer  global rte  not read   -         -          108,231    -    -                -         f40560a
+top-09  reorder_buffer  global rte  -273.6     -172,757  not read   23,739     -    -                -         f40560a
+top-10  reorder_buffer  global rte  -340.0     -111,189  not read   16,495     -    -                -         f40560a
+top-11  reorder_buffer  global rte  -548.1     -269,961  +33.2      2,610      -    -                -         4113fe1
+top-12  reorder_buffer  routed      -255.7     -36,114   +8.1       499 edges  14   -                -         4113fe1
+top-14  reorder_buffer  global rte  -290.5     -24,103   -26.5      499 edges  -    -                -         aa067f6
+top-13  reorder_buffer  global rte  -267.0     -42,429   -13.4      564 edges  -    -                -         5690d5b
+sc-06   stack_channel   sign-off    +26.6      0         +7.4       0          0    4,023            not read  9a74c4d
+top-15  reorder_buffer  routed      -252.1     -42,197   -28.6      853 edges  0    -                -         9a74c4d
+top-16  reorder_buffer  routed      -142.1     -58,072   +3.3 (FF)  1,010      0    -                -         475e46f
+top-17  reorder_buffer  routed      -51.4      -2,989    +8.1 (FF)  808        0    -                -         c00c789
+top-18  reorder_buffer  global rte  -126.5     -8,079    -26.9      965        -    -                -         08aa417+
+top-19  reorder_buffer  global rte  -121.7     -5,937    -25.2      1,029      -    -                -         08aa417+
+sc-07   stack_channel   sign-off    +26.6      0         +7.4       0          0    4,023            not read  561cdc9
+top-20  reorder_buffer  routed      -43.1      -3,197    +2.5 (FF)  381        0    -                -         43bb6de+
+top-21  reorder_buffer  global rte  -93.5      -21,860   -16.5      318        -    -                -         1d75799+
+top-22  reorder_buffer  routed      -51.4      -2,443    +8.1 (FF)  808        0    -                -         74251cd
+sc-08   stack_channel   sign-off    +26.6      0         +7.4       0          0    4,023            not read  8ab6eb6
+top-23  reorder_buffer  routed      -65.7      -2,949    +8.1 (FF)  181        0    -                -         8ab6eb6
+top-24  reorder_buffer  routed      +3.8       0         +8.0 (FF)  233        0    19,721           126,611   b863283
+top-24  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,611   b863283
+top-25  reorder_buffer  routed      +3.8       0         +8.0 (FF)  233        0    -                -         8914433
+sc-09   stack_channel   sign-off    +26.6      0         +7.4       0          0    4,023            21,312    79f3cf2
+top-26  reorder_buffer  timing ECO  -85.9      -101,298  +4.6 (FF)  178        0    -                -         111311e+
+top-27  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,616   8e833c0
+sc-10   stack_channel   sign-off    +26.6      0         +7.4 (FF)  0          0    4,023            21,312    90bf2b9
+top-28  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,616   90bf2b9
+top-29  reorder_buffer  placement   -38.4      -3,588    +21.5      not run    -    -                -         838a62e
+top-30  reorder_buffer  placement   -64.3      -11,731   +31.4      not run    -    -                -         2db37e9
+top-31  reorder_buffer  global rte  -298.1     -55,978   -11.6      842 edges  -    20,567           132,469   ff731a1
+======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
 driver while the top's flow was brought up. Run top-04 was placed from a
@@ -98,6 +101,11 @@ check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
 scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
 margin does not reach the cause of sign-off's higher reading, so the
 change was not kept.
+
+Runs top-29 to top-31 tried the count of late heads lost to a skip
+(``top_29_late_drop.rst``) on the unmerged branch ``skip-count``. Each
+rebuilt the top from synthesis, placed worse than top-28 on paths the change
+does not touch, and was stopped.
 
 Runs sc-10 and top-28 are one ``make signoff`` run from a clean checkout of
 commit 90bf2b9 (``signoff_01.rst``): ``SIGNOFF PASS`` at both levels, the
