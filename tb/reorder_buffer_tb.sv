@@ -773,6 +773,16 @@ module reorder_buffer_tb;
       issue_paced(12 + s, s, FAULT_NONE, id);
     end
 
+    // One double-bit error on each stack
+    // The random faults below may draw none, and the run expects every
+    // interrupt cause. Each cell goes to the context that already waits out
+    // the gap timeout for the first CRC failure above, so no other context stalls.
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      int id;
+      issue_paced(s, s, FAULT_DED, id);
+    end
+
     // Random faults on half the contexts
     schedule_mode = SCHEDULE_RANDOM;
     percent_sec = 6;
