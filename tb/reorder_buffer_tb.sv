@@ -397,9 +397,8 @@ module reorder_buffer_tb;
       if (value != expect_ded[s])
         fail($sformatf("%s: stack %0d DED_ERROR %0d, expected %0d", what, s, value, expect_ded[s]));
       read_register(stack_register(s, STK_CRC_ERROR), value);
-      if (value < expect_crc[s] || value > expect_crc[s] + expect_crc_extra[s])
-        fail($sformatf("%s: stack %0d CRC_ERROR %0d, expected %0d to %0d", what, s, value, expect_crc[s],
-                       expect_crc[s] + expect_crc_extra[s]));
+      if (value != expect_crc[s])
+        fail($sformatf("%s: stack %0d CRC_ERROR %0d, expected %0d", what, s, value, expect_crc[s]));
       if (exact_sequence) begin
         read_register(stack_register(s, STK_STALE_DROP), value);
         if (value != expect_stale[s])
@@ -764,23 +763,18 @@ module reorder_buffer_tb;
     end
 
     // Three CRC failures in a row on each stack, one short of a realign
+    // A double-bit error follows them and must not complete the run. The random
+    // faults below may draw none, and the run expects every interrupt cause.
+    // That cell goes to the context that already waits out the gap timeout for
+    // the first CRC failure, so no other context stalls.
     /*verilator unroll_disable*/
     for (int s = 0; s < STACKS; s++) begin
       int id;
       /*verilator unroll_disable*/
       for (int k = 0; k < 3; k++)
         issue_paced((4 * k + s) % 16, s, FAULT_CRC, id);
-      issue_paced(12 + s, s, FAULT_NONE, id);
-    end
-
-    // One double-bit error on each stack
-    // The random faults below may draw none, and the run expects every
-    // interrupt cause. Each cell goes to the context that already waits out
-    // the gap timeout for the first CRC failure above, so no other context stalls.
-    /*verilator unroll_disable*/
-    for (int s = 0; s < STACKS; s++) begin
-      int id;
       issue_paced(s, s, FAULT_DED, id);
+      issue_paced(12 + s, s, FAULT_NONE, id);
     end
 
     // Random faults on half the contexts
@@ -915,22 +909,25 @@ module reorder_buffer_tb;
 
     // Realign across a quiet spell on stack 0
     // A reset after beat 2 puts every later cell one beat out of frame, which
-    // one slip restores. The request of the fourth failing cell reaches the
-    // stack side while it is quiet, so the slip falls on the first beat after
-    // the quiet spell. The cell in flight and the next five are lost, four of
-    // them on their CRC and the fifth to the slip, and every later one passes.
+    // one slip restores. Beat 1 of the fifth cell carries a double-bit error,
+    // so the fourth cell out of frame is dropped for it and must leave the run
+    // of CRC failures at three. The run reaches four at the fifth cell out of
+    // frame, whose request reaches the stack side while it is quiet, so the
+    // slip falls on the first beat after the quiet spell. The cell in flight
+    // and the next six are lost and every later one passes.
     clear_counters();
     open_contexts(32'h0000_000F);
-    stack_misframe_lost[0] = 5;
+    stack_misframe_lost[0] = 6;
     stack_reset_length[0] = 16;
     stack_reset_position[0] = 3;
     stack_reset_misframe[0] = 1'b1;
     stack_reset_garbage[0] = 1'b0;
     stack_reset_pending[0] = 1'b1;
     /*verilator unroll_disable*/
-    for (int k = 0; k < 5; k++)
-      before_quiet.push_back(issue_cell(k % 4, 0, FAULT_NONE));
-    while (!cell_store[before_quiet[4]].sent)
+    for (int k = 0; k < 6; k++)
+      before_quiet.push_back(issue_cell(k % 4, 0, (k == 4) ? FAULT_DED : FAULT_NONE));
+    cell_store[before_quiet[4]].fault_beat = 1;
+    while (!cell_store[before_quiet[5]].sent)
       @(posedge clk_core);
     stack_reset_misframe[0] = 1'b0;
     stack_misframe_lost[0] = 40;
@@ -945,6 +942,7 @@ module reorder_buffer_tb;
         fail($sformatf("realign across a quiet spell: cell %0d after the slip (context %0d cseq %0d) was not released",
                        k, cell_store[after_quiet[k]].context_id, cell_store[after_quiet[k]].sequence_number % 64));
     expect_register(stack_register(0, STK_CRC_ERROR), 4, "realign across a quiet spell: stack 0 CRC_ERROR");
+    expect_register(stack_register(0, STK_DED_ERROR), 1, "realign across a quiet spell: stack 0 DED_ERROR");
     expect_register(stack_register(0, STK_REALIGN), 1, "realign across a quiet spell: stack 0 REALIGN");
     read_register(REG_INT_STATUS, value);
     int_seen |= value;

@@ -217,7 +217,6 @@ package reorder_tb_pkg;
   int           expect_crc [STACKS];
   int           expect_stale [STACKS];
   int           expect_gap [STACKS];
-  int           expect_crc_extra [STACKS];
 
   // ==========================================================================
   // Reporting
@@ -423,7 +422,6 @@ package reorder_tb_pkg;
       expect_crc[s] = 0;
       expect_stale[s] = 0;
       expect_gap[s] = 0;
-      expect_crc_extra[s] = 0;
     end
   endfunction
 
@@ -613,10 +611,7 @@ package reorder_tb_pkg;
     case (record.fault)
       FAULT_SEC_DATA, FAULT_SEC_CHECK: expect_sec[s]++;
       FAULT_DED: begin
-        // a double error in data bits may also fail the CRC, two check bits leave it intact
         expect_ded[s]++;
-        if (record.fault_bit_a < 64 || record.fault_bit_b % 72 < 64)
-          expect_crc_extra[s]++;
         return;
       end
       FAULT_CRC: begin
