@@ -136,8 +136,10 @@ Beat    ``stk_header[15:0]``      ``stk_data[127:0]``
 3       CRC[31:16]                data[511:384]
 ======  ========================  ======================
 
-Framing counts beats from the end of the last stack or core reset, so the
-first valid beat after a reset is beat 0. The write side stores each beat's
+Framing counts beats from the end of the last stack reset, so the first
+valid beat after it is beat 0. A core reset keeps the count, because the
+stack goes on sending whole cells while the core side is held, and the
+cells that arrive then are lost whole. The write side stores each beat's
 index with it, and the core side starts a cell only on index 0.
 
 3.2 Descriptor
