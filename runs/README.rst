@@ -59,6 +59,8 @@ top-28  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0
 top-29  reorder_buffer  placement   -38.4      -3,588    +21.5      not run    -    -                -         838a62e
 top-30  reorder_buffer  placement   -64.3      -11,731   +31.4      not run    -    -                -         2db37e9
 top-31  reorder_buffer  global rte  -298.1     -55,978   -11.6      842 edges  -    20,567           132,469   ff731a1
+sc-11   stack_channel   sign-off    +26.6      0         +7.4 (FF)  0          0    4,023            21,312    c36193c
+top-32  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,616   c36193c
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -101,6 +103,11 @@ check (``--only electrical,slack``) found 528 pins over at SS, 440 of them
 scan enable pins, against 366 in top-17, and setup -47.4 ps at SS. The
 margin does not reach the cause of sign-off's higher reading, so the
 change was not kept.
+
+Runs sc-11 and top-32 are one ``make signoff`` run at commit c36193c on the
+build of sc-10 and top-28, with no stage redone (``signoff_02.rst``): the
+bench gained the cases that catch two more of the partition's mutants, and
+both levels ended ``SIGNOFF PASS`` again.
 
 Runs top-29 to top-31 tried the count of late heads lost to a skip
 (``top_29_late_drop.rst``) on the unmerged branch ``skip-count``. Each

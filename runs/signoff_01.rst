@@ -24,7 +24,7 @@ Check lines
 ===========
 
 The partition's run ended ``SIGNOFF PASS`` with 28 checks passed
-(``reports/stack_channel_signoff.txt``, printed from its report). Its
+(``reports/stack_channel_signoff_sc10.txt``, printed from its report). Its
 figures are those of sc-05 to sc-09: setup +26.6 ps at SS, hold +7.4 ps at
 FF, static drop 0.42%, die area 6,568 um2. Its bench check took 45 s for
 the runs (the note's threshold is 40 s), and its mutant check caught 28 of 30
@@ -32,7 +32,7 @@ and 19 of 20 in the control logic, with three survivors that
 ``tb/README.rst`` lists as open.
 
 The top's run ended ``SIGNOFF PASS`` with 29 checks passed and 5 not
-applicable (``reports/reorder_buffer_signoff.txt``, printed from its
+applicable (``reports/reorder_buffer_signoff_top28.txt``, printed from its
 report; top-24's whole run is kept as ``reports/reorder_buffer_signoff_top24.txt``).
 Its longest check was the router's check with its trace of every wire
 (8,559 s). Some lines of it::
