@@ -146,13 +146,17 @@ Pin                Clock        Minimum length    Condition
 
 The core reset passes two flops at the top, and one more in each partition
 and in the register file's core end. A ``ctx_valid`` is therefore taken from
-the third ``clk_core`` edge that samples ``rst_core_n`` high, and stack beats
-from 2 to 3 stack cycles after the fourth. A beat sampled at the first edge
-after a stack reset is taken as beat 0. A stack reset while the PHY is part
-way through a cell misframes the next cells, which the block recovers from
-by realignment with a few counted CRC errors. The effect of each reset at
-the ports is specified in the Reorder Buffer Interface Specification,
-section 10.
+the third ``clk_core`` edge that samples ``rst_core_n`` high. The partitions
+leave reset at the fourth, and the stack side sees this through a two-flop
+synchronizer. At the ``stkS_*`` pins the first beat taken is the one sampled
+at the second ``clk_stkS`` edge after the fourth core edge, or at the third
+when the first stack edge follows that core edge too closely for the
+synchronizer. A cell with an earlier beat is lost without a count. A beat
+sampled at the first edge after a stack reset is taken as beat 0. A stack
+reset while the PHY is part way through a cell misframes the next cells, which
+the block recovers from by realignment with a few counted CRC errors. The
+effect of each reset at the ports is specified in the Reorder Buffer Interface
+Specification, section 10.
 
 6 Scheduler rules
 =================

@@ -465,15 +465,26 @@ Reset               First transfer after the reset ends
 ==================  ==================================================================
 ``rst_stkS_n``      A beat sampled at that edge is taken as beat 0.
 ``rst_core_n``      A ``ctx_valid`` sampled at ``R+2`` or later is taken, and one
-                    sampled at ``R`` or ``R+1`` is ignored. Stack beats are ignored
-                    until 2 to 3 stack cycles after ``R+3``, when the stack side sees
-                    the partition's release, and cells in them are lost without a
-                    count. A core-side AHB access whose address phase is sampled at
-                    one of the first 3 ``hclk`` edges after ``R+2`` may still get
-                    ERROR, and a later one completes normally.
+                    sampled at ``R`` or ``R+1`` is ignored. Stack beats at the
+                    ``stkS_*`` pins are taken from the second or third ``clk_stkS``
+                    edge after ``R+3``, as given below. A core-side AHB access whose
+                    address phase is sampled at one of the first 3 ``hclk`` edges
+                    after ``R+2`` may still get ERROR, and a later one completes
+                    normally.
 ``ahb_hresetn``     An address phase sampled at that edge is taken and completes
                     normally, a core-side access included.
 ==================  ==================================================================
+
+The partitions leave reset at ``R+3``, and the stack side of each partition
+learns of it through a two-flop synchronizer on ``clk_stkS``. Counted at the
+``stkS_*`` pins, a beat sampled at the first ``clk_stkS`` edge after ``R+3`` is
+still ignored, and a cell with such a beat, or an earlier one, is lost without
+a count, its later beats included. The first beat taken is the one sampled at
+the second edge after ``R+3``, and the buffer writes it at the third. Where the
+first edge follows ``R+3`` too closely for the synchronizer to capture the
+release, the beat at the second edge is ignored as well and the first beat
+taken is the one at the third edge. The ``reset_core`` run of the release 1.1
+testbench checks both of the first two edges on every stack.
 
 Beats sampled up to 3 stack cycles after ``rst_core_n`` falls may be written
 into the buffer, but they are discarded with it. A core-side AHB access that is

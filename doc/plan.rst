@@ -297,10 +297,14 @@ reset. No pointer therefore changes by more than one Gray bit while the other
 side is reading it. Beats are taken again from the first stack edge that
 samples ``rst_stk_n`` high.
 
-After a core reset the stack side learns through a synchronizer that the core
-side runs again. Cells whose beats arrive in the 2 to 3 stack cycles before
-that are lost without a count. The scheduler issues no reads during a core
-reset, so none should arrive then.
+After a core reset the stack side learns through a two-flop synchronizer that
+the core side runs again. The partitions leave reset at the fourth core edge
+that samples ``rst_core_n`` high. Counted at the ``stkS_*`` pins, the first
+beat taken is the one sampled at the second stack edge after that core edge,
+and the buffer writes it at the third. When the first stack edge follows the
+core edge too closely for the synchronizer, the first beat taken is the one at
+the third stack edge. A cell with an earlier beat is lost without a count. The
+scheduler issues no reads during a core reset, so none should arrive then.
 
 4.3 Sequence check and gap timer
 --------------------------------
