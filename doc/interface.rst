@@ -275,6 +275,14 @@ set. Releases of different contexts interleave in round-robin order over the
 contexts that are ready, so a ready context is served within 32 grants.
 ``RELEASE_COUNT`` counts releases.
 
+A late head cell can complete its writes in the cycle in which its context is
+granted the skip of that head, or in the cycle after. Such a cell is not made
+present and is never released. From release 1.1 it is counted in
+``WINDOW_DROP_COUNT``, as a cell that fails the check made when both writes are
+done, and the skip is counted in ``LOSS_COUNT`` as before. In release 1.0 the
+cell was lost without a count, while a late head that came later still was
+dropped at a window check and counted.
+
 8 Egress port
 =============
 
@@ -551,6 +559,10 @@ Release and skip ready in one cycle             One grant per cycle, in round-ro
 Cell for a draining context                     Written and released as for an open context. It restarts
                                                 its partition's gap timer, so the drain waits for it.
 Cell for a slot already skipped                 Behind the head, so dropped at the window check.
+Late head's writes done as its context is       The cell is not made present and is not released. The
+granted the skip of that head slot, in the      skip counts in ``LOSS_COUNT``. From release 1.1 the cell
+same cycle or the cycle after                   counts in ``WINDOW_DROP_COUNT``, and in release 1.0 it
+                                                was lost without a count.
 Cell for a slot that is already present         Arises only outside the protocol, from two
                                                 stacks with one ``cseq``. The later cell is
                                                 written over the stored one and no drop is

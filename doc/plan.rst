@@ -485,6 +485,13 @@ scheduler issuing each context's ``cseq`` in order, because an empty head with
 a later slot present and every timer expired is then a lost cell and not a
 late one.
 
+A late head cell whose writes are done in the cycle in which its context is
+granted the skip, or in the cycle after, is never made present. From release
+1.1 the release arbiter counts each such cell in ``WINDOW_DROP_COUNT``. It
+sends two event bits into the merge of window drops, one for a cell found at
+the head in the cycle of the skip and one for a cell held out of the slot just
+passed in the cycle after. Release 1.0 lost these cells without a count.
+
 The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two
 multiplexer stages that also compute the CRC. The egress register drives the
