@@ -16,7 +16,8 @@ the testbench run or record that covers it. Findings R1 to R10 come from the
 first check and cases 1 to 5 from the second. Items Model 1 to Model 3 come
 from the protocol models, each found with one rule of the design switched off,
 as the Reorder Buffer Specification, section 10, records. The Murphi models
-are run by ``make model``.
+are run by ``make model``. Item ECO 1 is a fault of release 1.0 that the
+testbench found, and release 1.1 fixes it by a functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +187,19 @@ are run by ``make model``.
      - The hold stays as a second guard. A cell issued after the advance
        needs at least 6 edges to its bank write, against 2 for the read.
      - test=backpressure, ``make model``
+   * - ECO 1
+     - Slot 14 of context 28 arrives late, after a later slot and with every
+       gap timer expired. Its writes are done in the cycle in which the
+       context is granted the skip of that slot, or in the cycle after. The
+       cell is never made present and is lost without a count in
+       ``WINDOW_DROP_COUNT``, which counts a later arrival. In the
+       ``skip_race`` run at seed 1 on release 1.0, 12 of 15 late heads were
+       skipped and 7 counted.
+     - medium
+     - Fixed in release 1.1. The release arbiter reports a cell found at the
+       head in the cycle of the skip and a cell held out of the passed slot
+       in the cycle after as two more inputs of the window drop merge.
+     - test=skip_race in the ECO top's sign-off run top-33
 
 2 Surviving mutants and known weaknesses
 ========================================
