@@ -4,7 +4,7 @@
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the build folder's real path, inputs one folder down.
-EQUIV_DIR       = $(realpath $(BUILD))/$(DESIGN)/equivalence
+EQUIV_DIR       = $(realpath $(BUILD))/$(notdir $(DESIGN_DIR))/equivalence
 EQUIV_CLOCKS   ?= clk_core clk_stk
 EQUIV_HELD     ?= scan_en: 0
 EQUIV_REMOVED  ?= scan_out
