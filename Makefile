@@ -10,8 +10,17 @@ PYTHON   ?= python3
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# A variant of a level (FLOW_VARIANT=eco) builds in a folder of its own,
+# from the level's settings and then the variant's
+FLOW_VARIANT ?=
+DESIGN_DIR   := $(BUILD)/$(DESIGN)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
+VARIANT_MK   := $(if $(FLOW_VARIANT),flow/$(DESIGN)/$(FLOW_VARIANT).mk)
+
 include tools/tools.mk
 include flow/$(DESIGN)/config.mk
+ifneq ($(FLOW_VARIANT),)
+include $(VARIANT_MK)
+endif
 
 # The stage that the final database comes from: the routing stage, or on
 # a level that sets it, an ECO stage after it. Each
@@ -23,7 +32,6 @@ endif
 FINAL_SOURCE ?= route
 
 LEVEL_DIR  := $(CURDIR)/flow/$(DESIGN)
-DESIGN_DIR := $(BUILD)/$(DESIGN)
 
 # Functional constraints, and those of the timing views where a level has
 # its own. They follow DESIGN alone: exported by a make of one level, they
@@ -50,7 +58,7 @@ LIB_TCL         := $(addprefix flow/lib/,platform.tcl stage.tcl utilization.tcl 
 stage_script = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) $(FLOW_LIB)/$(1).tcl)
 CONSTRAINTS      = $(SDC_FILE) $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).*.sdc)
 LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/*.tcl)
-SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk
+SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk $(VARIANT_MK)
 FLOORPLAN_INPUTS = $(DESIGN_DIR)/synth/$(DESIGN).v $(LAYOUT_COMMON) $(LEVEL_DIR)/floorplan.tcl
 PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/pdn.tcl
 SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/scan.tcl
@@ -161,6 +169,50 @@ $(eval $(call layout_stage,final,$(FINAL_SOURCE)))
 
 # Timing repair on the routed database, run only when sign-off asks for it
 $(eval $(call layout_stage,eco,final))
+
+# ---------------------------------------------------------------------------
+# Functional ECO of a routed level
+# ---------------------------------------------------------------------------
+# A variant that sets ECO_PATCHES starts from the level's routed database.
+# Its sources are patched in a folder of its own and synthesized as usual.
+# The changed registers' input cones of the new netlist are copied into the
+# routed database, placed and routed there, and the final stage follows.
+ifneq ($(ECO_PATCHES),)
+INPUTS_source    = $(ECO_ORIGINALS) $(ECO_PATCHES)
+INPUTS_eco_place = $(DESIGN_DIR)/synth/$(DESIGN).v $(ECO_START_SYNTH) $(ECO_START_DIR)/$(DESIGN).odb \
+                   $(ECO_START_DIR)/$(DESIGN).v $(FLOW_LIB)/eco_cones.py $(LAYOUT_COMMON) \
+                   $(call stage_script,eco_place)
+INPUTS_eco_route = $(DESIGN_DIR)/eco_place/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,eco_route) \
+                   $(wildcard tools/hooks/route*.tcl)
+
+.PHONY: source eco_place eco_route
+source:    $(DESIGN_DIR)/source/done
+eco_place: $(DESIGN_DIR)/eco_place/done
+eco_route: $(DESIGN_DIR)/eco_route/done
+
+$(DESIGN_DIR)/source/done: $(DESIGN_DIR)/source/inputs.sha
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(ECO_SOURCE_DIR)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -d $(ECO_SOURCE_DIR) < $(patch) > $(@D)/$(notdir $(patch)).log &&) true
+	@touch $@
+
+$(DESIGN_DIR)/synth/inputs.sha: | $(DESIGN_DIR)/source/done
+$(RTL_FILES): | $(DESIGN_DIR)/source/done
+
+# The routed start is not built from here: without it the stage fails
+$(DESIGN_DIR)/eco_place/inputs.sha: | $(DESIGN_DIR)/synth/done
+$(DESIGN_DIR)/eco_place/done: $(DESIGN_DIR)/eco_place/inputs.sha
+	@test -f $(ECO_START_DIR)/done || { echo "eco_place: no routed start in $(ECO_START_DIR)"; exit 1; }
+	$(PYTHON) $(FLOW_LIB)/eco_cones.py --start $(ECO_START_SYNTH) --new $(DESIGN_DIR)/synth/$(DESIGN).v \
+	  --routed $(ECO_START_DIR)/$(DESIGN).v --edits $(@D)/edits.tcl $(addprefix --lib ,$(ECO_LIBS)) \
+	  > $(@D)/cones.rpt || { cat $(@D)/cones.rpt; exit 1; }
+	STAGE_DIR=$(@D) ECO_START_DIR=$(ECO_START_DIR) $(TIMED) $(LAYOUT_RUN) $(call stage_script,eco_place) \
+	  > $(@D)/eco_place.log 2>&1
+	$(PYTHON) $(FLOW_LIB)/cell_count.py $(@D)/$(DESIGN).def > $(@D)/counts.rpt
+	@touch $@
+
+$(eval $(call layout_stage,eco_route,eco_place))
+endif
 
 # ---------------------------------------------------------------------------
 # GDS of the final layout
