@@ -323,13 +323,40 @@ image: $(DESIGN_DIR)/$(IMAGE_STAGE)/done
 flow-check: $(DESIGN_DIR)/place/done
 	STAGE_DIR=$(DESIGN_DIR)/place $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
-# Route gate on the final layout, one session per mode. It has no
-# prerequisite, so a missing layout fails rather than starting a build.
+# Route gate on the final layout: one session for the layout and one for
+# the timing of each mode, side by side, each with THREADS threads. It has
+# no prerequisite, so a missing layout fails rather than starting a build.
+# A session fails without its closing verdict line.
 ROUTE_CHECK_MODES ?= func shift
+ROUTE_CHECK_DIR    = $(DESIGN_DIR)/route_check
 
 route-check:
-	$(foreach mode,$(ROUTE_CHECK_MODES),STAGE_DIR=$(DESIGN_DIR)/final MODE=$(mode) \
-	  $(VIEW_RUN) $(FLOW_LIB)/check_route.tcl &&) true
+	@rm -rf $(ROUTE_CHECK_DIR)
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	@status=0; \
+	pids=; \
+	for session in layout $(ROUTE_CHECK_MODES); do \
+	  part=timing; \
+	  mode=$$session; \
+	  if [ $$session = layout ]; then part=layout; mode=; fi; \
+	  STAGE_DIR=$(DESIGN_DIR)/final CHECK_PART=$$part MODE=$$mode \
+	    /usr/bin/time -o $(ROUTE_CHECK_DIR)/runtime_$$session.txt -f '%e s wall, %M kB peak' \
+	    env $(VIEW_RUN) $(FLOW_LIB)/check_route.tcl > $(ROUTE_CHECK_DIR)/$$session.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for session in layout $(ROUTE_CHECK_MODES); do \
+	  echo "route check $$session ($$(tail -n 1 $(ROUTE_CHECK_DIR)/runtime_$$session.txt 2>/dev/null)):"; \
+	  grep -E '^(ok|FAIL) ' $(ROUTE_CHECK_DIR)/$$session.log; \
+	  grep -q '^route check passed$$' $(ROUTE_CHECK_DIR)/$$session.log || { \
+	    echo "route check $$session FAILED, last lines of $(ROUTE_CHECK_DIR)/$$session.log:"; \
+	    tail -n 5 $(ROUTE_CHECK_DIR)/$$session.log; \
+	    status=1; \
+	  }; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

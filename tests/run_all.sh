@@ -19,6 +19,11 @@ BENCH_THREADS=4
 EQUIVALENCE_THREADS=4
 SIDE_THREADS=2
 SIDE_PRIORITY=10
+
+# A route check session spends most of its time in Tcl and in reading the
+# layout and parasitics. A session of the top at 2 threads used 1.3 cores
+# on average, and 8 threads took 6% off its time.
+ROUTE_CHECK_THREADS=2
 FLOW_STEPS=(flow_channel place_top flow_top)
 
 STEP_LIMIT=5400
@@ -114,22 +119,6 @@ signoff_run() {
   tail -n 1 "$OUT/$name.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# The route check's two modes run side by side
-route_check() {
-  local design="$1" mode status=0
-  local pids=()
-  for mode in func shift; do
-    make DESIGN="$design" THREADS="$SIDE_THREADS" ROUTE_CHECK_MODES="$mode" route-check \
-      > "$OUT/route_check_${design}_$mode.log" 2>&1 &
-    pids+=("$!")
-  done
-  for pid in "${pids[@]}"; do
-    wait "$pid" || status=1
-  done
-  cat "$OUT/route_check_${design}_func.log" "$OUT/route_check_${design}_shift.log"
-  return "$status"
-}
-
 # The project's own checks: those of the partition alone, then the rest
 PARTITION_TESTS=(tests/checks/test_check_route.py tests/checks/test_clock_report.py
                  tests/checks/test_gray_report.py tests/checks/test_four_state_reset.py)
@@ -152,7 +141,7 @@ own_checks_top() {
   own_checks tests/checks "$@" && own_checks "$top_test"
 }
 
-export -f signoff_run route_check own_checks own_checks_top
+export -f signoff_run own_checks own_checks_top
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -175,7 +164,7 @@ channel_checks() {
                                --early build/stack_channel/place/stack_channel.def
   step layout_check_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" flow-check
   step equivalence_channel   make DESIGN=stack_channel THREADS="$EQUIVALENCE_THREADS" equivalence
-  step route_check_channel   route_check stack_channel
+  step route_check_channel   make DESIGN=stack_channel THREADS="$ROUTE_CHECK_THREADS" route-check
   step clock_report_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" clock-report
   step gray_report_channel   make DESIGN=stack_channel THREADS="$SIDE_THREADS" gray-report
 }
@@ -198,7 +187,7 @@ top_lane() {
 
   if step flow_top make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow; then
     step equivalence_top   make DESIGN=reorder_buffer THREADS="$EQUIVALENCE_THREADS" equivalence &
-    step route_check_top   route_check reorder_buffer &
+    step route_check_top   make DESIGN=reorder_buffer THREADS="$ROUTE_CHECK_THREADS" route-check &
     step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report &
     step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing &
     # The SLVT and scan shift checks read both levels' netlists

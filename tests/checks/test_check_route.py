@@ -25,9 +25,10 @@ def level_env():
     return env
 
 
-def run(mode="func", design_dir=LEVEL_DIR, sdc_dir=CONSTRAINTS, pending=None):
+# One session: the layout part, or the timing part of one mode
+def run(part="timing", mode="func", design_dir=LEVEL_DIR, sdc_dir=CONSTRAINTS, pending=None):
     env = level_env()
-    env.update(MODE=mode, DESIGN_DIR=str(design_dir), STAGE_DIR=str(Path(design_dir) / "final"),
+    env.update(CHECK_PART=part, MODE=mode, DESIGN_DIR=str(design_dir), STAGE_DIR=str(Path(design_dir) / "final"),
                SDC_FILE=str(Path(sdc_dir) / f"{LEVEL}.func.sdc"))
     if pending is not None:
         env["PENDING_FILE"] = str(pending)
@@ -88,9 +89,10 @@ def cut_routes(text, unrouted, partial):
 
 
 def test_partition_passes():
-    result = run()
-    assert result.returncode == 0
-    assert "route check passed" in result.stdout
+    for part, mode in (("layout", ""), ("timing", "func")):
+        result = run(part, mode)
+        assert result.returncode == 0, part + mode
+        assert "route check passed" in result.stdout
 
 
 # One fault of each kind in copies of the routed partition and its reports
@@ -127,13 +129,17 @@ def test_bad_inputs_fail():
     ])
     with (sdc / f"{LEVEL}.func.sdc").open("a") as handle:
         handle.write("set_false_path -to [get_ports no_such_port]\n")
-    result = run(design_dir=work, sdc_dir=sdc, pending=pending)
-    assert result.returncode == 1
-    assert "route check FAILED" in result.stdout
-    found = verdicts(result)
-    for name in ("pending_rows", "constraints_matched", "unconstrained", "macro_legal", "supply_pins",
-                 "nets_routed", "nets_connected", "router_drc", "setup_SS"):
-        assert found.get(name, "").startswith("FAIL"), name
+    faults = {
+        "layout": ("macro_legal", "supply_pins", "nets_routed", "nets_connected", "router_drc"),
+        "timing": ("pending_rows", "constraints_matched", "unconstrained", "setup_SS"),
+    }
+    for part, names in faults.items():
+        result = run(part, design_dir=work, sdc_dir=sdc, pending=pending)
+        assert result.returncode == 1
+        assert "route check FAILED" in result.stdout
+        found = verdicts(result)
+        for name in names:
+            assert found.get(name, "").startswith("FAIL"), name
 
 
 # A setup miss listed in the pending file passes, and is named
@@ -153,12 +159,15 @@ def test_listed_miss_passes():
 def test_missing_inputs_fail():
     work = BUILD / "empty"
     work.mkdir(parents=True, exist_ok=True)
-    result = run(design_dir=work)
-    assert result.returncode == 1
-    assert verdicts(result)["inputs"].startswith("FAIL")
+    for part in ("layout", "timing"):
+        result = run(part, design_dir=work)
+        assert result.returncode == 1
+        assert verdicts(result)["inputs"].startswith("FAIL")
 
 
-def test_unknown_mode_fails():
-    result = run(mode="scan")
-    assert result.returncode == 1
-    assert verdicts(result)["inputs"].startswith("FAIL")
+# An unknown mode or part, or none, checks nothing and fails
+def test_unknown_session_fails():
+    for part, mode in (("timing", "scan"), ("timing", ""), ("route", "func"), ("", "func")):
+        result = run(part, mode)
+        assert result.returncode == 1
+        assert verdicts(result)["inputs"].startswith("FAIL")
