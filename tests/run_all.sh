@@ -12,19 +12,21 @@ cd "$(dirname "$0")/.."
 THREADS="${CHECK_THREADS:-8}"
 
 # Threads of the steps beside the flows
-# A flow, the bench and the checks beside them share 15 cores. None of
-# these steps writes a layout, so their thread count changes no result.
-# They run at a lower priority, because the top's flow sets the wall time.
+# A flow of 8 threads and the steps beside it share 15 cores, and the lanes
+# below keep 6 to 8 threads beside the flow. None of these steps writes a
+# layout, so their thread count changes no result.
 BENCH_THREADS=4
 EQUIVALENCE_THREADS=4
 SIDE_THREADS=2
-SIDE_PRIORITY=10
 
 # A route check session spends most of its time in Tcl and in reading the
 # layout and parasitics. A session of the top at 2 threads used 1.3 cores
 # on average, and 8 threads took 6% off its time.
 ROUTE_CHECK_THREADS=2
-FLOW_STEPS=(flow_channel place_top flow_top)
+
+# Steps on the longest path run at normal priority, the others lower
+SIDE_PRIORITY=10
+PATH_STEPS=(flow_channel place_top flow_top)
 
 STEP_LIMIT=5400
 OUT=build/ci
@@ -95,7 +97,7 @@ step() {
   shift
   local start=$SECONDS
   local priority=$SIDE_PRIORITY
-  [[ " ${FLOW_STEPS[*]} " == *" $name "* ]] && priority=0
+  [[ " ${PATH_STEPS[*]} " == *" $name "* ]] && priority=0
   timeout --kill-after=60 "$STEP_LIMIT" nice -n "$priority" bash -c '"$@"' "$name" "$@" \
     > "$OUT/$name.log" 2>&1
   finish "$name" "$?" "$start"
@@ -157,9 +159,10 @@ function_lane() {
 
 # ---------------------------------------------------------------------------
 # Partition: constraints and taps before routing, floorplan and scan
-# targets, equivalence, the route gate, clocks and Gray buses
+# targets, equivalence, the route gate, clocks and Gray buses, then its own
+# checks, one step at a time beside the top's flow
 # ---------------------------------------------------------------------------
-channel_checks() {
+partition_lane() {
   step early_channel         signoff_run early_channel "$SIDE_THREADS" signoff/stack_channel.toml \
                                --early build/stack_channel/place/stack_channel.def
   step layout_check_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" flow-check
@@ -167,15 +170,29 @@ channel_checks() {
   step route_check_channel   make DESIGN=stack_channel THREADS="$ROUTE_CHECK_THREADS" route-check
   step clock_report_channel  make DESIGN=stack_channel THREADS="$SIDE_THREADS" clock-report
   step gray_report_channel   make DESIGN=stack_channel THREADS="$SIDE_THREADS" gray-report
+  step own_checks_channel    own_checks "${PARTITION_TESTS[@]}" --deselect "$TOP_TEST_OF_PARTITION_FILES"
 }
 
 # ---------------------------------------------------------------------------
 # Top: placed checks beside its routing, then the routed checks
 # ---------------------------------------------------------------------------
 top_placed_checks() {
+  step layout_check_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flow-check
   step early_top         signoff_run early_top "$SIDE_THREADS" signoff/reorder_buffer.toml \
                            --early build/reorder_buffer/place/reorder_buffer.def
-  step layout_check_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flow-check
+}
+
+# Two lanes of 5 and 2 threads
+top_routed_checks() {
+  {
+    step route_check_top   make DESIGN=reorder_buffer THREADS="$ROUTE_CHECK_THREADS" route-check
+    step equivalence_top   make DESIGN=reorder_buffer THREADS="$EQUIVALENCE_THREADS" equivalence
+  } &
+  step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report
+  step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing
+  # The SLVT and scan shift checks read both levels' netlists
+  step own_checks        own_checks_top "$TOP_TEST_OF_PARTITION_FILES" "${PARTITION_TESTS[@]/#/--ignore=}"
+  wait
 }
 
 top_lane() {
@@ -186,12 +203,7 @@ top_lane() {
   top_placed_checks &
 
   if step flow_top make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow; then
-    step equivalence_top   make DESIGN=reorder_buffer THREADS="$EQUIVALENCE_THREADS" equivalence &
-    step route_check_top   make DESIGN=reorder_buffer THREADS="$ROUTE_CHECK_THREADS" route-check &
-    step clock_report_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" clock-report &
-    step flat_timing_top   make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flat-timing &
-    # The SLVT and scan shift checks read both levels' netlists
-    step own_checks        own_checks_top "$TOP_TEST_OF_PARTITION_FILES" "${PARTITION_TESTS[@]/#/--ignore=}" &
+    top_routed_checks
   else
     not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
   fi
@@ -207,8 +219,7 @@ function_lane &
 
 if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
   top_lane &
-  step own_checks_channel own_checks "${PARTITION_TESTS[@]}" --deselect "$TOP_TEST_OF_PARTITION_FILES" &
-  channel_checks
+  partition_lane
 else
   not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
     "${TOP_ROUTED_CHECKS[@]}"
