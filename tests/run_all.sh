@@ -26,7 +26,7 @@ ROUTE_CHECK_THREADS=2
 
 # Steps on the longest path run at normal priority, the others lower
 SIDE_PRIORITY=10
-PATH_STEPS=(flow_channel place_top flow_top)
+PATH_STEPS=(flow_channel place_top flow_top eco_flow_top eco_route_check_top)
 
 STEP_LIMIT=5400
 OUT=build/ci
@@ -38,8 +38,9 @@ CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_che
                 clock_report_channel gray_report_channel own_checks_channel)
 TOP_PLACED_CHECKS=(early_top layout_check_top)
 TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
+ECO_STEPS=(eco_flow_top eco_equivalence_top eco_route_check_top)
 ALL_STEPS=(model_tests bench_skip_race function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
-           place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}")
+           place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}")
 
 # A step that fails and has a row of its own name in signoff/pending is a
 # listed miss: it is still run and printed, and does not fail the suite.
@@ -121,6 +122,28 @@ signoff_run() {
   tail -n 1 "$OUT/$name.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# A variable of the Makefile: name, then the arguments of make
+make_value() {
+  local name="$1"
+  shift
+  make -s --no-print-directory "$@" --eval "show-value: ; @echo \$($name)" show-value
+}
+
+# The ECO of the top builds in a folder of its own from the release top's
+# final stage. Where the Makefile has no such variant, FLOW_VARIANT=eco
+# names the release top's folder, and the ECO's steps fail here rather
+# than build or check the release top a second time.
+eco_variant() {
+  local release eco
+  release=$(make_value DESIGN_DIR DESIGN=reorder_buffer)
+  eco=$(make_value DESIGN_DIR DESIGN=reorder_buffer FLOW_VARIANT=eco)
+  if [ -z "$eco" ] || [ "$eco" = "$release" ]; then
+    echo "the Makefile has no ECO variant of the top: FLOW_VARIANT=eco builds in '$eco'"
+    return 1
+  fi
+  "$@"
+}
+
 # The project's own checks: those of the partition alone, then the rest
 PARTITION_TESTS=(tests/checks/test_check_route.py tests/checks/test_clock_report.py
                  tests/checks/test_gray_report.py tests/checks/test_four_state_reset.py)
@@ -143,7 +166,7 @@ own_checks_top() {
   own_checks tests/checks "$@" && own_checks "$top_test"
 }
 
-export -f signoff_run own_checks own_checks_top
+export -f signoff_run make_value eco_variant own_checks own_checks_top
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -174,7 +197,8 @@ partition_lane() {
 }
 
 # ---------------------------------------------------------------------------
-# Top: placed checks beside its routing, then the routed checks
+# Top: placed checks beside its routing, then the routed checks beside the
+# ECO's flow
 # ---------------------------------------------------------------------------
 top_placed_checks() {
   step layout_check_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flow-check
@@ -195,17 +219,35 @@ top_routed_checks() {
   wait
 }
 
+# ---------------------------------------------------------------------------
+# ECO of the routed top: its flow through detailed routing, then its
+# equivalence and route gate
+# ---------------------------------------------------------------------------
+eco_lane() {
+  if step eco_flow_top eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco THREADS="$THREADS" ci-flow; then
+    step eco_equivalence_top  eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco \
+                                THREADS="$EQUIVALENCE_THREADS" equivalence &
+    step eco_route_check_top  eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco \
+                                THREADS="$ROUTE_CHECK_THREADS" route-check &
+  else
+    not_run "eco_flow_top failed" eco_equivalence_top eco_route_check_top
+  fi
+  wait
+}
+
 top_lane() {
   if ! step place_top make DESIGN=reorder_buffer THREADS="$THREADS" place; then
-    not_run "place_top failed" flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}"
+    not_run "place_top failed" flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
     return
   fi
   top_placed_checks &
 
+  # The ECO starts from the release top's final stage
   if step flow_top make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow; then
-    top_routed_checks
+    top_routed_checks &
+    eco_lane
   else
-    not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
+    not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
   fi
   wait
 }
@@ -222,7 +264,7 @@ if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
   partition_lane
 else
   not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
-    "${TOP_ROUTED_CHECKS[@]}"
+    "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
 fi
 wait
 
