@@ -204,7 +204,8 @@ $(DESIGN_DIR)/eco_place/inputs.sha: | $(DESIGN_DIR)/synth/done
 $(DESIGN_DIR)/eco_place/done: $(DESIGN_DIR)/eco_place/inputs.sha
 	@test -f $(ECO_START_DIR)/done || { echo "eco_place: no routed start in $(ECO_START_DIR)"; exit 1; }
 	$(PYTHON) $(FLOW_LIB)/eco_cones.py --start $(ECO_START_SYNTH) --new $(DESIGN_DIR)/synth/$(DESIGN).v \
-	  --routed $(ECO_START_DIR)/$(DESIGN).v --edits $(@D)/edits.tcl $(addprefix --lib ,$(ECO_LIBS)) \
+	  --routed $(ECO_START_DIR)/$(DESIGN).v --edits $(@D)/edits.tcl --names $(@D)/register_names.sed \
+	  $(addprefix --lib ,$(ECO_LIBS)) \
 	  > $(@D)/cones.rpt || { cat $(@D)/cones.rpt; exit 1; }
 	STAGE_DIR=$(@D) ECO_START_DIR=$(ECO_START_DIR) $(TIMED) $(LAYOUT_RUN) $(call stage_script,eco_place) \
 	  > $(@D)/eco_place.log 2>&1
@@ -320,8 +321,14 @@ image: $(DESIGN_DIR)/$(IMAGE_STAGE)/done
 	STAGE_DIR=$(DESIGN_DIR)/$(IMAGE_STAGE) $(VIEW_RUN) $(FLOW_LIB)/image.tcl \
 	  > $(DESIGN_DIR)/$(IMAGE_STAGE)/image.log 2>&1
 
-flow-check: $(DESIGN_DIR)/place/done
-	STAGE_DIR=$(DESIGN_DIR)/place $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
+# The placed design, or a variant's final one, against the floorplan that
+# it was placed in
+FLOW_CHECK_STAGE     ?= place
+FLOW_CHECK_FLOORPLAN ?= $(DESIGN_DIR)/floorplan
+
+flow-check: $(DESIGN_DIR)/$(FLOW_CHECK_STAGE)/done
+	STAGE_DIR=$(DESIGN_DIR)/$(FLOW_CHECK_STAGE) FLOORPLAN_DIR=$(FLOW_CHECK_FLOORPLAN) \
+	  $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
 # Route gate on the final layout: one session for the layout and one for
 # the timing of each mode, side by side, each with THREADS threads. It has
@@ -380,31 +387,44 @@ check:
 	tests/run_all.sh
 
 # ---------------------------------------------------------------------------
-# Sign-off of both levels from a clean checkout, outside CI
+# Sign-off from a clean checkout, outside CI
 # ---------------------------------------------------------------------------
-# Each level is built to GDS, proven equal to its RTL and run whole through
-# the sign-off command, then through the project's own scripts. Every step
-# runs, and the target fails if any of them failed.
+# The partition, and the top after its functional ECO, are each built to
+# GDS, proven equal to their RTL and run whole through the sign-off
+# command, then through the project's own scripts. Release 1.0's routed top
+# is built as the ECO's start; signoff-release signs it off alone. Every
+# step runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 # Sign-off checks run side by side; the layouts keep THREADS
 SIGNOFF_JOBS ?= $(THREADS)
+OWN_SCRIPTS  = flow-check route-check clock-report scan-shift
 
+# One level: make arguments, configuration name
+define signoff_level
+$(MAKE) $(1) THREADS=$(THREADS) final gds equivalence || status=1; \
+$(MAKE) $(1) THREADS=$(THREADS) handoff || status=1; \
+signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(2) \
+  > $(SIGNOFF_OUT)/$(2).log 2>&1; \
+tail -n 1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PASS' || status=1; \
+for target in $(OWN_SCRIPTS) gray-report; do \
+  $(MAKE) $(1) THREADS=$(THREADS) $$target || status=1; \
+done;
+endef
+
+.PHONY: signoff-release
 signoff:
 	@status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
-	for level in stack_channel reorder_buffer; do \
-	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) final gds equivalence || status=1; \
-	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) handoff || status=1; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  for target in flow-check route-check clock-report scan-shift; do \
-	    $(MAKE) DESIGN=$$level THREADS=$(THREADS) $$target || status=1; \
-	  done; \
-	done; \
-	for level in stack_channel reorder_buffer; do \
-	  $(MAKE) DESIGN=$$level THREADS=$(THREADS) gray-report || status=1; \
-	done; \
+	$(call signoff_level,DESIGN=stack_channel,stack_channel) \
+	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) final gds || status=1; \
+	$(call signoff_level,DESIGN=reorder_buffer FLOW_VARIANT=eco,reorder_buffer_eco) \
+	$(MAKE) DESIGN=reorder_buffer FLOW_VARIANT=eco THREADS=$(THREADS) flat-timing || status=1; \
+	exit $$status
+
+signoff-release:
+	@status=0; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(call signoff_level,DESIGN=reorder_buffer,reorder_buffer) \
 	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) flat-timing || status=1; \
 	exit $$status
 

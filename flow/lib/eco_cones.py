@@ -5,7 +5,7 @@
 """Plan a functional ECO from two synthesized netlists of one design.
 
 Usage: eco_cones.py --start OLD.v --new NEW.v --routed ROUTED.v --edits EDITS.tcl
-                    --lib FILE [--lib FILE ...]
+                    --names NAMES.sed --lib FILE [--lib FILE ...]
 
 Every input pin of a register, clock gate or macro, and every output port,
 is an endpoint. An endpoint of the new netlist whose input cone differs
@@ -257,6 +257,7 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--names", required=True)
     parser.add_argument("--lib", action="append", required=True)
     options = parser.parse_args()
 
@@ -310,19 +311,18 @@ def main():
         changed.append((point, "changed"))
     removed = sorted(set(start_points) - set(new_points))
 
-    # Functions that the routed netlist already has: the output pin of a
-    # start cell that keeps its name and kind in the routed netlist
+    # Functions that the routed netlist already has, at the output pin of a
+    # routed cell. Repair rebuilds some cones under their old names, so the
+    # routed netlist is simulated itself.
+    routed_cones = Cones(routed, cells, value_of)
     mask = (1 << WIDTH) - 1
     existing = {}
-    for name, (cell, pins) in start.instances.items():
+    for name, (cell, pins) in routed.instances.items():
         if is_sequential(cell) or BUFFER.match(cell) or cell in TIE:
             continue
-        routed_cell = routed.instances.get(name)
-        if routed_cell is None or routed_cell[0].split("x")[0] != cell.split("x")[0]:
-            continue
         for pin, net in pins.items():
-            if pin_direction(cells, cell, pin) == "output" and routed_cell[1].get(pin):
-                value = start_cones.value(net)
+            if pin_direction(cells, cell, pin) == "output" and (net in routed.loads or net in routed.outputs):
+                value = routed_cones.value(net)
                 if value not in (0, mask):
                     existing.setdefault(value, (name, pin, net))
 
@@ -350,7 +350,7 @@ def main():
     def match(net, value):
         """A start pin with this function and the same leaves, or None."""
         found = existing.get(value)
-        if found is None or support(start_cones, found[2]) != support(new_cones, net):
+        if found is None or support(routed_cones, found[2]) != support(new_cones, net):
             return None
         return found[:2]
 
@@ -362,6 +362,18 @@ def main():
                     new_registers[point[0]] = (name, cell)
 
     lines = [f"eco_register {{{name}}} {cell}" for name, cell in sorted(new_registers.values())]
+
+    # Registers that synthesis of the new sources names after another kind of
+    # flop keep their routed names. The equivalence proof's copy of the final
+    # netlist takes the new names, so that the new synthesis's hints pair them.
+    renamed = []
+    for name, (cell, _) in sorted(new.instances.items()):
+        key = register_key(name)
+        if is_sequential(cell) and key in routed_registers and routed_registers[key] != name:
+            renamed.append((routed_registers[key], name))
+    escape = lambda text: re.sub(r"([\\\[\].$*^/])", r"\\\1", text)
+    Path(options.names).write_text("".join(
+        f"s/\\\\{escape(old)} /\\\\{new} /\n" for old, new in renamed))
     status = 0
     net_names = {}
     copied = {}
@@ -463,6 +475,8 @@ def main():
     print(f"nets reused        {sum(1 for kind in reused.values() if kind == 'same')}")
     print(f"nets reused, inverted {sum(1 for kind in reused.values() if kind == 'inverted')}")
     print(f"structural only    {structural_only}")
+    for old_name, new_name in renamed:
+        print(f"renamed            {old_name} -> {new_name}")
     Path(options.edits).write_text("\n".join(lines) + "\n")
     return status
 

@@ -20,3 +20,14 @@ ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib
              INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) $(MACRO_LIBS_SS)
+
+# The ECO has no placement stage of its own: its final layout is held to
+# the release top's floorplan, and its picture is drawn from it
+FLOW_CHECK_STAGE     = final
+FLOW_CHECK_FLOORPLAN = $(BUILD)/$(DESIGN)/floorplan
+IMAGE_STAGE          = final
+
+# Registers that synthesis of the patched sources names after another kind
+# of flop keep their routed names; the equivalence proof's copy of the
+# netlist takes the new ones, so that the new synthesis's hints pair them
+EQUIV_RENAMES = $(DESIGN_DIR)/eco_place/register_names.sed

@@ -174,7 +174,7 @@ proc eco_register {name cell} {
   if {$twin eq ""} {
     error "eco: no scan twin for $name ($cell)"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] [master_of $twin] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [master_of $twin] [string map {[ \\[ ] \\]} $name]]
   lappend ::new_insts $inst
   lappend ::registers $inst
 }
@@ -431,14 +431,31 @@ while {[llength $left] > 0} {
   set left [lsearch -all -inline -not -exact $left $best]
   lassign [pin_center [$best findITerm QN]] x y
 }
-lappend touched [$chain_net getName]
+# Each link goes through a buffer at the register it feeds: sign-off
+# timed a bare link between two new registers with 0.6 ps of hold at FF.
+proc scan_link {net iterm} {
+  set block [ord::get_db_block]
+  set count [expr {[llength $::scan_buffers] + 1}]
+  set buffer [odb::dbInst_create $block [master_of BUFx2_ASAP7_75t_R] "eco_scan_$count"]
+  set output [odb::dbNet_create $block "eco_scan_net_$count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_buffers $buffer
+  lappend ::new_insts $buffer
+  lappend ::new_nets $output
+  lappend ::touched [$net getName] [$output getName]
+}
+
+set scan_buffers {}
 [$chain_end findITerm SI] disconnect
 foreach inst $chain_order {
-  [$inst findITerm SI] connect $chain_net
+  scan_link $chain_net [$inst findITerm SI]
   set chain_net [iterm_net [$inst findITerm QN]]
 }
-[$chain_end findITerm SI] connect $chain_net
-lappend touched [$chain_net getName]
+scan_link $chain_net [$chain_end findITerm SI]
 
 # ---------------------------------------------------------------------------
 # Repair of the new logic
