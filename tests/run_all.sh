@@ -39,7 +39,7 @@ CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_che
 TOP_PLACED_CHECKS=(early_top layout_check_top)
 TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
 ECO_STEPS=(eco_flow_top eco_equivalence_top eco_route_check_top)
-ALL_STEPS=(model_tests bench_skip_race function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
+ALL_STEPS=(model_tests bench_skip_race function_top function_eco function_channel flow_channel "${CHANNEL_CHECKS[@]}"
            place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}")
 
 # A step that fails and has a row of its own name in signoff/pending is a
@@ -144,6 +144,13 @@ eco_variant() {
   "$@"
 }
 
+# The ECO's patched sources, then its lock, design and bench checks at
+# the given threads
+eco_function() {
+  make DESIGN=reorder_buffer FLOW_VARIANT=eco source &&
+    signoff_run function_eco "$1" signoff/reorder_buffer_eco.toml --only lock,design,bench
+}
+
 # The project's own checks: those of the partition alone, then the rest
 PARTITION_TESTS=(tests/checks/test_check_route.py tests/checks/test_clock_report.py
                  tests/checks/test_gray_report.py tests/checks/test_four_state_reset.py)
@@ -166,7 +173,7 @@ own_checks_top() {
   own_checks tests/checks "$@" && own_checks "$top_test"
 }
 
-export -f signoff_run make_value eco_variant own_checks own_checks_top
+export -f signoff_run make_value eco_variant eco_function own_checks own_checks_top
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -178,7 +185,10 @@ function_lane() {
                            --only lock,design
   step model_tests       python3 -m pytest -q -p no:cacheprovider model/test_reference_model.py
   step bench_skip_race   make bench-run BENCH_TEST=skip_race
+  # The ECO's patched sources and its bench list, skip_race among them
+  step function_eco      eco_variant eco_function "$BENCH_THREADS"
 }
+
 
 # ---------------------------------------------------------------------------
 # Partition: constraints and taps before routing, floorplan and scan
