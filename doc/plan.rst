@@ -490,7 +490,12 @@ granted the skip, or in the cycle after, is never made present. From release
 1.1 the release arbiter counts each such cell in ``WINDOW_DROP_COUNT``. It
 sends two event bits into the merge of window drops, one for a cell found at
 the head in the cycle of the skip and one for a cell held out of the slot just
-passed in the cycle after. Release 1.0 lost these cells without a count.
+passed in the cycle after. Both bits are found from registered state, one and
+two cycles after the skip, so that the release loop carries only one more flop
+load on each ready bit. The merge sums the banks' drops and these bits each a
+cycle ahead of its count, so a window drop reaches the register file one core
+cycle later than in release 1.0. Release 1.0 lost these cells without a
+count.
 
 The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two

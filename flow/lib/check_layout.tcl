@@ -57,7 +57,12 @@ verdict utilization [expr {$share <= $placed_utilization_max}] \
   [format "%.1f %% placed, at most %.1f %%" [expr {100 * $share}] [expr {100 * $placed_utilization_max}]]
 # The floorplan stage's own figure, with taps, within a point of the target
 set start ""
-set report $::env(FLOORPLAN_DIR)/utilization.rpt
+# A variant's final layout is held to the floorplan of the level it came from
+if {[info exists ::env(FLOORPLAN_DIR)]} {
+  set report $::env(FLOORPLAN_DIR)/utilization.rpt
+} else {
+  set report $::env(DESIGN_DIR)/floorplan/utilization.rpt
+}
 if {[file exists $report]} {
   set handle [open $report]
   regexp {utilization_pct\s+([0-9.]+)} [read $handle] -> start

@@ -15,7 +15,7 @@ CLOCK_CORNERS  ?= SS FF
 GRAY_CORNERS   ?= SS FF
 
 # Libraries of the partition's own macros, read once from its configuration
-partition_libs = $(if $(BLACKBOXES),$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory DESIGN=$(BLACKBOXES) \
+partition_libs = $(if $(BLACKBOXES),$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory DESIGN=$(BLACKBOXES) FLOW_VARIANT= \
   --eval='partition-libs-$(1): ; @echo $$(MACRO_LIBS_$(1))' partition-libs-$(1)))
 PARTITION_MACRO_LIBS_SS = $(eval PARTITION_MACRO_LIBS_SS := $(call partition_libs,SS))$(PARTITION_MACRO_LIBS_SS)
 PARTITION_MACRO_LIBS_FF = $(eval PARTITION_MACRO_LIBS_FF := $(call partition_libs,FF))$(PARTITION_MACRO_LIBS_FF)
