@@ -61,6 +61,8 @@ top-30  reorder_buffer  placement   -64.3      -11,731   +31.4      not run    -
 top-31  reorder_buffer  global rte  -298.1     -55,978   -11.6      842 edges  -    20,567           132,469   ff731a1
 sc-11   stack_channel   sign-off    +26.6      0         +7.4 (FF)  0          0    4,023            21,312    c36193c
 top-32  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,616   c36193c
+top-33  reorder_buffer  ECO route   +0.3       0         +8.0 (FF)  -          0    -                127,239   79dc7b2
+top-33  reorder_buffer  sign-off    +3.0       0         +5.4 (FF)  -          0    19,494           127,239   79dc7b2
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -109,8 +111,15 @@ build of sc-10 and top-28, with no stage redone (``signoff_02.rst``): the
 bench gained the cases that catch two more of the partition's mutants, and
 both levels ended ``SIGNOFF PASS`` again.
 
+Run top-33 is release 1.1 (``top_33_eco.rst``): the count of late heads
+lost to a skip, added by a functional ECO on top-28's routed database
+(``eco/late_drop.patch``). Its ECO stages read +0.3 ps setup and +8.0 ps
+hold in the router's timer. Its whole sign-off run passed 29 checks and failed
+``levels``, which passed alone once the partition's report stood in the
+build folder.
+
 Runs top-29 to top-31 tried the count of late heads lost to a skip
-(``top_29_late_drop.rst``) on the unmerged branch ``skip-count``. Each
+(``top_29_late_drop.rst``) from a working branch that was not kept. Each
 rebuilt the top from synthesis, placed worse than top-28 on paths the change
 does not touch, and was stopped.
 

@@ -31,6 +31,38 @@ reorder_buffer,setup_slack_ns,0.003192
 reorder_buffer,synth_cells,74990
 reorder_buffer,timed_endpoints,112980
 reorder_buffer,wire_length_um,2.49652e+06
+reorder_buffer_eco,bench_cycles,6321
+reorder_buffer_eco,bench_high_water_stk0,20
+reorder_buffer_eco,bench_high_water_stk1,12
+reorder_buffer_eco,bench_high_water_stk2,16
+reorder_buffer_eco,bench_high_water_stk3,33
+reorder_buffer_eco,bench_latency_core_cycles_max,23
+reorder_buffer_eco,bench_latency_core_cycles_min,23
+reorder_buffer_eco,bench_latency_ns_max,16.415
+reorder_buffer_eco,bench_latency_ns_mean,16.112
+reorder_buffer_eco,bench_latency_ns_min,15.76
+reorder_buffer_eco,bench_latency_release_core_cycles_max,7
+reorder_buffer_eco,bench_latency_release_core_cycles_min,7
+reorder_buffer_eco,bench_latency_write_core_cycles_max,13
+reorder_buffer_eco,bench_latency_write_core_cycles_min,13
+reorder_buffer_eco,bench_ppm_load_min_pct,100
+reorder_buffer_eco,bench_release_burst_cycles,512
+reorder_buffer_eco,bench_release_gbps,755.3
+reorder_buffer_eco,bench_skew_episodes,7
+reorder_buffer_eco,bench_sustained_gbps,573.7
+reorder_buffer_eco,cell_area_um2,19494.5
+reorder_buffer_eco,core_area_um2,106234
+reorder_buffer_eco,die_area_um2,109237
+reorder_buffer_eco,excepted_endpoints,240
+reorder_buffer_eco,exceptions,6
+reorder_buffer_eco,hold_slack_ns,0.005442
+reorder_buffer_eco,max_delays_ns,0.6
+reorder_buffer_eco,period_ns,0.6779
+reorder_buffer_eco,power_mw,162.65
+reorder_buffer_eco,setup_slack_ns,0.003021
+reorder_buffer_eco,synth_cells,75288
+reorder_buffer_eco,timed_endpoints,113180
+reorder_buffer_eco,wire_length_um,2.50724e+06
 stack_channel,bench_cycles,6321
 stack_channel,bench_high_water_stk0,20
 stack_channel,bench_high_water_stk1,12

@@ -22,7 +22,9 @@ and one retired in the skip's cycle is blocked by ``set_allowed`` in the
 cycle after. The change reports either as one event into the window drop
 merge (``evt_late_drop``), which delays only the count. The bench's
 ``skip_race`` run then passed at seeds 1 to 8 and the eleven sign-off runs
-at seed 1. The change stands on the unmerged branch ``skip-count``.
+at seed 1. The branch of these runs was not kept. The count stands in the
+repository as release 1.1's ECO patch, ``eco/late_drop.patch``, which finds
+both cases from registered state (run top-33, ``top_33_eco.rst``).
 
 Runs
 ====
@@ -66,5 +68,5 @@ from synthesis, and each of the three new netlists placed worse than release
 the one placement of runs top-24 to top-28. The RTL of release 1.0 stays,
 the ``skip_race`` run stays out of the sign-off list and in
 ``signoff/pending``, and the count is left for a functional ECO on the
-routed top, with the branch's RTL as its patch. Not run: routing, the ECO
+routed top (run top-33). Not run: routing, the ECO
 stages and sign-off of any of the three builds.
