@@ -53,6 +53,11 @@ package reorder_tb_pkg;
     return REG_STACK_BASE + 12'(32 * stack + 4 * index);
   endfunction
 
+  // Simulation time in whole picoseconds, for exact comparisons of edges
+  function automatic longint time_ps(real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
   // ==========================================================================
   // Cell record
   // ==========================================================================
@@ -87,6 +92,8 @@ package reorder_tb_pkg;
     bit           is_copy;
     bit           may_be_lost;
     bit           uncounted;
+    int           start_edge;
+    int           sampled_edge;
     bit           late;
     bit           sent;
     bit           released;
@@ -170,6 +177,8 @@ package reorder_tb_pkg;
   bit           core_reset_trigger;
   logic [31:0]  ctx_open_after_reset = '0;
   int           core_reset_count;
+  longint       partitions_running_ps = -1;
+  int           running_edge_offset_ps [STACKS];
 
   // Egress sink
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_TOGGLE, READY_NEVER} ready_t;
@@ -484,6 +493,8 @@ package reorder_tb_pkg;
     record.is_copy = 0;
     record.may_be_lost = 0;
     record.uncounted = 0;
+    record.start_edge = 0;
+    record.sampled_edge = 0;
     record.late = 0;
     record.sent = 0;
     record.released = 0;

@@ -26,6 +26,10 @@ module stack_driver
   int pending_last_id = -1;
   int lossy_left;
   int forced_cells;
+  real rise_exact;
+  longint counted_from_ps = -1;
+  int edges_after_running;
+  int first_beat_id = -1;
 
   // ==========================================================================
   // Clock, with the fraction of a picosecond carried from edge to edge
@@ -39,6 +43,8 @@ module stack_driver
     forever begin
       edge_time += stack_period_ns[s] / 2.0;
       #(edge_time - $realtime);
+      if (!clk_stk)
+        rise_exact = edge_time;
       clk_stk = ~clk_stk;
     end
   end
@@ -79,6 +85,8 @@ module stack_driver
     stk_check <= check;
     stk_header <= header;
     stk_valid <= 1'b1;
+    if (current_beat == 0)
+      first_beat_id = current_id;
     if (current_beat == 3) begin
       pending_last_id = current_id;
       current_id = -1;
@@ -90,6 +98,15 @@ module stack_driver
       current_beat++;
   endtask
 
+  // Edge after R+3 that will sample a beat driven now, 0 before R is known
+  function automatic int next_edge_after_running();
+    if (counted_from_ps < 0)
+      return 0;
+    if (time_ps(rise_exact + stack_period_ns[s]) > counted_from_ps)
+      return edges_after_running + 1;
+    return 0;
+  endfunction
+
   function automatic bit cell_can_start();
     int id;
     if (stack_queue[s].size() == 0 || armed_after_cell)
@@ -97,6 +114,8 @@ module stack_driver
     if (force_next)
       return 1'b1;
     id = stack_queue[s][0];
+    if (cell_store[id].start_edge > 0)
+      return next_edge_after_running() >= cell_store[id].start_edge;
     return cell_store[id].ready_time <= $realtime && $realtime >= stack_hold_until[s];
   endfunction
 
@@ -130,6 +149,21 @@ module stack_driver
   // One stack cycle: values for the next edge
   // ==========================================================================
   always @(posedge clk_stk) begin
+    // Edges after R+3, counted afresh after each core reset
+    if (partitions_running_ps != counted_from_ps) begin
+      counted_from_ps = partitions_running_ps;
+      edges_after_running = 0;
+    end
+    if (counted_from_ps >= 0 && time_ps($realtime) > counted_from_ps) begin
+      edges_after_running++;
+      if (edges_after_running == 1)
+        running_edge_offset_ps[s] = int'(time_ps($realtime) - counted_from_ps);
+    end
+    if (first_beat_id >= 0) begin
+      cell_store[first_beat_id].sampled_edge = edges_after_running;
+      first_beat_id = -1;
+    end
+
     if (pending_last_id >= 0) begin
       cell_store[pending_last_id].last_beat_time = $realtime;
       cell_store[pending_last_id].sent = 1'b1;

@@ -43,7 +43,11 @@ module release_arbiter
   output logic                                  advance_valid,
   output logic [CONTEXT_BITS-1:0]               advance_context,
   output logic                                  evt_release,
-  output logic                                  evt_loss
+  output logic                                  evt_loss,
+
+  // Late heads lost to a skip: [0] present at the head in the cycle of its
+  // context's skip, [1] blocked behind the head in the cycle after
+  output logic [1:0]                            evt_late_drop
 );
 
   localparam int CREDIT_BITS = $clog2(EGRESS_CREDITS + 3);
@@ -138,6 +142,47 @@ module release_arbiter
     .any_request   (any_grant),
     .next_mask     (next_mask)
   );
+
+  // --------------------------------------------------------------------------
+  // Late heads lost to a skip
+  // --------------------------------------------------------------------------
+
+  // A cell that retires into the head slot in the cycle of its context's
+  // skip is cleared with the head slot, and one that retires into the slot
+  // just passed in the cycle after is blocked by set_allowed. Neither is
+  // released, so each is counted as a window drop. Both are found from
+  // registered state after the skip, so that the release loop carries no
+  // more than one flop load on each ready bit.
+  logic [CONTEXTS-1:0]     head_arrived;
+  logic [WINDOW_BANKS-1:0] passed_hit;
+  logic                    passed_skip;
+  logic [BANK_BITS-1:0]    passed_bank;
+  logic [ROW_BITS-1:0]     passed_row;
+
+  // The slot just passed is the granted sequence number, in its bank and row
+  assign passed_bank = granted_cseq[BANK_BITS-1:0] ^ granted_context[BANK_BITS-1:0];
+  assign passed_row  = ROW_BITS'({granted_context, granted_cseq[3:BANK_BITS]});
+
+  // Read only under a skip grant, which reset clears
+  always_ff @(posedge clk) begin
+    head_arrived <= ready_here;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_hit    <= '0;
+      passed_skip   <= 1'b0;
+      evt_late_drop <= '0;
+    end else begin
+      for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+        passed_hit[bank] <= retire_valid[bank] && (retire_row[bank] == passed_row)
+                         && (passed_bank == BANK_BITS'(bank));
+      end
+      passed_skip      <= |(skip_granted & ctx_active);
+      evt_late_drop[0] <= |(skip_granted & head_arrived);
+      evt_late_drop[1] <= passed_skip && (|passed_hit);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

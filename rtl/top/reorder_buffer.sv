@@ -427,6 +427,7 @@ module reorder_buffer
   logic egress_return;
   logic evt_release;
   logic evt_loss;
+  logic [1:0] evt_late_drop;
 
   release_arbiter #(
     .ROW_BITS       (ROW_BITS),
@@ -454,7 +455,8 @@ module reorder_buffer
     .advance_valid      (ctx_advance_valid),
     .advance_context    (ctx_advance_context),
     .evt_release        (evt_release),
-    .evt_loss           (evt_loss)
+    .evt_loss           (evt_loss),
+    .evt_late_drop      (evt_late_drop)
   );
 
   // --------------------------------------------------------------------------
@@ -496,13 +498,16 @@ module reorder_buffer
 
   logic evt_window_drop;
 
+  // Cells that fail the second check in a bank, and late heads lost to a skip
   event_merge #(
-    .WIDTH (2 * WINDOW_BANKS)
+    .WIDTH (2 * WINDOW_BANKS),
+    .EXTRA (2)
   ) u_window_drops (
-    .clk    (clk_core),
-    .rst_n  (core_reset_n),
-    .events (window_drop),
-    .pulse  (evt_window_drop)
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .events       (window_drop),
+    .extra_events (evt_late_drop),
+    .pulse        (evt_window_drop)
   );
 
   register_file u_registers (
