@@ -182,6 +182,9 @@ check them:
 * It keeps at most 16 ``cseq`` of a context outstanding. A ``cseq`` is
   outstanding from its request until ``ctx_advance_valid`` reports the advance
   of that context's head past it.
+* When every outstanding cell of a context is lost, no later slot is present
+  and the head is never skipped. The scheduler then closes the context and
+  reopens it once ``ctx_idle[c]`` is high.
 * It closes a context only after its last request. It reopens a context only
   once its ``ctx_idle`` bit is high, by raising the bit after it has been
   lowered for the close. A bit raised while the context drains is an open
@@ -189,7 +192,8 @@ check them:
   it and raise it again once ``ctx_idle`` is high.
 * It accepts ``ctx_advance_valid`` in every cycle.
 * It bounds its latency from a request to the cell's last beat at the stack
-  port below 1.9 us, with 100 ns of skew between stacks included.
+  port below 1.9 us, with 100 ns of skew between stacks included. Its latency
+  from a request to the cell's first beat at the stack port is at least 5 ns.
 * It makes no request while ``rst_core_n`` is low, holds the core reset for at
   least 2 us, and restarts its open counts when the reset ends.
 * It sets ``GAP_TIMEOUT`` by the rule below before it opens a context.

@@ -140,8 +140,8 @@ and counts each cell by the following rules:
 * A beat with at least one corrected half counts once in ``SEC_CORRECTED``.
   A flipped check bit counts as corrected.
 * A cell with a double-bit error in any beat is dropped and counted in
-  ``DED_ERROR`` only. It is not counted in ``CRC_ERROR`` and leaves the run
-  of CRC failures unchanged.
+  ``DED_ERROR``, not in ``CRC_ERROR``, and its corrected beats still count in
+  ``SEC_CORRECTED``. It leaves the run of CRC failures unchanged.
 * A cell that fails its CRC is dropped and counted in ``CRC_ERROR``.
 * A cell of another epoch, or behind its expected ``sseq``, is dropped and
   counted in ``STALE_DROP``.
@@ -191,9 +191,11 @@ partitions report its gap timer expired, and each partition's
 ``ctx_gap_expired[c]`` has been sampled low at least once since the close. The
 samples at ``E+1``, ``E+2`` and ``E+3`` are ignored, because they can show the
 timers as they were before the close. ``ctx_idle[c]`` rises at the edge after
-the one that samples the last of the four expired bits high. The close
-restarts those timers, so a drain lasts at least ``GAP_TIMEOUT`` core cycles.
-No loss is counted for a drain.
+the one that samples the last of the four expired bits high. With an empty
+window and no cell on its way, ``ctx_idle[c]`` rises at edge ``E`` +
+``GAP_TIMEOUT`` + 7 for a close sampled at ``E``. ``ctx_idle[c]`` rises in the
+same cycle as the last ``ctx_advance_valid`` of the drained open at the
+earliest, never before it. No loss is counted for a drain.
 
 5.2 Head advance
 ----------------
@@ -260,19 +262,19 @@ The protocol keeps the following rules:
 
 A cell that passes the window check is written into its slot and becomes
 present. The check needs the context open or draining, the cell's epoch equal
-to the context's, ``(cseq - head) mod 64`` from 0 to 15, and its slot not
-present. A cell that fails is dropped and counted in ``WINDOW_DROP_COUNT``,
-and a cell already stored in the slot stays. The check is made again against
-the current state when both writes are done, and a cell that fails then is
-not made present and is counted in the same way. The window mapping is given in
-the Reorder Buffer Specification, section 5.3.
+to the context's, and ``(cseq - head) mod 64`` from 0 to 15. A cell that fails
+is dropped and counted in ``WINDOW_DROP_COUNT``. The check is made again
+against the current state when both writes are done, and a cell that fails
+then is not made present and is counted in the same way. The window mapping
+is given in the Reorder Buffer Specification, section 5.3.
 
 Cells of one context leave the egress port in ``cseq`` order. Each present
 head is released once. An empty head is skipped, and counted in
 ``LOSS_COUNT``, when a later slot of its window is present, all four
 partitions report the context's gap timer expired and ``CTRL.SKIP_ENABLE`` is
-set. Releases of different contexts interleave in round-robin order over the
-contexts that are ready, so a ready context is served within 32 grants.
+set. Releases and skips of different contexts take turns in increasing context
+number, from the one after the last grant, wrapping from 31 to 0, so a ready
+context is served within 32 grants.
 ``RELEASE_COUNT`` counts releases.
 
 A late head cell can complete its writes in the cycle in which its context is
@@ -318,8 +320,10 @@ Core-side register, read                  OKAY, data phase of 4 ``hclk``
 Core-side register, write                 OKAY, data phase of 5 ``hclk``
                                           cycles, up to 7 with the phase of
                                           the clocks
-Core-side register, straight after        OKAY, 2 to 3 ``hclk`` cycles more
-another core-side access                  than above
+Core-side register, address phase         OKAY, up to 3 ``hclk`` cycles more
+sampled at the edge that ends another     than above
+core-side access's data phase or at one
+of the next 3 ``hclk`` edges
 Core-side register while the core         ERROR
 reset is seen in ``hclk``
 ``ahb_hsize`` other than 2,               ERROR

@@ -415,9 +415,8 @@ pulled at most once every two cycles.
 Per bank a 4:1 multiplexer takes the four cell buses into a two-entry landing
 buffer, which joins the two transfers. When the cell is complete the window
 check is made. The context must be open or draining, the epoch must equal the
-context's, the offset ``(cseq - head) mod 64`` must be 0 to 15, and the slot
-must not already be present. A cell that fails is dropped and counted as a
-window drop, and a cell already stored in its slot stays. The context state is
+context's, and the offset ``(cseq - head) mod 64`` must be 0 to 15. A cell
+that fails is dropped and counted as a window drop. The context state is
 taken with the first transfer and compared during the second. The check is
 made again against the current state when both writes of the cell are done,
 and a cell that fails then is not made present and counts as a window drop.
