@@ -16,7 +16,7 @@ module channel_assembly
   input  logic                    corrected_double,
 
   // Staging state
-  input  logic [WINDOW_BANKS-1:0] bank_busy,
+  input  logic                    staging_full,
   output logic                    stall,
 
   // Assembled cell
@@ -36,17 +36,15 @@ module channel_assembly
   logic [3:0][127:0]      slot_data;
   logic                   building;
   logic [1:0]             next_index;
-  logic                   bank_full;
 
   // Bank of the waiting cell
   assign cell_descriptor = descriptor_t'({slot_header[1], slot_header[0]});
   assign cell_bank       = cell_descriptor.cseq[BANK_BITS-1:0] ^ cell_descriptor.context_id[BANK_BITS-1:0];
-  assign bank_full       = bank_busy[cell_bank];
 
   // A waiting cell is held whether or not it will pass its check, which keeps
   // the check result off the stall path.
-  assign stall      = cell_ready && bank_full;
-  assign cell_leave = cell_ready && !bank_full;
+  assign stall      = cell_ready && staging_full;
+  assign cell_leave = cell_ready && !staging_full;
   assign land_load  = corrected_valid && !stall;
 
   // Beat slots

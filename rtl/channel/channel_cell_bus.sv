@@ -7,8 +7,8 @@ module channel_cell_bus
   input  logic                                   clk_core,
   input  logic                                   rst_core_n,
   input  logic                                   scan_en,
-  input  logic [WINDOW_BANKS-1:0]                pull_first,
-  input  logic [WINDOW_BANKS-1:0][CELL_BITS-1:0] stage_cell,
+  input  logic [STAGING_REGISTERS-1:0]                pull_first,
+  input  logic [STAGING_REGISTERS-1:0][CELL_BITS-1:0] stage_cell,
   output logic                                   cell_valid,
   output logic                                   cell_last,
   output logic [CELL_BUS_BITS-1:0]               cell_payload
@@ -16,7 +16,7 @@ module channel_cell_bus
 
   localparam int HALF_BITS = DATA_BITS / 2;
 
-  logic [WINDOW_BANKS-1:0]  pull_second;
+  logic [STAGING_REGISTERS-1:0]  pull_second;
   logic [CELL_BUS_BITS-1:0] payload_next;
   logic                     payload_load;
   logic                     payload_clk;
@@ -37,12 +37,12 @@ module channel_cell_bus
   // Payload: descriptor and data 255:0, then zero and data 511:256
   always_comb begin
     payload_next = '0;
-    for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
-      if (pull_first[bank]) begin
-        payload_next = payload_next | {stage_cell[bank][CELL_BITS-1:DATA_BITS], stage_cell[bank][HALF_BITS-1:0]};
+    for (int index = 0; index < STAGING_REGISTERS; index++) begin
+      if (pull_first[index]) begin
+        payload_next = payload_next | {stage_cell[index][CELL_BITS-1:DATA_BITS], stage_cell[index][HALF_BITS-1:0]};
       end
-      if (pull_second[bank]) begin
-        payload_next = payload_next | {32'd0, stage_cell[bank][DATA_BITS-1:HALF_BITS]};
+      if (pull_second[index]) begin
+        payload_next = payload_next | {32'd0, stage_cell[index][DATA_BITS-1:HALF_BITS]};
       end
     end
   end

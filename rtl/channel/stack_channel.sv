@@ -93,9 +93,9 @@ module stack_channel
   logic [CONTEXTS-1:0]                    context_opened;
   logic                                   accepted_valid;
   logic [CONTEXT_BITS-1:0]                accepted_context;
-  logic [WINDOW_BANKS-1:0]                bank_busy;
-  logic [WINDOW_BANKS-1:0]                pull_first;
-  logic [WINDOW_BANKS-1:0][CELL_BITS-1:0] stage_cell;
+  logic                                        staging_full;
+  logic [STAGING_REGISTERS-1:0]                pull_first;
+  logic [STAGING_REGISTERS-1:0][CELL_BITS-1:0] stage_cell;
 
   // Core reset register
   // The core reset is registered once here and fans out from this flop, so
@@ -208,7 +208,7 @@ module stack_channel
     .corrected_header (corrected_header),
     .corrected_index  (corrected_index),
     .corrected_double (corrected_double),
-    .bank_busy        (bank_busy),
+    .staging_full     (staging_full),
     .stall            (stall),
     .cell_ready       (cell_ready),
     .cell_leave       (cell_leave),
@@ -279,7 +279,7 @@ module stack_channel
     .pull_bank   (pull_bank),
     .stage_full  (stage_full),
     .pull_first  (pull_first),
-    .bank_busy   (bank_busy),
+    .staging_full (staging_full),
     .stage_cell  (stage_cell)
   );
 

@@ -17,6 +17,14 @@ package reorder_pkg;
   localparam int EPOCH_BITS    = 2;
   localparam int HEADER_MACROS = 2;
 
+  // Landing entries of a bank, each with a pull credit
+  localparam int LANDING_ENTRIES = 4;
+  localparam int ENTRY_BITS      = $clog2(LANDING_ENTRIES);
+
+  // Staging registers of a partition, shared by all banks
+  localparam int STAGING_REGISTERS = 8;
+  localparam int STAGING_BITS      = $clog2(STAGING_REGISTERS);
+
   // Stack port beat
   localparam int BEAT_DATA_BITS   = 128;
   localparam int BEAT_CHECK_BITS  = 16;

@@ -18,9 +18,10 @@ module context_table
   input  logic [STACKS-1:0][CONTEXTS-1:0]     ctx_gap_expired,
 
   // Window state
-  input  logic [CONTEXTS-1:0]                 presence_any,
+  input  logic [CONTEXTS-1:0]                 presence_busy,
   output logic [CONTEXTS-1:0]                 open_now,
   output logic [CONTEXTS-1:0]                 ctx_active,
+  output logic [CONTEXTS-1:0]                 ctx_accepting,
   output logic [CONTEXTS-1:0][EPOCH_BITS-1:0] ctx_epoch,
   output logic [CONTEXTS-1:0]                 ctx_expired,
 
@@ -36,13 +37,17 @@ module context_table
   logic [CONTEXTS-1:0] closed_delayed;
   logic [CONTEXTS-1:0] all_expired;
   logic [STACKS-1:0]   armed [CONTEXTS];
-  logic [CONTEXTS-1:0] open_error_pending;
+  logic [STACKS-1:0]   armed_next [CONTEXTS];
+  logic [CONTEXTS-1:0] ending;
 
   logic [CONTEXTS-1:0] rising;
   logic [CONTEXTS-1:0] falling;
   logic [CONTEXTS-1:0] open_error;
   logic [CONTEXTS-1:0] close_now;
   logic [CONTEXTS-1:0] idle_now;
+  logic [CONTEXTS-1:0] idle_next;
+  logic [CONTEXTS-1:0] draining_next;
+  logic [CONTEXTS-1:0] ending_next;
   logic [CONTEXTS-1:0] arming_blocked;
   logic [CONTEXTS-1:0] expired_everywhere;
 
@@ -64,13 +69,31 @@ module context_table
   assign open_error = rising & draining;
   assign close_now  = falling & ~idle & ~draining;
 
-  // A draining context with an empty window idles once every gap timer has expired
+  // A draining context with an empty window idles once every gap timer has expired.
+  // A cell checked at retire is made present one cycle later, so the drain ends only
+  // after a cycle marked as ending, in which the retire checks refuse the context's
+  // cells and count them as window drops. Presence includes the bits being set.
   always_comb begin
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
       idle_now[context_index] = draining[context_index]
-                             && !presence_any[context_index]
+                             && ending[context_index]
+                             && !presence_busy[context_index]
                              && all_expired[context_index]
                              && (&armed[context_index]);
+    end
+  end
+
+  assign idle_next     = (idle & ~open_now) | idle_now;
+  assign draining_next = (draining & ~idle_now) | close_now;
+
+  // The ending cycle is the one whose idle conditions hold from the registers after
+  // the edge, the window's presence taken a cycle early
+  always_comb begin
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      ending_next[context_index] = draining_next[context_index]
+                                && !presence_busy[context_index]
+                                && expired_everywhere[context_index]
+                                && (&armed_next[context_index]);
     end
   end
 
@@ -85,12 +108,28 @@ module context_table
   // and their expiry flops follow one edge later. Samples from before that are ignored.
   assign arming_blocked = close_now | ctx_closed | closed_delayed;
 
+  always_comb begin
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      for (int stack = 0; stack < STACKS; stack++) begin
+        if (arming_blocked[context_index]) begin
+          armed_next[context_index][stack] = 1'b0;
+        end else if (!ctx_gap_expired[stack][context_index]) begin
+          armed_next[context_index][stack] = 1'b1;
+        end else begin
+          armed_next[context_index][stack] = armed[context_index][stack];
+        end
+      end
+    end
+  end
+
   // Context state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_previous  <= '0;
       idle           <= '1;
       ctx_idle       <= '1;
+      ending         <= '0;
+      ctx_accepting  <= '0;
       draining       <= '0;
       ctx_opened     <= '0;
       ctx_closed     <= '0;
@@ -104,9 +143,11 @@ module context_table
       if (valid_sample) begin
         open_previous <= open_sample;
       end
-      idle           <= (idle & ~open_now) | idle_now;
-      ctx_idle       <= (idle & ~open_now) | idle_now;
-      draining       <= (draining & ~idle_now) | close_now;
+      idle           <= idle_next;
+      ctx_idle       <= idle_next;
+      ending         <= ending_next;
+      ctx_accepting  <= ~idle_next & ~ending_next;
+      draining       <= draining_next;
       ctx_opened     <= open_now;
       ctx_closed     <= close_now;
       closed_delayed <= ctx_closed;
@@ -115,13 +156,7 @@ module context_table
         if (open_now[context_index]) begin
           ctx_epoch[context_index] <= ctx_epoch[context_index] + 1'b1;
         end
-        for (int stack = 0; stack < STACKS; stack++) begin
-          if (arming_blocked[context_index]) begin
-            armed[context_index][stack] <= 1'b0;
-          end else if (!ctx_gap_expired[stack][context_index]) begin
-            armed[context_index][stack] <= 1'b1;
-          end
-        end
+        armed[context_index] <= armed_next[context_index];
       end
     end
   end
@@ -130,15 +165,18 @@ module context_table
   assign ctx_active  = ~idle;
   assign ctx_expired = all_expired;
 
-  // Open errors leave as single pulses, lowest context first
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_error_pending <= '0;
-      evt_open_error     <= 1'b0;
-    end else begin
-      open_error_pending <= (open_error_pending & (open_error_pending - 1'b1)) | open_error;
-      evt_open_error     <= |open_error_pending;
-    end
-  end
+  // Open errors are counted as they arrive, several in one sample included, and leave
+  // one a cycle
+  event_merge #(
+    .WIDTH      (CONTEXTS),
+    .EXTRA      (1),
+    .COUNT_BITS (16)
+  ) u_open_errors (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .events       (open_error),
+    .extra_events (1'b0),
+    .pulse        (evt_open_error)
+  );
 
 endmodule

@@ -2,8 +2,9 @@
 // event_merge.sv : several event pulses into one pulse stream
 // ============================================================================
 module event_merge #(
-  parameter int WIDTH = 16,
-  parameter int EXTRA = 2
+  parameter int WIDTH      = 16,
+  parameter int EXTRA      = 2,
+  parameter int COUNT_BITS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,7 +13,6 @@ module event_merge #(
   output logic             pulse
 );
 
-  localparam int COUNT_BITS   = 5;
   localparam int SUM_BITS     = COUNT_BITS + 2;
   localparam int ARRIVAL_BITS = $clog2(WIDTH + 1);
   localparam int EXTRA_BITS   = $clog2(EXTRA + 1);

@@ -12,9 +12,9 @@ module header_store
 
   // Write queue: the pending header of each bank served, and its landing descriptors
   input  logic [SOURCES-1:0]                           pending,
-  input  logic [SOURCES-1:0]                           pending_entry,
-  input  logic [SOURCES-1:0][1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
-  input  logic [SOURCES-1:0][1:0]                      landing_loaded,
+  input  logic [SOURCES-1:0][ENTRY_BITS-1:0]                         pending_entry,
+  input  logic [SOURCES-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
+  input  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]                      landing_loaded,
   output logic [SOURCES-1:0]                           written,
 
   // Release read, and the release granted at the last edge
@@ -43,14 +43,14 @@ module header_store
   // Local copies of the landing descriptors, loaded one edge after the bank's own
   // registers. They keep the wide header data off the wires across the die in the
   // cycle of the write.
-  descriptor_t [SOURCES-1:0][1:0] copy;
-  descriptor_t [SOURCES-1:0]      descriptor;
-  logic [SOURCES-1:0][1:0]        copy_clock;
-  logic [SOURCES-1:0][1:0]        copy_held;
-  logic [SOURCES-1:0]             source_held;
+  descriptor_t [SOURCES-1:0][LANDING_ENTRIES-1:0] copy;
+  descriptor_t [SOURCES-1:0]                       descriptor;
+  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]         copy_clock;
+  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]         copy_held;
+  logic [SOURCES-1:0]                              source_held;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
       clock_gate u_copy_gate (
         .clk       (clk),
         .enable    (landing_loaded[source][entry]),

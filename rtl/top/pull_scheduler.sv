@@ -18,9 +18,9 @@ module pull_scheduler
   output logic [WINDOW_BANKS-1:0][1:0]          bank_pull_source
 );
 
-  localparam int BANK_CREDITS = 2;
+  localparam int CREDIT_BITS = $clog2(LANDING_ENTRIES + 1);
 
-  logic [WINDOW_BANKS-1:0][1:0]        credits;
+  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits;
   logic [WINDOW_BANKS-1:0]             credit_ok;
   logic [WINDOW_BANKS-1:0]             bank_recent;
   logic [STACKS-1:0]                   stack_recent;
@@ -122,24 +122,24 @@ module pull_scheduler
 
   // Credits count the free landing entries of each bank. Both outcomes of the pick are
   // prepared from registers, so the late pull result only selects.
-  logic [WINDOW_BANKS-1:0][1:0] credits_kept;
-  logic [WINDOW_BANKS-1:0][1:0] credits_taken;
+  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits_kept;
+  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits_taken;
 
   for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_credit
-    assign credits_kept[bank]  = credits[bank] + credit_return[bank];
-    assign credits_taken[bank] = credits_kept[bank] - 2'd1;
+    assign credits_kept[bank]  = credits[bank] + CREDIT_BITS'(credit_return[bank]);
+    assign credits_taken[bank] = credits_kept[bank] - 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
-        credits[bank] <= 2'(BANK_CREDITS);
+        credits[bank] <= CREDIT_BITS'(LANDING_ENTRIES);
       end
       credit_ok <= '1;
     end else begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
         credits[bank]   <= bank_pulled[bank] ? credits_taken[bank] : credits_kept[bank];
-        credit_ok[bank] <= bank_pulled[bank] ? (credits_taken[bank] != 2'd0) : (credits_kept[bank] != 2'd0);
+        credit_ok[bank] <= bank_pulled[bank] ? (credits_taken[bank] != '0) : (credits_kept[bank] != '0);
       end
     end
   end

@@ -19,7 +19,7 @@ module release_arbiter
   input  logic [CONTEXTS-1:0]                   ctx_active,
   input  logic [CONTEXTS-1:0]                   ctx_expired,
   output logic [CONTEXTS-1:0][CSEQ_BITS-1:0]    head,
-  output logic [CONTEXTS-1:0]                   presence_any,
+  output logic [CONTEXTS-1:0]                   presence_busy,
 
   // Retired cells, one per bank
   input  logic [WINDOW_BANKS-1:0]               retire_valid,
@@ -67,6 +67,7 @@ module release_arbiter
   // --------------------------------------------------------------------------
 
   slots_t [CONTEXTS-1:0]  presence;
+  logic [CONTEXTS-1:0]    presence_any;
   logic [CONTEXTS-1:0]    head_ready;
 
   // The loop keeps its own head pointers. The window checks across the die read a
@@ -236,8 +237,10 @@ module release_arbiter
     end
   end
 
+  // Busy also counts a bit being set, for the end of a drain
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_any
-    assign presence_any[context_index] = |presence[context_index];
+    assign presence_any[context_index]  = |presence[context_index];
+    assign presence_busy[context_index] = presence_any[context_index] | (|presence_set[context_index]);
   end
 
   // Every grant takes an egress credit; a skip gives it back one edge later

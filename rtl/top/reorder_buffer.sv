@@ -247,10 +247,11 @@ module reorder_buffer
 
   logic [CONTEXTS-1:0]                 open_now;
   logic [CONTEXTS-1:0]                 ctx_active;
+  logic [CONTEXTS-1:0]                 ctx_accepting;
   logic [CONTEXTS-1:0][EPOCH_BITS-1:0] ctx_epoch;
   logic [CONTEXTS-1:0]                 ctx_expired;
   logic [CONTEXTS-1:0][CSEQ_BITS-1:0]  head;
-  logic [CONTEXTS-1:0]                 presence_any;
+  logic [CONTEXTS-1:0]                 presence_busy;
   logic                                evt_open_error;
 
   context_table u_context_table (
@@ -262,9 +263,10 @@ module reorder_buffer
     .ctx_opened      (ctx_opened),
     .ctx_closed      (ctx_closed),
     .ctx_gap_expired (ctx_gap_expired),
-    .presence_any    (presence_any),
+    .presence_busy   (presence_busy),
     .open_now        (open_now),
     .ctx_active      (ctx_active),
+    .ctx_accepting   (ctx_accepting),
     .ctx_epoch       (ctx_epoch),
     .ctx_expired     (ctx_expired),
     .evt_open_error  (evt_open_error)
@@ -333,9 +335,9 @@ module reorder_buffer
   logic [HEADER_MACROS-1:0]                    header_read;
   logic [7:0]                                  header_row;
   logic [WINDOW_BANKS-1:0]                          header_pending;
-  logic [WINDOW_BANKS-1:0]                          header_entry;
-  logic [WINDOW_BANKS-1:0][1:0][DESCRIPTOR_BITS-1:0] landing_descriptor;
-  logic [WINDOW_BANKS-1:0][1:0]                     landing_loaded;
+  logic [WINDOW_BANKS-1:0][ENTRY_BITS-1:0]          header_entry;
+  logic [WINDOW_BANKS-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor;
+  logic [WINDOW_BANKS-1:0][LANDING_ENTRIES-1:0]     landing_loaded;
   logic [WINDOW_BANKS-1:0]                          header_written;
   logic [WINDOW_BANKS-1:0]                     retire_valid;
   logic [WINDOW_BANKS-1:0][ROW_BITS-1:0]       retire_row;
@@ -364,7 +366,7 @@ module reorder_buffer
       .hold_valid         (hold_valid),
       .hold_context       (hold_context),
       .hold_slot          (hold_slot),
-      .ctx_active         (ctx_active),
+      .ctx_active         (ctx_accepting),
       .ctx_epoch          (ctx_epoch),
       .head               (head),
       .header_pending     (header_pending[bank]),
@@ -384,9 +386,9 @@ module reorder_buffer
   // Header macro m serves the banks whose lowest bit is m
   for (genvar macro = 0; macro < HEADER_MACROS; macro++) begin : g_header
     logic [BANKS_PER_HEADER-1:0]                           pending;
-    logic [BANKS_PER_HEADER-1:0]                           pending_entry;
-    logic [BANKS_PER_HEADER-1:0][1:0][DESCRIPTOR_BITS-1:0] descriptor;
-    logic [BANKS_PER_HEADER-1:0][1:0]                      loaded;
+    logic [BANKS_PER_HEADER-1:0][ENTRY_BITS-1:0]                         pending_entry;
+    logic [BANKS_PER_HEADER-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] descriptor;
+    logic [BANKS_PER_HEADER-1:0][LANDING_ENTRIES-1:0]                      loaded;
     logic [BANKS_PER_HEADER-1:0]                           written;
 
     for (genvar member = 0; member < BANKS_PER_HEADER; member++) begin : g_member
@@ -441,7 +443,7 @@ module reorder_buffer
     .ctx_active         (ctx_active),
     .ctx_expired        (ctx_expired),
     .head               (head),
-    .presence_any       (presence_any),
+    .presence_busy      (presence_busy),
     .retire_valid       (retire_valid),
     .retire_row         (retire_row),
     .egress_return      (egress_return),

@@ -35,9 +35,9 @@ module window_bank
 
   // Header write queue, with the landing descriptors for the copies at the header macro
   output logic                                  header_pending,
-  output logic                                  header_entry,
-  output logic [1:0][DESCRIPTOR_BITS-1:0]       landing_descriptor,
-  output logic [1:0]                            landing_loaded,
+  output logic [ENTRY_BITS-1:0]                 header_entry,
+  output logic [LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
+  output logic [LANDING_ENTRIES-1:0]            landing_loaded,
   input  logic                                  header_written,
 
   // Retire
@@ -70,14 +70,17 @@ module window_bank
   // Sources of the pulled cells, oldest first. The source at the head is kept one-hot
   // in a register of its own because it selects all the bus bits; the straight write's
   // select below is loaded from the same next value.
-  logic [1:0][1:0]   source_queue;
-  logic              source_write;
-  logic              source_read;
-  logic [1:0]        source_count;
-  logic [STACKS-1:0] source_select;
-  logic [STACKS-1:0] source_select_next;
-  logic [1:0]        source_count_next;
-  logic              source_read_next;
+  localparam int COUNT_BITS = $clog2(LANDING_ENTRIES + 1);
+
+  logic [LANDING_ENTRIES-1:0][1:0] source_queue;
+  logic [ENTRY_BITS-1:0]           source_write;
+  logic [ENTRY_BITS-1:0]           source_read;
+  logic [COUNT_BITS-1:0]           source_count;
+  logic [STACKS-1:0]               source_select;
+  logic [STACKS-1:0]               source_select_next;
+  logic [COUNT_BITS-1:0]           source_count_next;
+  logic [COUNT_BITS-1:0]           source_kept;
+  logic [ENTRY_BITS-1:0]           source_read_next;
 
   logic                     bus_valid;
   logic                     bus_last;
@@ -112,14 +115,15 @@ module window_bank
                             == BANK_BITS'(BANK));
   assign second_transfer = bus_valid && bus_last && filling;
 
-  assign source_count_next = source_count + 2'(pull_valid) - 2'(second_transfer);
-  assign source_read_next  = source_read ^ second_transfer;
+  assign source_kept       = source_count - COUNT_BITS'(second_transfer);
+  assign source_count_next = source_kept + COUNT_BITS'(pull_valid);
+  assign source_read_next  = source_read + ENTRY_BITS'(second_transfer);
 
   always_comb begin
     source_select_next = source_select;
-    if (source_count_next == 2'd0) begin
+    if (source_count_next == '0) begin
       source_select_next = '0;
-    end else if (source_count == 2'd0 || (source_count == 2'd1 && second_transfer)) begin
+    end else if (source_kept == '0) begin
       source_select_next = STACKS'(1) << pull_source;
     end else if (second_transfer) begin
       source_select_next = STACKS'(1) << source_queue[source_read_next];
@@ -128,17 +132,15 @@ module window_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source_write    <= 1'b0;
-      source_read     <= 1'b0;
-      source_count    <= '0;
-      source_select   <= '0;
+      source_write  <= '0;
+      source_read   <= '0;
+      source_count  <= '0;
+      source_select <= '0;
     end else begin
-      if (pull_valid) begin
-        source_write <= !source_write;
-      end
-      source_read     <= source_read_next;
-      source_count    <= source_count_next;
-      source_select   <= source_select_next;
+      source_write  <= source_write + ENTRY_BITS'(pull_valid);
+      source_read   <= source_read_next;
+      source_count  <= source_count_next;
+      source_select <= source_select_next;
     end
   end
 
@@ -152,65 +154,64 @@ module window_bank
   // Landing entries
   // --------------------------------------------------------------------------
 
-  logic [1:0]                      entry_valid;
-  logic [1:0]                      entry_complete;
-  logic [1:0]                      entry_data_done;
-  logic [1:0]                      entry_header_done;
-  descriptor_t [1:0]               entry_descriptor;
-  logic [1:0][HALF_BITS-1:0]       entry_lower;
-  logic [1:0][HALF_BITS-1:0]       entry_upper;
-  logic                            newest;
+  // The entries form a ring in arrival order. A cell takes the entry at the tail at
+  // its first transfer, and credits guarantee that the entry is free then. Data and
+  // header writes and the retire each keep a pointer that walks the ring in order.
+  typedef logic [LANDING_ENTRIES-1:0] entries_t;
 
-  logic       oldest_next;
-  logic [1:0] valid_next;
-  logic [1:0] complete_next;
-  logic [1:0] data_done_next;
-  logic [1:0] header_done_next;
-  logic       newest_next;
+  entries_t                          entry_valid;
+  entries_t                          entry_complete;
+  entries_t                          entry_data_done;
+  entries_t                          entry_header_done;
+  descriptor_t [LANDING_ENTRIES-1:0] entry_descriptor;
+  logic [LANDING_ENTRIES-1:0][HALF_BITS-1:0] entry_lower;
+  logic [LANDING_ENTRIES-1:0][HALF_BITS-1:0] entry_upper;
 
-  logic       allocate;
-  logic       oldest;
-  logic [1:0] data_waiting;
-  logic       data_candidate;
-  logic       data_candidate_valid;
-  logic       straight_candidate;
+  logic [ENTRY_BITS-1:0] tail;
+  logic [ENTRY_BITS-1:0] newest;
+  logic [ENTRY_BITS-1:0] data_pointer;
+  logic [ENTRY_BITS-1:0] header_pointer;
+  logic [ENTRY_BITS-1:0] oldest;
+
+  entries_t              valid_next;
+  entries_t              complete_next;
+  entries_t              data_done_next;
+  entries_t              header_done_next;
+  logic [ENTRY_BITS-1:0] tail_next;
+  logic [ENTRY_BITS-1:0] newest_next;
+  logic [ENTRY_BITS-1:0] data_pointer_next;
+  logic [ENTRY_BITS-1:0] header_pointer_next;
+  logic [ENTRY_BITS-1:0] oldest_next;
+
+  logic       data_waiting;
   logic       write_entry;
   logic       write_straight;
   logic       write_any;
-  logic       write_select;
-  logic [1:0] data_waiting_next;
-  logic       data_candidate_next;
-  logic       data_candidate_valid_next;
+  logic       data_waiting_next;
   logic       retire_ready;
   logic       retire_pass;
   logic       landing_drop;
-  logic [1:0] lower_load;
-  logic [1:0] upper_load;
-  logic [1:0] lower_clock;
-  logic [1:0] upper_clock;
+  entries_t   lower_load;
+  entries_t   upper_load;
+  entries_t   lower_clock;
+  entries_t   upper_clock;
 
-  // The entry that takes a first transfer is always the newest one, and credits
-  // guarantee that one entry is free when it arrives.
-  assign allocate = entry_valid[0];
+  // Data writes go in arrival order. Only the newest entry can be incomplete, so when
+  // no complete entry waits, the data pointer is at the newest one.
+  assign data_waiting = entry_valid[data_pointer] && entry_complete[data_pointer]
+                     && !entry_data_done[data_pointer];
 
-  // Data writes go in arrival order
-  assign data_waiting         = entry_valid & entry_complete & ~entry_data_done;
-  assign data_candidate       = data_waiting[oldest] ? oldest : !oldest;
-  assign data_candidate_valid = |data_waiting;
-
-  // A complete cell writes its data straight from the bus when nothing waits before it
-  assign straight_candidate = second_transfer && bus_pass && !data_candidate_valid;
-
-  // The hold is compared for both entries in parallel, so that the late grant registers
+  // The hold is compared for every entry in parallel, so that the late grant registers
   // do not wait for the entry pointers.
-  logic [1:0] entry_held;
+  entries_t entry_held;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_held
+  for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_held
     assign entry_held[entry] = held(entry_descriptor[entry], hold_valid, hold_context, hold_slot);
   end
 
-  assign write_entry    = data_candidate_valid && !read_valid && !entry_held[data_candidate];
-  assign write_straight = straight_candidate && !read_valid && !entry_held[newest];
+  // A complete cell writes its data straight from the bus when nothing waits before it
+  assign write_entry    = data_waiting && !read_valid && !entry_held[data_pointer];
+  assign write_straight = second_transfer && bus_pass && !data_waiting && !read_valid && !entry_held[newest];
   assign write_any      = write_entry || write_straight;
 
   assign landing_drop = second_transfer && !bus_pass;
@@ -232,78 +233,72 @@ module window_bank
     .pass        (retire_pass)
   );
 
-  // Entry state
+  // Entry state. A first and a second transfer never meet in one cycle, and a landing
+  // drop frees the newest entry, which is the tail's last.
   always_comb begin
     valid_next       = entry_valid;
     complete_next    = entry_complete;
     data_done_next   = entry_data_done;
     header_done_next = entry_header_done;
+    tail_next        = tail;
     newest_next      = newest;
     if (first_transfer) begin
-      valid_next[allocate]       = 1'b1;
-      complete_next[allocate]    = 1'b0;
-      data_done_next[allocate]   = 1'b0;
-      header_done_next[allocate] = 1'b0;
-      newest_next                = allocate;
+      valid_next[tail]       = 1'b1;
+      complete_next[tail]    = 1'b0;
+      data_done_next[tail]   = 1'b0;
+      header_done_next[tail] = 1'b0;
+      newest_next            = tail;
+      tail_next              = tail + 1'b1;
     end
     if (second_transfer) begin
       valid_next[newest]     = bus_pass;
       complete_next[newest]  = bus_pass;
       data_done_next[newest] = write_straight;
+      if (!bus_pass) begin
+        tail_next = newest;
+      end
     end
     if (write_entry) begin
-      data_done_next[data_candidate] = 1'b1;
+      data_done_next[data_pointer] = 1'b1;
     end
     if (header_written) begin
-      header_done_next[header_entry] = 1'b1;
+      header_done_next[header_pointer] = 1'b1;
     end
     if (retire_ready) begin
       valid_next[oldest] = 1'b0;
     end
   end
 
-  // A landing drop is left out of the order, because a dropped entry is never the
-  // older of two and an invalid oldest entry never retires.
-  logic [1:0] order_valid;
-
-  always_comb begin
-    order_valid = entry_valid;
-    if (first_transfer) begin
-      order_valid[allocate] = 1'b1;
-    end
-    if (retire_ready) begin
-      order_valid[oldest] = 1'b0;
-    end
-  end
-
-  assign oldest_next = (&order_valid) ? !newest_next : order_valid[1];
+  assign data_pointer_next   = data_pointer + ENTRY_BITS'(write_any);
+  assign header_pointer_next = header_pointer + ENTRY_BITS'(header_written);
+  assign oldest_next         = oldest + ENTRY_BITS'(retire_ready);
 
   // The write selects reach all 512 bits at the macros, so they come from registers of
-  // their own, loaded with what the entry state gives after the edge. Each equals its
-  // function of the entry state in every cycle, reset included.
+  // their own, one-hot, loaded with what the entry state gives after the edge. Each
+  // equals its function of the entry state in every cycle, reset included.
+  entries_t          lower_source;
+  entries_t          entry_source;
   logic [STACKS-1:0] straight_source;
-  logic [1:0]        entry_source;
 
-  assign data_waiting_next         = valid_next & complete_next & ~data_done_next;
-  assign data_candidate_next       = data_waiting_next[oldest_next] ? oldest_next : !oldest_next;
-  assign data_candidate_valid_next = |data_waiting_next;
+  assign data_waiting_next = valid_next[data_pointer_next] && complete_next[data_pointer_next]
+                          && !data_done_next[data_pointer_next];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_select    <= 1'b0;
+      lower_source    <= entries_t'(1);
       entry_source    <= '0;
       straight_source <= '0;
     end else begin
-      write_select    <= data_candidate_valid_next ? data_candidate_next : newest_next;
-      entry_source    <= data_candidate_valid_next ? (2'b01 << data_candidate_next) : 2'b00;
-      straight_source <= data_candidate_valid_next ? '0 : source_select_next;
+      lower_source    <= entries_t'(1) << (data_waiting_next ? data_pointer_next : newest_next);
+      entry_source    <= data_waiting_next ? (entries_t'(1) << data_pointer_next) : '0;
+      straight_source <= data_waiting_next ? '0 : source_select_next;
     end
   end
 
   // Its context is also decoded a cycle ahead, for the state lookups of the check
   descriptor_t retire_next;
 
-  assign retire_next = (first_transfer && oldest_next == allocate) ? bus_descriptor : entry_descriptor[oldest_next];
+  assign retire_next = (first_transfer && oldest_next == tail) ? bus_descriptor : entry_descriptor[oldest_next];
 
   always_ff @(posedge clk) begin
     retire_descriptor <= retire_next;
@@ -311,44 +306,39 @@ module window_bank
   end
 
   // Headers also go in arrival order, and the next one is chosen a cycle ahead
-  logic header_other;
-  logic other_waiting;
-  logic header_complete;
-
-  assign header_other    = !header_entry;
-  assign other_waiting   = entry_valid[header_other] && entry_complete[header_other] && !entry_header_done[header_other];
-  assign header_complete = second_transfer && bus_pass;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid       <= '0;
       entry_complete    <= '0;
       entry_data_done   <= '0;
       entry_header_done <= '0;
-      newest            <= 1'b0;
-      oldest            <= 1'b0;
+      tail              <= '0;
+      newest            <= '0;
+      data_pointer      <= '0;
+      header_pointer    <= '0;
+      oldest            <= '0;
       filling           <= 1'b0;
       header_pending    <= 1'b0;
-      header_entry      <= 1'b0;
+      header_entry      <= '0;
     end else begin
       entry_valid       <= valid_next;
       entry_complete    <= complete_next;
       entry_data_done   <= data_done_next;
       entry_header_done <= header_done_next;
+      tail              <= tail_next;
       newest            <= newest_next;
+      data_pointer      <= data_pointer_next;
+      header_pointer    <= header_pointer_next;
       oldest            <= oldest_next;
       filling           <= (filling && !second_transfer) || first_transfer;
-      header_pending    <= (header_pending && !header_written) || header_complete || (header_written && other_waiting);
-      if (header_written && other_waiting) begin
-        header_entry <= header_other;
-      end else if (!header_pending || header_written) begin
-        header_entry <= newest;
-      end
+      header_pending    <= valid_next[header_pointer_next] && complete_next[header_pointer_next]
+                        && !header_done_next[header_pointer_next];
+      header_entry      <= header_pointer_next;
     end
   end
 
   // The header macro keeps its own copies of the landing descriptors, one edge behind.
-  // A header is pending from the edge after its first transfer, so the copy is current.
+  // A header is pending from the edge after its second transfer, so the copy is current.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landing_loaded <= '0;
@@ -360,9 +350,9 @@ module window_bank
   assign landing_descriptor = entry_descriptor;
 
   // Entry data behind clock gates
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    assign lower_load[entry] = first_transfer && (allocate == entry[0]);
-    assign upper_load[entry] = second_transfer && (newest == entry[0]);
+  for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
+    assign lower_load[entry] = first_transfer && (tail == ENTRY_BITS'(entry));
+    assign upper_load[entry] = second_transfer && (newest == ENTRY_BITS'(entry));
 
     clock_gate u_lower_gate (
       .clk       (clk),
@@ -424,20 +414,26 @@ module window_bank
   // Upper half straight from the cell buses. The selects come from flops, so the late bus
   // bits pass one AND-OR level on their way to the macro.
   logic [HALF_BITS-1:0] upper_data;
+  logic [HALF_BITS-1:0] lower_data;
+  descriptor_t          write_descriptor;
 
   always_comb begin
-    upper_data = '0;
-    for (int entry = 0; entry < 2; entry++) begin
-      upper_data = upper_data | ({HALF_BITS{entry_source[entry]}} & entry_upper[entry]);
+    upper_data       = '0;
+    lower_data       = '0;
+    write_descriptor = '0;
+    for (int entry = 0; entry < LANDING_ENTRIES; entry++) begin
+      upper_data       = upper_data | ({HALF_BITS{entry_source[entry]}} & entry_upper[entry]);
+      lower_data       = lower_data | ({HALF_BITS{lower_source[entry]}} & entry_lower[entry]);
+      write_descriptor = write_descriptor | ({DESCRIPTOR_BITS{lower_source[entry]}} & entry_descriptor[entry]);
     end
     for (int stack = 0; stack < STACKS; stack++) begin
       upper_data = upper_data | ({HALF_BITS{straight_source[stack]}} & cell_payload[stack][HALF_BITS-1:0]);
     end
   end
 
-  assign write_data[HALF_BITS-1:0]         = entry_lower[write_select];
+  assign write_data[HALF_BITS-1:0]         = lower_data;
   assign write_data[DATA_BITS-1:HALF_BITS] = upper_data;
-  assign macro_row = read_valid ? read_row : row_of(entry_descriptor[write_select]);
+  assign macro_row = read_valid ? read_row : row_of(write_descriptor);
 
   window_bank_ram #(
     .ROWS (ROWS)
