@@ -9,18 +9,10 @@ FLOW_LIB := $(CURDIR)/flow/lib
 PYTHON   ?= python3
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-
-# A variant of a level (FLOW_VARIANT=eco) builds in a folder of its own,
-# from the level's settings and then the variant's
-FLOW_VARIANT ?=
-DESIGN_DIR   := $(BUILD)/$(DESIGN)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
-VARIANT_MK   := $(if $(FLOW_VARIANT),flow/$(DESIGN)/$(FLOW_VARIANT).mk)
+DESIGN_DIR   := $(BUILD)/$(DESIGN)
 
 include tools/tools.mk
 include flow/$(DESIGN)/config.mk
-ifneq ($(FLOW_VARIANT),)
-include $(VARIANT_MK)
-endif
 
 # The stage that the final database comes from: the routing stage, or on
 # a level that sets it, an ECO stage after it. Each
@@ -58,7 +50,7 @@ LIB_TCL         := $(addprefix flow/lib/,platform.tcl stage.tcl utilization.tcl 
 stage_script = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) $(FLOW_LIB)/$(1).tcl)
 CONSTRAINTS      = $(SDC_FILE) $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).*.sdc)
 LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/*.tcl)
-SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk $(VARIANT_MK)
+SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk
 FLOORPLAN_INPUTS = $(DESIGN_DIR)/synth/$(DESIGN).v $(LAYOUT_COMMON) $(LEVEL_DIR)/floorplan.tcl
 PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/pdn.tcl
 SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/scan.tcl
@@ -171,51 +163,6 @@ $(eval $(call layout_stage,final,$(FINAL_SOURCE)))
 $(eval $(call layout_stage,eco,final))
 
 # ---------------------------------------------------------------------------
-# Functional ECO of a routed level
-# ---------------------------------------------------------------------------
-# A variant that sets ECO_PATCHES starts from the level's routed database.
-# Its sources are patched in a folder of its own and synthesized as usual.
-# The changed registers' input cones of the new netlist are copied into the
-# routed database, placed and routed there, and the final stage follows.
-ifneq ($(ECO_PATCHES),)
-INPUTS_source    = $(ECO_ORIGINALS) $(ECO_PATCHES)
-INPUTS_eco_place = $(DESIGN_DIR)/synth/$(DESIGN).v $(ECO_START_SYNTH) $(ECO_START_DIR)/$(DESIGN).odb \
-                   $(ECO_START_DIR)/$(DESIGN).v $(FLOW_LIB)/eco_cones.py $(LAYOUT_COMMON) \
-                   $(call stage_script,eco_place)
-INPUTS_eco_route = $(DESIGN_DIR)/eco_place/$(DESIGN).odb $(LAYOUT_COMMON) $(call stage_script,eco_route) \
-                   $(wildcard tools/hooks/route*.tcl)
-
-.PHONY: source eco_place eco_route
-source:    $(DESIGN_DIR)/source/done
-eco_place: $(DESIGN_DIR)/eco_place/done
-eco_route: $(DESIGN_DIR)/eco_route/done
-
-$(DESIGN_DIR)/source/done: $(DESIGN_DIR)/source/inputs.sha
-	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
-	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(ECO_SOURCE_DIR)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -d $(ECO_SOURCE_DIR) < $(patch) > $(@D)/$(notdir $(patch)).log &&) true
-	@touch $@
-
-$(DESIGN_DIR)/synth/inputs.sha: | $(DESIGN_DIR)/source/done
-$(RTL_FILES): | $(DESIGN_DIR)/source/done
-
-# The routed start is not built from here: without it the stage fails
-$(DESIGN_DIR)/eco_place/inputs.sha: | $(DESIGN_DIR)/synth/done
-$(DESIGN_DIR)/eco_place/done: $(DESIGN_DIR)/eco_place/inputs.sha
-	@test -f $(ECO_START_DIR)/done || { echo "eco_place: no routed start in $(ECO_START_DIR)"; exit 1; }
-	$(PYTHON) $(FLOW_LIB)/eco_cones.py --start $(ECO_START_SYNTH) --new $(DESIGN_DIR)/synth/$(DESIGN).v \
-	  --routed $(ECO_START_DIR)/$(DESIGN).v --edits $(@D)/edits.tcl --names $(@D)/register_names.sed \
-	  $(addprefix --lib ,$(ECO_LIBS)) \
-	  > $(@D)/cones.rpt || { cat $(@D)/cones.rpt; exit 1; }
-	STAGE_DIR=$(@D) ECO_START_DIR=$(ECO_START_DIR) $(TIMED) $(LAYOUT_RUN) $(call stage_script,eco_place) \
-	  > $(@D)/eco_place.log 2>&1
-	$(PYTHON) $(FLOW_LIB)/cell_count.py $(@D)/$(DESIGN).def > $(@D)/counts.rpt
-	@touch $@
-
-$(eval $(call layout_stage,eco_route,eco_place))
-endif
-
-# ---------------------------------------------------------------------------
 # GDS of the final layout
 # ---------------------------------------------------------------------------
 # The cells' layouts replace their LEF views. The register files have no
@@ -321,14 +268,11 @@ image: $(DESIGN_DIR)/$(IMAGE_STAGE)/done
 	STAGE_DIR=$(DESIGN_DIR)/$(IMAGE_STAGE) $(VIEW_RUN) $(FLOW_LIB)/image.tcl \
 	  > $(DESIGN_DIR)/$(IMAGE_STAGE)/image.log 2>&1
 
-# The placed design, or a variant's final one, against the floorplan that
-# it was placed in
-FLOW_CHECK_STAGE     ?= place
-FLOW_CHECK_FLOORPLAN ?= $(DESIGN_DIR)/floorplan
+# The placed design against its floorplan
+FLOW_CHECK_STAGE ?= place
 
 flow-check: $(DESIGN_DIR)/$(FLOW_CHECK_STAGE)/done
-	STAGE_DIR=$(DESIGN_DIR)/$(FLOW_CHECK_STAGE) FLOORPLAN_DIR=$(FLOW_CHECK_FLOORPLAN) \
-	  $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
+	STAGE_DIR=$(DESIGN_DIR)/$(FLOW_CHECK_STAGE) $(VIEW_RUN) $(FLOW_LIB)/check_layout.tcl
 
 # Route gate on the final layout: one session for the layout and one for
 # the timing of each mode, side by side, each with THREADS threads. It has
@@ -374,13 +318,15 @@ CI_STAGE ?= final
 
 ci-flow: $(DESIGN_DIR)/$(CI_STAGE)/done $(CI_EXTRA)
 
-# One testbench run outside sign-off (make bench-run BENCH_TEST=NAME)
-BENCH_TEST ?= workload
-BENCH_SEED ?= 1
+# One testbench run outside sign-off (make bench-run BENCH_TEST=NAME).
+# BENCH_BANKS=4 runs it on a copy of the package with four window banks.
+BENCH_TEST  ?= workload
+BENCH_SEED  ?= 1
+BENCH_BANKS ?= 8
 
 .PHONY: bench-run
 bench-run:
-	$(BENCH_RUN) $(BENCH_TEST) $(BENCH_SEED)
+	BENCH_BANKS=$(BENCH_BANKS) $(BENCH_RUN) $(BENCH_TEST) $(BENCH_SEED)
 
 # The project's test suite, both levels
 check:
@@ -389,12 +335,13 @@ check:
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout, outside CI
 # ---------------------------------------------------------------------------
-# The partition, and the top after its functional ECO, are each built to
-# GDS, proven equal to their RTL and run whole through the sign-off
-# command, then through the project's own scripts. Release 1.0's routed top
-# is built as the ECO's start; signoff-release signs it off alone. Every
-# step runs, and the target fails if any of them failed.
-SIGNOFF_OUT ?= $(BUILD)/signoff
+# The partition and then the top are each built to GDS from rtl/, proven
+# equal to their RTL, run whole through the sign-off command and then
+# through the project's own scripts, and the top is timed flat last. The
+# partition's run must finish first and stay in build/signoff, because the
+# top's levels and IR checks read it there. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_OUT  = $(BUILD)/signoff
 # Sign-off checks run side by side; the layouts keep THREADS
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_SCRIPTS  = flow-check route-check clock-report scan-shift
@@ -411,19 +358,10 @@ for target in $(OWN_SCRIPTS) gray-report; do \
 done;
 endef
 
-.PHONY: signoff-release
 signoff:
 	@status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(call signoff_level,DESIGN=stack_channel,stack_channel) \
-	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) final gds || status=1; \
-	$(call signoff_level,DESIGN=reorder_buffer FLOW_VARIANT=eco,reorder_buffer_eco) \
-	$(MAKE) DESIGN=reorder_buffer FLOW_VARIANT=eco THREADS=$(THREADS) flat-timing || status=1; \
-	exit $$status
-
-signoff-release:
-	@status=0; \
-	mkdir -p $(SIGNOFF_OUT); \
 	$(call signoff_level,DESIGN=reorder_buffer,reorder_buffer) \
 	$(MAKE) DESIGN=reorder_buffer THREADS=$(THREADS) flat-timing || status=1; \
 	exit $$status

@@ -7,10 +7,18 @@ Functional ECO
 ==============
 
 Release 1.1 is release 1.0's routed top with one functional change, made as
-an ECO on the routed database. The RTL, bench, constraints and layout scripts
-of release 1.0 stay as they are. The change stands here as patches, which
-the make variant ``FLOW_VARIANT=eco`` of the top applies, in name order, to
-a copy of ``rtl/`` and ``tb/`` in ``build/reorder_buffer_eco/source``.
+an ECO on the routed database. The change stands here as two patches to
+``rtl/`` and ``tb/``.
+
+Release 1.2 is a new layout of both levels from ``rtl/``. Since commit
+``2309d89``, ``rtl/`` and ``tb/`` contain both patches, so the ECO flow is
+outside the build and CI. It runs at commit ``f791eff`` (release 1.1), where
+the make variant ``FLOW_VARIANT=eco`` of the top applies the patches, in
+name order, to a copy of ``rtl/`` and ``tb/`` in
+``build/reorder_buffer_eco/source``. The flow's files stay in the tree: the
+patches and ``design.json`` here, ``flow/reorder_buffer/eco.mk``
+with its ``eco_place.tcl`` and ``eco_route.tcl``,
+``flow/lib/eco_cones.py`` and ``signoff/reorder_buffer_eco.toml``.
 
 1 Patches
 =========
@@ -35,8 +43,9 @@ Patch                  Change
 2 Flow
 ======
 
-``make DESIGN=reorder_buffer FLOW_VARIANT=eco final`` runs the following
-stages after release 1.0's top has reached its final stage.
+At commit ``f791eff``, ``make DESIGN=reorder_buffer FLOW_VARIANT=eco final``
+runs the following stages after release 1.0's top has reached its final
+stage.
 
 ``source``
    Copies ``rtl/`` and ``tb/`` and applies the patches.

@@ -24,23 +24,25 @@ SIDE_THREADS=2
 # on average, and 8 threads took 6% off its time.
 ROUTE_CHECK_THREADS=2
 
+# Bench runs at four window banks, each at seed 1
+BANKS4_TESTS="drain_race random_banks bank_burst"
+
 # Steps on the longest path run at normal priority, the others lower
 SIDE_PRIORITY=10
-PATH_STEPS=(flow_channel place_top flow_top eco_flow_top eco_route_check_top)
+PATH_STEPS=(flow_channel place_top flow_top)
 
 STEP_LIMIT=5400
 OUT=build/ci
 mkdir -p "$OUT"
 rm -f "$OUT"/*.result "$OUT"/*.report
-export OUT SIDE_THREADS
+export OUT SIDE_THREADS BANKS4_TESTS
 
 CHANNEL_CHECKS=(early_channel layout_check_channel equivalence_channel route_check_channel
                 clock_report_channel gray_report_channel own_checks_channel)
 TOP_PLACED_CHECKS=(early_top layout_check_top)
 TOP_ROUTED_CHECKS=(equivalence_top route_check_top clock_report_top flat_timing_top own_checks)
-ECO_STEPS=(eco_flow_top eco_equivalence_top eco_route_check_top)
-ALL_STEPS=(model_tests bench_skip_race function_top function_eco function_channel flow_channel "${CHANNEL_CHECKS[@]}"
-           place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}")
+ALL_STEPS=(model_tests bench_banks4 function_top function_channel flow_channel "${CHANNEL_CHECKS[@]}"
+           place_top flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}")
 
 # A step that fails and has a row of its own name in signoff/pending is a
 # listed miss: it is still run and printed, and does not fail the suite.
@@ -122,33 +124,32 @@ signoff_run() {
   tail -n 1 "$OUT/$name.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# A variable of the Makefile: name, then the arguments of make
-make_value() {
-  local name="$1"
-  shift
-  make -s --no-print-directory "$@" --eval "show-value: ; @echo \$($name)" show-value
-}
+# The four-bank runs, at most the given number at once. Each run builds in
+# a folder of its own, so that runs side by side never share a compiled
+# copy of the package.
+bench_banks4() {
+  local limit="$1" folder="$PWD/$OUT/bench_banks4" name status=0
+  local -A pids
+  mkdir -p "$folder"
+  for name in $BANKS4_TESTS; do
+    while [ "$(jobs -pr | wc -l)" -ge "$limit" ]; do
+      wait -n
+    done
+    CHECK_BUILD="$folder/$name" make --no-print-directory bench-run BENCH_BANKS=4 BENCH_TEST="$name" \
+      BENCH_SEED=1 > "$folder/$name.log" 2>&1 &
+    pids[$name]=$!
+  done
 
-# The ECO of the top builds in a folder of its own from the release top's
-# final stage. Where the Makefile has no such variant, FLOW_VARIANT=eco
-# names the release top's folder, and the ECO's steps fail here rather
-# than build or check the release top a second time.
-eco_variant() {
-  local release eco
-  release=$(make_value DESIGN_DIR DESIGN=reorder_buffer)
-  eco=$(make_value DESIGN_DIR DESIGN=reorder_buffer FLOW_VARIANT=eco)
-  if [ -z "$eco" ] || [ "$eco" = "$release" ]; then
-    echo "the Makefile has no ECO variant of the top: FLOW_VARIANT=eco builds in '$eco'"
-    return 1
-  fi
-  "$@"
-}
-
-# The ECO's patched sources, then its lock, design and bench checks at
-# the given threads
-eco_function() {
-  make DESIGN=reorder_buffer FLOW_VARIANT=eco source &&
-    signoff_run function_eco "$1" signoff/reorder_buffer_eco.toml --only lock,design,bench
+  for name in $BANKS4_TESTS; do
+    if wait "${pids[$name]}"; then
+      echo "PASS $name at 4 banks, seed 1"
+    else
+      echo "FAIL $name at 4 banks, seed 1, last lines of $folder/$name.log:"
+      tail -n 5 "$folder/$name.log" | sed 's/^/  /'
+      status=1
+    fi
+  done
+  return "$status"
 }
 
 # The project's own checks: those of the partition alone, then the rest
@@ -173,7 +174,7 @@ own_checks_top() {
   own_checks tests/checks "$@" && own_checks "$top_test"
 }
 
-export -f signoff_run make_value eco_variant eco_function own_checks own_checks_top
+export -f signoff_run bench_banks4 own_checks own_checks_top
 
 # ---------------------------------------------------------------------------
 # Function: models, lock, design and bench with mutants and coverage
@@ -184,11 +185,8 @@ function_lane() {
   step function_channel  signoff_run function_channel "$SIDE_THREADS" signoff/stack_channel.toml \
                            --only lock,design
   step model_tests       python3 -m pytest -q -p no:cacheprovider model/test_reference_model.py
-  step bench_skip_race   make bench-run BENCH_TEST=skip_race
-  # The ECO's patched sources and its bench list, skip_race among them
-  step function_eco      eco_variant eco_function "$BENCH_THREADS"
+  step bench_banks4      bench_banks4 "$BENCH_THREADS"
 }
-
 
 # ---------------------------------------------------------------------------
 # Partition: constraints and taps before routing, floorplan and scan
@@ -207,8 +205,7 @@ partition_lane() {
 }
 
 # ---------------------------------------------------------------------------
-# Top: placed checks beside its routing, then the routed checks beside the
-# ECO's flow
+# Top: placed checks beside its routing, then the routed checks
 # ---------------------------------------------------------------------------
 top_placed_checks() {
   step layout_check_top  make DESIGN=reorder_buffer THREADS="$SIDE_THREADS" flow-check
@@ -229,35 +226,17 @@ top_routed_checks() {
   wait
 }
 
-# ---------------------------------------------------------------------------
-# ECO of the routed top: its flow through detailed routing, then its
-# equivalence and route gate
-# ---------------------------------------------------------------------------
-eco_lane() {
-  if step eco_flow_top eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco THREADS="$THREADS" ci-flow; then
-    step eco_equivalence_top  eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco \
-                                THREADS="$EQUIVALENCE_THREADS" equivalence &
-    step eco_route_check_top  eco_variant make DESIGN=reorder_buffer FLOW_VARIANT=eco \
-                                THREADS="$ROUTE_CHECK_THREADS" route-check &
-  else
-    not_run "eco_flow_top failed" eco_equivalence_top eco_route_check_top
-  fi
-  wait
-}
-
 top_lane() {
   if ! step place_top make DESIGN=reorder_buffer THREADS="$THREADS" place; then
-    not_run "place_top failed" flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
+    not_run "place_top failed" flow_top "${TOP_PLACED_CHECKS[@]}" "${TOP_ROUTED_CHECKS[@]}"
     return
   fi
   top_placed_checks &
 
-  # The ECO starts from the release top's final stage
   if step flow_top make DESIGN=reorder_buffer THREADS="$THREADS" ci-flow; then
-    top_routed_checks &
-    eco_lane
+    top_routed_checks
   else
-    not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
+    not_run "flow_top failed" "${TOP_ROUTED_CHECKS[@]}"
   fi
   wait
 }
@@ -274,7 +253,7 @@ if step flow_channel make DESIGN=stack_channel THREADS="$THREADS" ci-flow; then
   partition_lane
 else
   not_run "flow_channel failed" "${CHANNEL_CHECKS[@]}" place_top flow_top "${TOP_PLACED_CHECKS[@]}" \
-    "${TOP_ROUTED_CHECKS[@]}" "${ECO_STEPS[@]}"
+    "${TOP_ROUTED_CHECKS[@]}"
 fi
 wait
 
