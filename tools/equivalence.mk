@@ -4,7 +4,7 @@
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the build folder's real path, inputs one folder down.
-EQUIV_DIR       = $(realpath $(BUILD))/$(notdir $(DESIGN_DIR))/equivalence
+EQUIV_DIR       = $(realpath $(BUILD))/$(DESIGN)/equivalence
 EQUIV_CLOCKS   ?= clk_core clk_stk
 EQUIV_HELD     ?= scan_en: 0
 EQUIV_REMOVED  ?= scan_out
@@ -21,7 +21,7 @@ quoted = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 equivalence: $(DESIGN_DIR)/equivalence/done
 
 $(DESIGN_DIR)/equivalence/done: $(DESIGN_DIR)/final/done $(DESIGN_DIR)/synth/done \
-                                tools/equivalence.yaml tools/equivalence.mk $(EQUIV_RENAMES)
+                                tools/equivalence.yaml tools/equivalence.mk
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(DESIGN_DIR)/synth/stages $(EQUIV_DIR)/in/stages
@@ -30,7 +30,7 @@ $(DESIGN_DIR)/equivalence/done: $(DESIGN_DIR)/final/done $(DESIGN_DIR)/synth/don
 	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1
 	sed $(foreach port,$(EQUIV_REMOVED),-e '/^ *$(port),$$/d' -e 's/^ output \(.*\) $(port);/ wire \1 $(port);/') \
-	  $(if $(EQUIV_RENAMES),-f $(EQUIV_RENAMES)) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(call quoted,$(EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call quoted,$(EQUIV_CLOCKS))|" -e "s|@CONSTANTS@|$(EQUIV_HELD)|" \
 	  -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
