@@ -33,7 +33,6 @@ module channel_staging
   registers_t                                   stage_load;
   registers_t                                   stage_write;
   registers_t                                   stage_clk;
-  registers_t                                   pull_match;
   registers_t                                   pull_take;
   registers_t                                   full_next;
   logic [STAGING_REGISTERS-1:0][BANK_BITS-1:0]  bank_tag;
@@ -55,14 +54,38 @@ module channel_staging
     end
   end
 
-  // Pull: the oldest waiting cell of the bank, never in the cycle after another pull
+  // Pull: the oldest waiting cell of the bank, never in the cycle after another pull.
+  // The pull arrives late from across the top, so the oldest cell of each bank and
+  // whether a second one waits are prepared from registers.
+  registers_t              oldest_in_bank;
+  logic [WINDOW_BANKS-1:0] bank_has_one;
+  logic [WINDOW_BANKS-1:0] bank_has_two;
+  logic [WINDOW_BANKS-1:0] pull_hit;
+
   always_comb begin
     for (int index = 0; index < STAGING_REGISTERS; index++) begin
-      pull_match[index] = full[index] && (bank_tag[index] == pull_bank);
+      registers_t same_bank;
+      for (int other = 0; other < STAGING_REGISTERS; other++) begin
+        same_bank[other] = full[other] && (bank_tag[other] == bank_tag[index]);
+      end
+      oldest_in_bank[index] = full[index] && !(|(same_bank & older[index]));
+    end
+    bank_has_one = '0;
+    bank_has_two = '0;
+    for (int index = 0; index < STAGING_REGISTERS; index++) begin
+      if (full[index]) begin
+        bank_has_two[bank_tag[index]] = bank_has_one[bank_tag[index]];
+        bank_has_one[bank_tag[index]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+      pull_hit[bank] = pull_valid && (pull_bank == BANK_BITS'(bank)) && !(|pull_first);
     end
     for (int index = 0; index < STAGING_REGISTERS; index++) begin
-      pull_take[index] = pull_valid && pull_match[index] && !(|pull_first)
-                      && !(|(pull_match & older[index]));
+      pull_take[index] = oldest_in_bank[index] && pull_hit[bank_tag[index]];
     end
   end
 
@@ -79,15 +102,23 @@ module channel_staging
     end
   end
 
-  // Waiting banks, registered for the pull scheduler
+  // Waiting banks, registered for the pull scheduler. A bank stays full through a
+  // pull when a second cell waits or the pull is refused.
   logic [WINDOW_BANKS-1:0] stage_full_next;
+  logic [WINDOW_BANKS-1:0] bank_written;
+  logic [WINDOW_BANKS-1:0] bank_kept;
+
+  assign bank_kept = bank_has_two | {WINDOW_BANKS{|pull_first}};
 
   always_comb begin
-    stage_full_next = '0;
-    for (int index = 0; index < STAGING_REGISTERS; index++) begin
-      if (full_next[index]) begin
-        stage_full_next[bank_tag_next[index]] = 1'b1;
-      end
+    bank_written = '0;
+    if (cell_accept) begin
+      bank_written[cell_bank] = 1'b1;
+    end
+    for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+      stage_full_next[bank] = bank_written[bank]
+                           || (bank_has_one[bank]
+                               && (bank_kept[bank] || !pull_valid || (pull_bank != BANK_BITS'(bank))));
     end
   end
 
@@ -115,7 +146,7 @@ module channel_staging
     end else begin
       for (int index = 0; index < STAGING_REGISTERS; index++) begin
         if (stage_write[index]) begin
-          older[index] <= full & ~pull_take;
+          older[index] <= full;
         end else begin
           older[index] <= older[index] & ~stage_write;
         end
