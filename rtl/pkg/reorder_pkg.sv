@@ -17,8 +17,9 @@ package reorder_pkg;
   localparam int EPOCH_BITS    = 2;
   localparam int HEADER_MACROS = 2;
 
-  // Landing entries of a bank, each with a pull credit
-  localparam int LANDING_ENTRIES = 4;
+  // Landing entries of a bank, each with a pull credit. The window keeps 16 in
+  // all, so a bank that takes a larger share of the cells has more.
+  localparam int LANDING_ENTRIES = 16 / WINDOW_BANKS;
   localparam int ENTRY_BITS      = $clog2(LANDING_ENTRIES);
 
   // Staging registers of a partition, shared by all banks

@@ -166,7 +166,17 @@ module context_table
   assign ctx_expired = all_expired;
 
   // Open errors are counted as they arrive, several in one sample included, and leave
-  // one a cycle
+  // one a cycle. They are registered first, since the sum of 32 bits needs a cycle.
+  logic [CONTEXTS-1:0] open_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_error_seen <= '0;
+    end else begin
+      open_error_seen <= open_error;
+    end
+  end
+
   event_merge #(
     .WIDTH      (CONTEXTS),
     .EXTRA      (1),
@@ -174,7 +184,7 @@ module context_table
   ) u_open_errors (
     .clk          (clk),
     .rst_n        (rst_n),
-    .events       (open_error),
+    .events       (open_error_seen),
     .extra_events (1'b0),
     .pulse        (evt_open_error)
   );

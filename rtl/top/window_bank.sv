@@ -305,7 +305,19 @@ module window_bank
     retire_hit        <= CONTEXTS'(1) << retire_next.context_id;
   end
 
-  // Headers also go in arrival order, and the next one is chosen a cycle ahead
+  // Headers also go in arrival order, and the next one is chosen a cycle ahead. The
+  // write done comes late from the header macro, so it only selects between the entry
+  // at the pointer and the one after it.
+  logic                  header_here;
+  logic                  header_after;
+  logic [ENTRY_BITS-1:0] header_following;
+
+  assign header_following = header_pointer + 1'b1;
+  assign header_here      = valid_next[header_pointer] && complete_next[header_pointer]
+                         && !entry_header_done[header_pointer];
+  assign header_after     = valid_next[header_following] && complete_next[header_following]
+                         && !entry_header_done[header_following];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid       <= '0;
@@ -331,8 +343,7 @@ module window_bank
       header_pointer    <= header_pointer_next;
       oldest            <= oldest_next;
       filling           <= (filling && !second_transfer) || first_transfer;
-      header_pending    <= valid_next[header_pointer_next] && complete_next[header_pointer_next]
-                        && !header_done_next[header_pointer_next];
+      header_pending    <= header_written ? header_after : header_here;
       header_entry      <= header_pointer_next;
     end
   end
