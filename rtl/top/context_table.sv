@@ -18,10 +18,10 @@ module context_table
   input  logic [STACKS-1:0][CONTEXTS-1:0]     ctx_gap_expired,
 
   // Window state
-  input  logic [CONTEXTS-1:0]                 presence_busy,
+  input  logic [CONTEXTS-1:0]                 presence_any,
   output logic [CONTEXTS-1:0]                 open_now,
+  output logic [CONTEXTS-1:0]                 idle_ready,
   output logic [CONTEXTS-1:0]                 ctx_active,
-  output logic [CONTEXTS-1:0]                 ctx_accepting,
   output logic [CONTEXTS-1:0][EPOCH_BITS-1:0] ctx_epoch,
   output logic [CONTEXTS-1:0]                 ctx_expired,
 
@@ -38,7 +38,6 @@ module context_table
   logic [CONTEXTS-1:0] all_expired;
   logic [STACKS-1:0]   armed [CONTEXTS];
   logic [STACKS-1:0]   armed_next [CONTEXTS];
-  logic [CONTEXTS-1:0] ending;
 
   logic [CONTEXTS-1:0] rising;
   logic [CONTEXTS-1:0] falling;
@@ -47,7 +46,6 @@ module context_table
   logic [CONTEXTS-1:0] idle_now;
   logic [CONTEXTS-1:0] idle_next;
   logic [CONTEXTS-1:0] draining_next;
-  logic [CONTEXTS-1:0] ending_next;
   logic [CONTEXTS-1:0] arming_blocked;
   logic [CONTEXTS-1:0] expired_everywhere;
 
@@ -70,32 +68,19 @@ module context_table
   assign close_now  = falling & ~idle & ~draining;
 
   // A draining context with an empty window idles once every gap timer has expired.
-  // A cell checked at retire is made present one cycle later, so the drain ends only
-  // after a cycle marked as ending, in which the retire checks refuse the context's
-  // cells and count them as window drops. Presence includes the bits being set.
+  // The release arbiter takes the same condition, so that it makes no cell present
+  // in a context that goes idle at the next edge.
   always_comb begin
     for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      idle_now[context_index] = draining[context_index]
-                             && ending[context_index]
-                             && !presence_busy[context_index]
-                             && all_expired[context_index]
-                             && (&armed[context_index]);
+      idle_ready[context_index] = draining[context_index]
+                               && all_expired[context_index]
+                               && (&armed[context_index]);
     end
   end
 
+  assign idle_now      = idle_ready & ~presence_any;
   assign idle_next     = (idle & ~open_now) | idle_now;
   assign draining_next = (draining & ~idle_now) | close_now;
-
-  // The ending cycle is the one whose idle conditions hold from the registers after
-  // the edge, the window's presence taken a cycle early
-  always_comb begin
-    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-      ending_next[context_index] = draining_next[context_index]
-                                && !presence_busy[context_index]
-                                && expired_everywhere[context_index]
-                                && (&armed_next[context_index]);
-    end
-  end
 
   always_comb begin
     expired_everywhere = '1;
@@ -128,8 +113,6 @@ module context_table
       open_previous  <= '0;
       idle           <= '1;
       ctx_idle       <= '1;
-      ending         <= '0;
-      ctx_accepting  <= '0;
       draining       <= '0;
       ctx_opened     <= '0;
       ctx_closed     <= '0;
@@ -145,8 +128,6 @@ module context_table
       end
       idle           <= idle_next;
       ctx_idle       <= idle_next;
-      ending         <= ending_next;
-      ctx_accepting  <= ~idle_next & ~ending_next;
       draining       <= draining_next;
       ctx_opened     <= open_now;
       ctx_closed     <= close_now;

@@ -16,10 +16,11 @@ module release_arbiter
 
   // Context table
   input  logic [CONTEXTS-1:0]                   open_now,
+  input  logic [CONTEXTS-1:0]                   idle_ready,
   input  logic [CONTEXTS-1:0]                   ctx_active,
   input  logic [CONTEXTS-1:0]                   ctx_expired,
   output logic [CONTEXTS-1:0][CSEQ_BITS-1:0]    head,
-  output logic [CONTEXTS-1:0]                   presence_busy,
+  output logic [CONTEXTS-1:0]                   presence_any,
 
   // Retired cells, one per bank
   input  logic [WINDOW_BANKS-1:0]               retire_valid,
@@ -47,7 +48,10 @@ module release_arbiter
 
   // Late heads lost to a skip: [0] present at the head in the cycle of its
   // context's skip, [1] blocked behind the head in the cycle after
-  output logic [1:0]                            evt_late_drop
+  output logic [1:0]                            evt_late_drop,
+
+  // Cells refused at the end of a drain, one bit a bank
+  output logic [WINDOW_BANKS-1:0]               evt_idle_drop
 );
 
   localparam int CREDIT_BITS = $clog2(EGRESS_CREDITS + 3);
@@ -67,7 +71,6 @@ module release_arbiter
   // --------------------------------------------------------------------------
 
   slots_t [CONTEXTS-1:0]  presence;
-  logic [CONTEXTS-1:0]    presence_any;
   logic [CONTEXTS-1:0]    head_ready;
 
   // The loop keeps its own head pointers. The window checks across the die read a
@@ -91,8 +94,11 @@ module release_arbiter
   // Slot k of context c lives in bank (k ^ c) and row {c, k}, both cut to the bank count
   slots_t [CONTEXTS-1:0] presence_set;
   slots_t [CONTEXTS-1:0] head_slot;
+  logic [CONTEXTS-1:0]   set_open;
   slots_t [CONTEXTS-1:0] set_allowed;
   slots_t [CONTEXTS-1:0] occupied;
+
+  assign set_open = ctx_active & ~(idle_ready & ~presence_any);
 
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_set
     for (genvar slot = 0; slot < WINDOW_DEPTH; slot++) begin : g_slot
@@ -104,8 +110,9 @@ module release_arbiter
 
     assign head_slot[context_index] = slots_t'(1) << head_state[context_index][3:0];
 
-    // A cell that retires in the cycle after its context skipped past it is behind the head
-    assign set_allowed[context_index] = {WINDOW_DEPTH{ctx_active[context_index]}}
+    // A cell that retires in the cycle after its context skipped past it is behind the head.
+    // No cell is made present in a context that is idle or goes idle at the next edge.
+    assign set_allowed[context_index] = {WINDOW_DEPTH{set_open[context_index]}}
                                       & ~({WINDOW_DEPTH{skip_granted[context_index]}}
                                           & rotate_down(head_slot[context_index]));
 
@@ -237,10 +244,21 @@ module release_arbiter
     end
   end
 
-  // Busy also counts a bit being set, for the end of a drain
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_any
-    assign presence_any[context_index]  = |presence[context_index];
-    assign presence_busy[context_index] = presence_any[context_index] | (|presence_set[context_index]);
+    assign presence_any[context_index] = |presence[context_index];
+  end
+
+  // A cell that passed its check at retire in the cycle before its context went idle,
+  // or whose bit would be set as the drain ends, is refused above and counted here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_idle_drop <= '0;
+    end else begin
+      for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
+        evt_idle_drop[bank] <= retire_valid[bank]
+                            && !set_open[retire_row[bank][ROW_BITS-1 -: CONTEXT_BITS]];
+      end
+    end
   end
 
   // Every grant takes an egress credit; a skip gives it back one edge later

@@ -247,11 +247,11 @@ module reorder_buffer
 
   logic [CONTEXTS-1:0]                 open_now;
   logic [CONTEXTS-1:0]                 ctx_active;
-  logic [CONTEXTS-1:0]                 ctx_accepting;
   logic [CONTEXTS-1:0][EPOCH_BITS-1:0] ctx_epoch;
   logic [CONTEXTS-1:0]                 ctx_expired;
   logic [CONTEXTS-1:0][CSEQ_BITS-1:0]  head;
-  logic [CONTEXTS-1:0]                 presence_busy;
+  logic [CONTEXTS-1:0]                 presence_any;
+  logic [CONTEXTS-1:0]                 idle_ready;
   logic                                evt_open_error;
 
   context_table u_context_table (
@@ -263,10 +263,10 @@ module reorder_buffer
     .ctx_opened      (ctx_opened),
     .ctx_closed      (ctx_closed),
     .ctx_gap_expired (ctx_gap_expired),
-    .presence_busy   (presence_busy),
+    .presence_any    (presence_any),
     .open_now        (open_now),
+    .idle_ready      (idle_ready),
     .ctx_active      (ctx_active),
-    .ctx_accepting   (ctx_accepting),
     .ctx_epoch       (ctx_epoch),
     .ctx_expired     (ctx_expired),
     .evt_open_error  (evt_open_error)
@@ -366,7 +366,7 @@ module reorder_buffer
       .hold_valid         (hold_valid),
       .hold_context       (hold_context),
       .hold_slot          (hold_slot),
-      .ctx_active         (ctx_accepting),
+      .ctx_active         (ctx_active),
       .ctx_epoch          (ctx_epoch),
       .head               (head),
       .header_pending     (header_pending[bank]),
@@ -429,7 +429,8 @@ module reorder_buffer
   logic egress_return;
   logic evt_release;
   logic evt_loss;
-  logic [1:0] evt_late_drop;
+  logic [1:0]              evt_late_drop;
+  logic [WINDOW_BANKS-1:0] evt_idle_drop;
 
   release_arbiter #(
     .ROW_BITS       (ROW_BITS),
@@ -440,10 +441,11 @@ module reorder_buffer
     .cfg_release_enable (cfg_release_enable),
     .cfg_skip_enable    (cfg_skip_enable),
     .open_now           (open_now),
+    .idle_ready         (idle_ready),
     .ctx_active         (ctx_active),
     .ctx_expired        (ctx_expired),
     .head               (head),
-    .presence_busy      (presence_busy),
+    .presence_any       (presence_any),
     .retire_valid       (retire_valid),
     .retire_row         (retire_row),
     .egress_return      (egress_return),
@@ -458,7 +460,8 @@ module reorder_buffer
     .advance_context    (ctx_advance_context),
     .evt_release        (evt_release),
     .evt_loss           (evt_loss),
-    .evt_late_drop      (evt_late_drop)
+    .evt_late_drop      (evt_late_drop),
+    .evt_idle_drop      (evt_idle_drop)
   );
 
   // --------------------------------------------------------------------------
@@ -500,15 +503,16 @@ module reorder_buffer
 
   logic evt_window_drop;
 
-  // Cells that fail the second check in a bank, and late heads lost to a skip
+  // Cells that fail a check in a bank, late heads lost to a skip and cells refused
+  // at the end of a drain
   event_merge #(
     .WIDTH (2 * WINDOW_BANKS),
-    .EXTRA (2)
+    .EXTRA (2 + WINDOW_BANKS)
   ) u_window_drops (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
     .events       (window_drop),
-    .extra_events (evt_late_drop),
+    .extra_events ({evt_idle_drop, evt_late_drop}),
     .pulse        (evt_window_drop)
   );
 
