@@ -38,7 +38,8 @@ module context_scheduler
   // Context choice
   // ==========================================================================
   function automatic bit eligible(int c);
-    return ctx_state[c] == CTX_OPEN && schedule_mask[c] && outstanding(c) < schedule_window;
+    return ctx_state[c] == CTX_OPEN && schedule_mask[c] && outstanding(c) < schedule_window
+           && (!open_cell_limit_on || ctx_issued[c] < open_cell_limit[c]);
   endfunction
 
   function automatic int pick_context();
@@ -192,10 +193,17 @@ module context_scheduler
       end
 
       // Automatic issue, at most one cell a cycle
-      if (schedule_enable) begin
+      // Below the full rate a request is due in schedule_percent of the
+      // cycles, and requests that find no room wait in a backlog
+      if (schedule_enable && schedule_percent < 100 && random_percent(schedule_percent)
+          && schedule_backlog <= schedule_backlog_limit)
+        schedule_backlog++;
+      if (schedule_enable && (schedule_percent >= 100 || schedule_backlog > 0)) begin
         automatic int c = pick_context();
         automatic int s = (c >= 0) ? pick_stack(c) : -1;
         if (c >= 0 && s >= 0) begin
+          if (schedule_backlog > 0)
+            schedule_backlog--;
           void'(issue_cell(c, s, draw_fault(s)));
           schedule_pointer = (c + 1) % CONTEXTS;
           stack_pointer = (s + 1 + ((schedule_mode == SCHEDULE_ALIGNED && c == CONTEXTS - 1) ? 1 : 0)) % STACKS;

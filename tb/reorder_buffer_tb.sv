@@ -1928,6 +1928,396 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
+  // Elastic buffer load under legal traffic
+  // ==========================================================================
+  bit churn_on;
+
+  // Opens and closes at random, each open taking 1 to 300 cells
+  task automatic cell_limit_churn();
+    open_cell_limit_on = 1'b1;
+    churn_on = 1'b1;
+    fork
+      begin
+        while (churn_on) begin
+          /*verilator unroll_disable*/
+          for (int c = 0; c < CONTEXTS; c++) begin
+            if (ctx_state[c] == CTX_OPEN && ctx_issued[c] >= open_cell_limit[c])
+              close_context(c);
+            else if (ctx_state[c] == CTX_IDLE && ctx_idle[c] === 1'b1 && random_percent(50)) begin
+              open_cell_limit[c] = random_range(1, 300);
+              open_context(c);
+            end
+          end
+          wait_ns(real'(random_range(5, 40)));
+        end
+      end
+    join_none
+  endtask
+
+  // Cells from first_id on must all have been released, with no overflow drop.
+  // The scoreboard lets these cells be skipped, so that every loss is counted
+  // here once the contexts have drained.
+  task automatic check_no_loss(input string what, input int first_id, output int overflow_total);
+    logic [31:0] value;
+    int lost = 0;
+    int cells = 0;
+    overflow_total = 0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      int drops;
+      read_register(stack_register(s, STK_OVERFLOW_DROP), value);
+      drops = int'(value);
+      read_register(stack_register(s, STK_HIGH_WATER), value);
+      $display("%s: stack %0d OVERFLOW_DROP %0d, HIGH_WATER %0d", what, s, drops, value);
+      if (drops != 0)
+        fail($sformatf("%s: stack %0d OVERFLOW_DROP %0d, expected 0", what, s, drops));
+      overflow_total += drops;
+    end
+    foreach (cell_store[id]) begin
+      if (id < first_id || cell_store[id].is_copy)
+        continue;
+      cells++;
+      if (!cell_store[id].released)
+        lost++;
+    end
+    $display("%s: %0d of %0d cells released, %0d skipped", what, cells - lost, cells, skip_total);
+    if (lost != 0)
+      fail($sformatf("%s: %0d of %0d cells never released", what, lost, cells));
+  endtask
+
+  // ==========================================================================
+  // test=bank_burst: 16 rounds over every context from heads on one bank
+  // ==========================================================================
+  localparam int BURST_ROUNDS = 16;
+  localparam int BURSTS = 2;
+
+  function automatic bit windows_empty();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ctx_advanced[c] != ctx_issued[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_bank_burst();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+    int first_bank;
+    set_clocks(ppm);
+    start_up();
+    first_bank = random_range(0, reorder_pkg::WINDOW_BANKS - 1);
+    /*verilator unroll_disable*/
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      string what = $sformatf("bank_burst %0d", burst);
+      int hot_bank = (first_bank + burst * reorder_pkg::WINDOW_BANKS / 2) % reorder_pkg::WINDOW_BANKS;
+      int first_id;
+      int overflow_total;
+      realtime deadline;
+
+      // Every head on the hot bank and every window empty
+      loss_check_deferred = 1'b0;
+      open_contexts('1);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++)
+        while ((ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS != hot_bank)
+          void'(issue_cell(c, random_range(0, STACKS - 1), FAULT_NONE));
+      wait_stacks_idle(2000.0);
+      deadline = $realtime + 1000.0;
+      while (!windows_empty() && $realtime < deadline)
+        @(posedge clk_core);
+      if (!windows_empty())
+        fail({what, ": a window still holds cells before the burst"});
+      clear_counters();
+
+      // Round r sends context c to stack (c + r) mod 4, a request a cycle
+      loss_check_deferred = 1'b1;
+      first_id = next_cell_id;
+      /*verilator unroll_disable*/
+      for (int round = 0; round < BURST_ROUNDS; round++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < CONTEXTS; c++) begin
+          @(posedge clk_core);
+          void'(issue_cell(c, (c + round) % STACKS, FAULT_NONE));
+        end
+      end
+      $display("%s: hot bank %0d, %0d cells", what, hot_bank, BURST_ROUNDS * CONTEXTS);
+      wait_stacks_idle(4000.0);
+      quiesce(what);
+      check_no_loss(what, first_id, overflow_total);
+      check_stack_counters(what, overflow_total == 0, 1'b1);
+      check_top_counters(what, 0, 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // test=stop_go: egress_ready stopped and restarted under random traffic
+  // ==========================================================================
+  task automatic test_stop_go();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+    int skew [STACKS] = '{0, 33, 67, 100};
+    int stops = 60;
+    int first_id;
+    int overflow_total;
+    void'($value$plusargs("stops=%d", stops));
+    watchdog_ns += 3500.0 * real'(stops);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STACKS; k++) begin
+      int other = random_range(0, STACKS - 1);
+      int keep = skew[k];
+      skew[k] = skew[other];
+      skew[other] = keep;
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = skew[s];
+    set_clocks(ppm);
+    stack_queue_limit = 48;
+    base_latency_ns = 0.0;
+    latency_spread_ns = 20.0;
+    start_up();
+
+    // A request is due in half the core cycles, against the stacks' 0.81
+    // cells a cycle, and requests that find the windows full wait
+    loss_check_deferred = 1'b1;
+    first_id = next_cell_id;
+    schedule_mode = SCHEDULE_RANDOM;
+    schedule_percent = 50;
+    schedule_backlog_limit = CONTEXTS * WINDOW;
+    cell_limit_churn();
+    schedule_enable = 1'b1;
+    wait_ns(1000.0);
+
+    // Stops and restarts of the egress port
+    /*verilator unroll_disable*/
+    for (int k = 0; k < stops; k++) begin
+      ready_mode = READY_NEVER;
+      core_cycles(random_range(800, 2000));
+      ready_mode = READY_ALWAYS;
+      core_cycles(random_range(800, 2500));
+    end
+    churn_on = 1'b0;
+    quiesce("stop_go");
+    $display("stop_go: %0d stops, stack skews %0.0f, %0.0f, %0.0f and %0.0f ns", stops,
+             stack_skew_ns[0], stack_skew_ns[1], stack_skew_ns[2], stack_skew_ns[3]);
+    check_no_loss("stop_go", first_id, overflow_total);
+    check_stack_counters("stop_go", overflow_total == 0, 1'b1);
+    check_top_counters("stop_go", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=random_banks: random opens and closes at the full stack rate
+  // ==========================================================================
+  task automatic test_random_banks();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+    int first_id;
+    int overflow_total;
+    set_clocks(ppm);
+    base_latency_ns = 0.0;
+    latency_spread_ns = 20.0;
+    start_up();
+    loss_check_deferred = 1'b1;
+    first_id = next_cell_id;
+    schedule_mode = SCHEDULE_RANDOM;
+    cell_limit_churn();
+    schedule_enable = 1'b1;
+    core_cycles(6000);
+    churn_on = 1'b0;
+    quiesce("random_banks");
+    $display("random_banks: %0d banks", reorder_pkg::WINDOW_BANKS);
+    check_no_loss("random_banks", first_id, overflow_total);
+    check_stack_counters("random_banks", overflow_total == 0, 1'b1);
+    check_top_counters("random_banks", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=open_errors: rising bits on draining contexts in nearby samples
+  // ==========================================================================
+  // Each pattern is set at a falling edge, so it is sampled at exactly one
+  // rising edge after the scheduler model drives it
+  task automatic open_error_samples(logic [31:0] mask, int samples, string what);
+    logic [31:0] value;
+    int expected = samples * $countones(mask);
+    write_register(REG_OPEN_ERROR, 32'h0);
+    @(negedge clk_core);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < samples; k++) begin
+      ctx_open_drive = mask;
+      @(negedge clk_core);
+      ctx_open_drive = '0;
+      @(negedge clk_core);
+    end
+    core_cycles(100);
+    read_register(REG_OPEN_ERROR, value);
+    what = $sformatf("open_errors: %s, %0d %s: OPEN_ERROR_COUNT %0d, expected %0d", what, samples,
+                     samples == 1 ? "sample" : "samples two cycles apart", value, expected);
+    if (value != expected)
+      fail(what);
+    else
+      $display("%s", what);
+  endtask
+
+  task automatic test_open_errors();
+    int ppm [STACKS] = '{100, -100, 300, -300};
+    logic [31:0] value;
+    set_clocks(ppm);
+    start_up();
+
+    // Every context draining for 20,000 cycles
+    configure_gap_timeout(20000);
+    open_contexts('1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      close_context(c);
+    core_cycles(10);
+    write_register(REG_INT_STATUS, 32'hFF);
+
+    open_error_samples(32'h0000_000F, 2, "contexts 0 to 3");
+    open_error_samples(32'h0000_00FF, 2, "contexts 0 to 7");
+    open_error_samples(32'h0000_00FF, 4, "contexts 0 to 7");
+    open_error_samples(32'hFFFF_FFFF, 1, "every context");
+    open_error_samples(32'hFFFF_FFFF, 2, "every context");
+    read_register(REG_INT_STATUS, value);
+    if (!value[INT_OPEN_ERROR])
+      fail("open_errors: INT_STATUS open error bit not set");
+    check_context_registers("open_errors, draining");
+
+    // The drains end without an open, and a new rising bit then opens
+    quiesce("open_errors");
+    check_context_registers("open_errors, drained");
+    configure_gap_timeout(1024);
+    clear_counters();
+    open_contexts(32'h0000_000F);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++)
+      void'(issue_cell(k % 4, (k / 4) % STACKS, FAULT_NONE));
+    wait_releases(32, 2000.0, "open_errors, reopen");
+    quiesce("open_errors, reopen");
+    check_stack_counters("open_errors, reopen", 1'b1, 1'b0);
+    check_top_counters("open_errors, reopen", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // test=drain_race: the last cell of a context arrives as its drain ends
+  // ==========================================================================
+  localparam int RACE_LEAD_FIRST = 24;
+  localparam int RACE_LEAD_LAST = -3;
+
+  // Advances of the race context after its ctx_idle rose
+  int race_context = -1;
+  bit race_idle_seen;
+  int race_idle_advances;
+
+  always @(posedge clk_core) begin
+    if (race_context >= 0) begin
+      if (ctx_advance_valid === 1'b1 && int'(ctx_advance_context) == race_context && race_idle_seen)
+        race_idle_advances++;
+      if (ctx_idle[race_context] === 1'b1)
+        race_idle_seen = 1'b1;
+    end
+  end
+
+  task automatic wait_context_state(int c, ctx_state_t state, string what);
+    realtime deadline = $realtime + 2000.0;
+    while (ctx_state[c] != state && $realtime < deadline)
+      @(posedge clk_core);
+    if (ctx_state[c] != state)
+      fail($sformatf("%s: context %0d did not reach state %0d", what, c, state));
+  endtask
+
+  // One trial: the next cseq is requested and returned at once, lead core
+  // cycles before the close is presented (negative: after it). Result 0 is a
+  // release, 1 a counted window drop, 2 a cell neither released nor counted
+  // once, and 3 an advance after ctx_idle rose.
+  task automatic drain_race_trial(input int c, input int s, input int lead, inout int window_drops,
+                                  output int result);
+    logic [31:0] value;
+    realtime deadline;
+    int late;
+    int dropped;
+    string what = $sformatf("drain_race, GAP_TIMEOUT %0d, lead %0d, context %0d", gap_timeout, lead, c);
+
+    // Open, with one cell released
+    wait_context_state(c, CTX_IDLE, what);
+    open_context(c);
+    deadline = $realtime + 200.0;
+    while (ctx_idle[c] !== 1'b0 && $realtime < deadline)
+      @(posedge clk_core);
+    core_cycles(4);
+    void'(issue_cell(c, s, FAULT_NONE));
+    deadline = $realtime + 500.0;
+    while (ctx_advanced[c] != 1 && $realtime < deadline)
+      @(posedge clk_core);
+    if (ctx_advanced[c] != 1)
+      fail({what, ": first cell not released"});
+    core_cycles(20);
+    race_idle_seen = 1'b0;
+    race_idle_advances = 0;
+    race_context = c;
+
+    // Request and close
+    @(negedge clk_core);
+    if (lead >= 0) begin
+      late = issue_cell(c, s, FAULT_NONE);
+      repeat (lead) @(negedge clk_core);
+      close_context(c);
+    end else begin
+      close_context(c);
+      repeat (-lead) @(negedge clk_core);
+      late = issue_cell(c, s, FAULT_NONE);
+    end
+    cell_store[late].may_be_lost = 1'b1;
+
+    // Drain, then time for a late advance and release
+    wait_context_state(c, CTX_IDLE, what);
+    core_cycles(40);
+    race_context = -1;
+    read_register(REG_WINDOW_DROP, value);
+    dropped = int'(value) - window_drops;
+    window_drops = int'(value);
+    if (race_idle_advances != 0) begin
+      result = 3;
+      $display("%s: %0d advances after ctx_idle rose, cell %0s", what, race_idle_advances,
+               cell_store[late].released ? "released" : "not released");
+    end else if (cell_store[late].released ? dropped != 0 : dropped != 1) begin
+      result = 2;
+      $display("%s: cell %0s, WINDOW_DROP_COUNT up by %0d", what,
+               cell_store[late].released ? "released" : "not released", dropped);
+    end else
+      result = cell_store[late].released ? 0 : 1;
+  endtask
+
+  task automatic test_drain_race();
+    int ppm [STACKS] = '{-300, 100, -100, 300};
+    int trials = 0;
+    int outcomes [4] = '{0, 0, 0, 0};
+    int window_drops = 0;
+    set_clocks(ppm);
+    start_up();
+    base_latency_ns = 0.0;
+    /*verilator unroll_disable*/
+    for (int timeout = 0; timeout < 4; timeout++) begin
+      configure_gap_timeout(timeout);
+      /*verilator unroll_disable*/
+      for (int lead = RACE_LEAD_FIRST; lead >= RACE_LEAD_LAST; lead--) begin
+        int result;
+        drain_race_trial(trials % CONTEXTS, trials % STACKS, lead, window_drops, result);
+        outcomes[result]++;
+        trials++;
+      end
+    end
+    $display("drain_race: %0d trials, %0d released, %0d counted in WINDOW_DROP_COUNT, %0d lost without a count, %0d advanced after ctx_idle rose",
+             trials, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    if (outcomes[2] != 0)
+      fail($sformatf("drain_race: %0d of %0d late cells neither released nor counted once in WINDOW_DROP_COUNT",
+                     outcomes[2], trials));
+    if (outcomes[3] != 0)
+      fail($sformatf("drain_race: %0d of %0d contexts advanced after ctx_idle rose", outcomes[3], trials));
+    configure_gap_timeout(1024);
+    quiesce("drain_race");
+    check_stack_counters("drain_race", 1'b1, 1'b0);
+    check_top_counters("drain_race", window_drops, 0);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin : watchdog
@@ -1960,6 +2350,11 @@ module reorder_buffer_tb;
       "reset_all":    test_reset_all();
       "latency":      test_latency();
       "skip_race":    test_skip_race();
+      "bank_burst":   test_bank_burst();
+      "stop_go":      test_stop_go();
+      "random_banks": test_random_banks();
+      "open_errors":  test_open_errors();
+      "drain_race":   test_drain_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -170,6 +170,13 @@ package reorder_tb_pkg;
   int           percent_duplicate;
   int           percent_stale;
   int           issued_total;
+  int           schedule_percent = 100;
+  int           schedule_backlog;
+  int           schedule_backlog_limit;
+  bit           open_cell_limit_on;
+  int           open_cell_limit [CONTEXTS];
+  real          latency_spread_ns;
+  bit           loss_check_deferred;
 
   // Core reset control
   int           core_reset_request;
@@ -485,6 +492,8 @@ package reorder_tb_pkg;
     record.crc = cell_crc(record.descriptor, record.data);
     record.issue_time = $realtime;
     record.ready_time = $realtime + base_latency_ns + stack_skew_ns[s];
+    if (latency_spread_ns > 0.0)
+      record.ready_time += real'(random_range(0, int'(latency_spread_ns * 1000.0))) / 1000.0;
     if (record.ready_time < stack_last_ready[s])
       record.ready_time = stack_last_ready[s];
     stack_last_ready[s] = record.ready_time;
@@ -550,6 +559,8 @@ package reorder_tb_pkg;
     slot_id[c][epoch][sequence_number % 64] = id;
     issued_total++;
     draw_fault_bits(id, fault);
+    if (loss_check_deferred)
+      cell_store[id].may_be_lost = 1'b1;
     if (stack_late[s]) begin
       cell_store[id].late = 1'b1;
       cell_store[id].may_be_lost = 1'b1;
