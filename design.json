@@ -40,7 +40,13 @@
       "+test=reset_stack",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=latency"
+      "+test=latency",
+      "+test=skip_race",
+      "+test=bank_burst",
+      "+test=stop_go",
+      "+test=random_banks",
+      "+test=open_errors",
+      "+test=drain_race"
     ]
   },
   "spec": "doc/plan.rst",
