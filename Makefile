@@ -49,8 +49,11 @@ LIB_TCL         := $(addprefix flow/lib/,platform.tcl stage.tcl utilization.tcl 
 # A stage's script: the level's own where it has one, else the library's
 stage_script = $(firstword $(wildcard $(LEVEL_DIR)/$(1).tcl) $(FLOW_LIB)/$(1).tcl)
 CONSTRAINTS      = $(SDC_FILE) $(wildcard $(CURDIR)/flow/constraints/$(DESIGN).*.sdc)
-LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/*.tcl)
-SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk
+# The macros' and partition's views are read by every stage, so a new
+# partition layout redoes the top from synthesis
+MACRO_VIEWS      = $(sort $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT))
+LAYOUT_COMMON    = $(LIB_TCL) $(LEVEL_DIR)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/*.tcl) $(MACRO_VIEWS)
+SYNTH_INPUTS     = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(DESIGN)/config.mk $(MACRO_VIEWS)
 FLOORPLAN_INPUTS = $(DESIGN_DIR)/synth/$(DESIGN).v $(LAYOUT_COMMON) $(LEVEL_DIR)/floorplan.tcl
 PDN_INPUTS       = $(DESIGN_DIR)/floorplan/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/pdn.tcl
 SCAN_INPUTS      = $(DESIGN_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) $(LEVEL_DIR)/scan.tcl

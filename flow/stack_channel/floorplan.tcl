@@ -84,15 +84,21 @@ foreach port [port_names [get_ports *]] {
     lappend north $port
   }
 }
-set south_span [list [expr {$die_width / 4}] [expr {3 * $die_width / 4}]]
-place_pin -pin_name $south_clock -layer $pin_layer_vertical \
-  -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pin -pin_name $north_clock -layer $pin_layer_vertical \
-  -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names $south -region bottom:[join $south_span -]
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude right:*
+#
+# The pins keep the positions of release 1.0's partition (pins.tcl), since
+# the top's placement and bus routes were closed against them. A pin placed
+# afresh follows the partition's netlist and scatters the cell bus.
+source $::env(LEVEL_DIR)/pins.tcl
+set table_pins [lsort [lmap row $pin_table {lindex $row 0}]]
+set design_pins [lsort [concat $south $north]]
+if {$table_pins ne $design_pins} {
+  error "pins: pins.tcl lists [llength $table_pins] pins, the design has [llength $design_pins]"
+}
+foreach row $pin_table {
+  lassign $row pin layer x edge
+  set y [expr {$edge eq "south" ? 0 : $die_height}]
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+}
 
 # ---------------------------------------------------------------------------
 # Register bands
