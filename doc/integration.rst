@@ -205,13 +205,14 @@ way when its slot is skipped or its context goes idle. Let ``T`` be the
 scheduler's worst latency from a request to the cell's last beat at the port,
 with the 100 ns of skew between stacks included. That is the latency that the
 core reset rule bounds below 1.9 us. The block's own worst latency from the
-pin to the window write is under 150 ns, about 80 ns to the sequence check
-with a full elastic buffer and the worst stall, and under 100 cycles (68 ns)
-from there to the write. That gives::
+pin to the window write is under 300 ns. A cell waits at most for the other
+cells in flight for its bank, which the Reorder Buffer Specification, section
+6.3, bounds at about 290 core cycles (197 ns), and the elastic buffer and the
+pipeline add under 100 cycles (68 ns). That gives::
 
-    GAP_TIMEOUT > 1.475 x (T + 150)    with T in ns
+    GAP_TIMEOUT > 1.475 x (T + 300)    with T in ns
 
-At the bound of 1.9 us this is 3,024 cycles, so the reset value of 4,096
+At the bound of 1.9 us this is 3,245 cycles, so the reset value of 4,096
 (2.78 us) covers every scheduler within the rules. A lower value lets a live
 cell's slot be skipped as a loss. A higher value slows loss detection and
 lengthens every drain, which lasts at least ``GAP_TIMEOUT`` cycles. The largest value is

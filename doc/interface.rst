@@ -101,9 +101,9 @@ Name                   Dir    Width   Clock       Meaning
 ``cell_valid``         out    1       clk_core    cell bus transfer present
 ``cell_last``          out    1       clk_core    second transfer of a cell
 ``cell_payload``       out    288     clk_core    transfer payload
-``stage_full``         out    8       clk_core    staging register of each bank holds a cell
+``stage_full``         out    8       clk_core    a staged cell waits for each bank
 ``pull_valid``         in     1       clk_core    pull request
-``pull_bank``          in     3       clk_core    bank of the staging register to pull
+``pull_bank``          in     3       clk_core    bank whose oldest staged cell is pulled
 ``ctx_opened``         in     32      clk_core    one-cycle pulse per context at its open
 ``ctx_closed``         in     32      clk_core    one-cycle pulse per context at its close
 ``ctx_gap_expired``    out    32      clk_core    gap timer of each context expired
@@ -195,7 +195,8 @@ the one that samples the last of the four expired bits high. With an empty
 window and no cell on its way, ``ctx_idle[c]`` rises at edge ``E`` +
 ``GAP_TIMEOUT`` + 7 for a close sampled at ``E``. ``ctx_idle[c]`` rises in the
 same cycle as the last ``ctx_advance_valid`` of the drained open at the
-earliest, never before it. No loss is counted for a drain.
+earliest, never before it. No loss is counted for a drain. The outcome for a
+cell that arrives as the drain ends is given in section 7.
 
 5.2 Head advance
 ----------------
@@ -204,7 +205,7 @@ Every advance of a head, by a release or by a skip, is reported on
 ``ctx_advance_valid`` and ``ctx_advance_context`` for one cycle, one edge
 after the grant. Advances appear in grant order, at most one per cycle. The
 port has no ready signal. The scheduler's rules for outstanding cells, reopening
-and resets are given in the Reorder Buffer Integration Notes, section 4.
+and resets are given in the Reorder Buffer Integration Notes, section 6.
 
 6 Cell bus and pull protocol
 ============================
@@ -220,21 +221,22 @@ Second      1               1              ``{32'b0, data[511:256]}``
 ==========  ==============  =============  ========================================
 
 The handshake for one cell into bank ``b`` runs as given in the following
-table, with no contention. Edge ``S`` is the one at which the cell enters its
+table, with no contention. Edge ``S`` is the one at which the cell enters a
 staging register. The five edges from ``S`` to the bank write are the top's
 part of the latency budget.
 
 ======  ===================================================  ==========================================
 Edge    Partition                                            Top
 ======  ===================================================  ==========================================
-S       staging register ``b`` loaded, ``stage_full[b]``
+S       staging register loaded, ``stage_full[b]``
         rises
 S+1                                                          ``pull_valid`` = 1 and ``pull_bank`` = b
                                                              loaded, a credit of bank b taken
-S+2     pull sampled, ``stage_full[b]`` falls
+S+2     pull sampled, ``stage_full[b]`` falls unless
+        another cell for bank b waits
 S+3     first transfer loaded, ``cell_valid`` rises
-S+4     second transfer loaded, staging register ``b``       first transfer held in the landing buffer
-        may take a new cell
+S+4     second transfer loaded, the cell's staging           first transfer held in the landing buffer
+        register may take a new cell
 S+5     ``cell_valid`` falls unless another pull was         window check on the second transfer, bank
         sampled at S+4                                       write straight from the bus
 S+6                                                          header write at the earliest
@@ -242,20 +244,31 @@ S+7                                                          cell made present, 
 S+8                                                          head ready, if the cell is at the head
 ======  ===================================================  ==========================================
 
-The protocol keeps the following rules:
+Each partition has 8 staging registers, whatever ``WINDOW_BANKS`` is, and
+any of them can hold a cell for any bank. The protocol keeps the following
+rules:
 
+* A leaving cell is loaded into the lowest-numbered free staging register
+  before its check result is known, and it marks the register full only if
+  it passes. A register is busy while it holds a checked cell and in the
+  cycle after its pull.
+* The partition stalls its next cell only while all 8 registers are busy,
+  even if that cell is then dropped. A cell that waits for its bank does not
+  hold up the cells behind it while a register is free.
+* ``stage_full[b]`` is high while any staging register holds a checked cell
+  for bank ``b``. After a pull of ``b`` it stays high when another cell for
+  ``b`` waits.
+* A pull of bank ``b`` takes the oldest waiting cell for ``b``, in the order
+  in which the cells entered staging.
 * The top pulls a partition at most at every second edge. A partition's
   transfers can then follow each other without a gap, at 0.5 cells a cycle.
-* The top pulls only a bank whose ``stage_full`` it has sampled high since its
-  last pull of that bank.
+* The top pulls bank ``b`` only at an edge that samples ``stage_full[b]``
+  high. Pulls of one partition are at least two edges apart, so that sample
+  already shows the effect of the previous pull.
 * ``pull_valid`` is high for one cycle per pull.
-* The partition ignores a pull of a staging register that is not full, and a
-  pull sampled at the edge right after one that it took.
-* ``stage_full[b]`` stays low for at least one cycle after a pull.
-* A cell is loaded into its staging register before its check result is
-  known, and ``stage_full`` rises only if it passes. A staging register is
-  busy while it is full and in the cycle after a pull, and the partition
-  stalls a cell for a busy register even if the cell is then dropped.
+* The partition ignores a pull of a bank for which no cell waits, and a pull
+  sampled at the edge right after one that it took. ``stage_full`` is then
+  unchanged.
 
 7 Window and release
 ====================
@@ -279,11 +292,16 @@ context is served within 32 grants.
 
 A late head cell can complete its writes in the cycle in which its context is
 granted the skip of that head, or in the cycle after. Such a cell is not made
-present and is never released. From release 1.1 it is counted in
-``WINDOW_DROP_COUNT``, as a cell that fails the check made when both writes are
-done, and the skip is counted in ``LOSS_COUNT`` as before. In release 1.0 the
-cell was lost without a count, while a late head that came later still was
-dropped at a window check and counted.
+present and is never released. It is counted in ``WINDOW_DROP_COUNT``, and the
+skip in ``LOSS_COUNT``.
+
+No cell is made present in a context that is idle, or that goes idle at the
+edge that would set the cell's presence bit. A draining context goes idle at
+that edge when it meets the conditions of section 5.1 with no presence bit
+set. A cell that passed the check made when both writes are done, but meets
+either case, is not made present and is counted in ``WINDOW_DROP_COUNT``. A late cell at the end of a drain is
+therefore either released while the context drains or dropped and counted
+once, and an idle context never advances.
 
 8 Egress port
 =============
@@ -384,6 +402,17 @@ reaches its counter and ``INT_STATUS`` one core cycle after it appears at the
 register file's ports. Where a write and an event meet in one core cycle, the
 cycle is the one in which the event reaches the counter.
 
+Window drops and open errors reach the register file one a cycle. The window
+drops of one cycle (a failed check on the second transfer, a failed check at
+retire and a refused cell in each bank, and two late heads) are summed a
+cycle ahead of a pending count of 8 bits. Every
+rising bit on a draining context is an open error, several in one sample
+included, and the open errors are registered, summed and added to a pending
+count of 16 bits. Each pending count sends one event a cycle and saturates
+at its largest value. A burst of ``n`` events therefore reaches
+``WINDOW_DROP_COUNT`` or ``OPEN_ERROR_COUNT`` over ``n`` cycles, and a read
+during the burst can return part of it.
+
 A write to ``HIGH_WATER`` loads it with the current fill level, and from
 then on it follows every higher level. After a core reset it shows the
 current fill level at once. ``SEC_CORRECTED`` counts beats with at least one
@@ -409,7 +438,7 @@ Bit    Event
 skips go on. ``CTRL.SKIP_ENABLE`` low stops skips, so a context whose head is
 lost then keeps its cells until the bit is set again.
 The rule for setting ``GAP_TIMEOUT`` is given in the Reorder Buffer Integration
-Notes, section 4.
+Notes, section 6.
 
 10 Resets
 =========
@@ -495,8 +524,8 @@ a count, its later beats included. The first beat taken is the one sampled at
 the second edge after ``R+3``, and the buffer writes it at the third. Where the
 first edge follows ``R+3`` too closely for the synchronizer to capture the
 release, the beat at the second edge is ignored as well and the first beat
-taken is the one at the third edge. The ``reset_core`` run of the release 1.1
-testbench checks both of the first two edges on every stack.
+taken is the one at the third edge. The ``reset_core`` run of the testbench
+checks both of the first two edges on every stack.
 
 Beats sampled up to 3 stack cycles after ``rst_core_n`` falls may be written
 into the buffer, but they are discarded with it. A core-side AHB access that is
@@ -532,12 +561,20 @@ Release read and header write, one header       The read goes first. The header 
 macro, one edge                                 whose order is kept.
 Landing or header write on the bank and row     The write waits until the read has been made, two edges
 of a release granted but not yet read           after the grant.
-Two partitions with a cell for one bank         One pull per bank per cycle, round-robin over the
-                                                partitions. The order of the writes is free.
+Two partitions with a cell for one bank         At most one pull of a bank every second cycle,
+                                                round-robin over the partitions. The order of the
+                                                writes is free.
+Two staged cells for one bank in one            The pull takes the older cell. ``stage_full[b]``
+partition                                       stays high until the second is pulled.
+Staged cell whose bank is not pulled            The cell waits in its staging register, and later
+                                                cells for other banks pass it while a register is
+                                                free.
 Header writes from two banks for one macro      Both enter the queue, which writes one per cycle. Their
                                                 order is free.
 Rising bit on a draining context                Ignored and counted in ``OPEN_ERROR_COUNT``. The context
                                                 keeps draining and does not open when idle.
+Rising bits on several draining contexts in     Each bit is counted once in ``OPEN_ERROR_COUNT``.
+one sample
 Rising bit in the cycle a drain completes       Judged against the state before the edge. The bit is
                                                 taken if ``ctx_idle[c]`` is high in the cycle after the
                                                 one in which it is presented, and is an open error
@@ -564,9 +601,14 @@ Cell for a draining context                     Written and released as for an o
                                                 its partition's gap timer, so the drain waits for it.
 Cell for a slot already skipped                 Behind the head, so dropped at the window check.
 Late head's writes done as its context is       The cell is not made present and is not released. The
-granted the skip of that head slot, in the      skip counts in ``LOSS_COUNT``. From release 1.1 the cell
-same cycle or the cycle after                   counts in ``WINDOW_DROP_COUNT``, and in release 1.0 it
-                                                was lost without a count.
+granted the skip of that head slot, in the      skip counts in ``LOSS_COUNT`` and the cell in
+same cycle or the cycle after                   ``WINDOW_DROP_COUNT``.
+Cell that passes its check at retire as its     Made present and released, unless the context is
+context's drain ends                            idle or goes idle at the edge that would set the
+                                                presence bit. Such a cell is not made present and
+                                                is counted once in ``WINDOW_DROP_COUNT``. The
+                                                context never advances after ``ctx_idle[c]``
+                                                rises.
 Cell for a slot that is already present         Arises only outside the protocol, from two
                                                 stacks with one ``cseq``. The later cell is
                                                 written over the stored one and no drop is
@@ -589,7 +631,7 @@ Write to ``CTX_OPEN`` or ``CTX_IDLE``           Ignored. It crosses to the core 
                                                 used, cells keep being written, and no cell is lost.
 ``CTRL.RELEASE_ENABLE`` cleared with grants      Cells already granted still leave the port. Skips and
 in flight                                       drains go on.
-``pull_valid`` for an empty staging register    Ignored by the partition.
+``pull_valid`` for a bank with no staged cell   Ignored by the partition. ``stage_full`` is unchanged.
 ``pull_valid`` sampled at the edge after a      Ignored by the partition.
 pull that the partition took
 Beat 0 with fewer than four free entries        The whole cell is dropped and counted.

@@ -9,16 +9,16 @@ Reorder Buffer Specification
 1 Description
 =============
 
-The reorder buffer restores the per-context order of 64-byte packet cells
-that return from four HBM stacks. Each stack returns its cells in per-stack
-order on its own read-return clock. A stack channel partition
-(``stack_channel``), placed four times along the south edge, takes one
-stack's beats through an elastic buffer into the core clock, corrects and
-checks them, assembles cells, checks per-stack sequence numbers and holds one
-cell per window bank. The top level (``reorder_buffer``) pulls those cells
-through a crossbar into a 512-cell reorder window and releases the head cell
-of each context to the egress port once every earlier sequence number of that
-context has arrived or has been declared lost.
+The reorder buffer restores the per-context order of 64-byte packet cells that
+return from four HBM stacks. Each stack returns its cells in per-stack order
+on its own read-return clock. A stack channel partition (``stack_channel``),
+placed four times along the south edge, takes one stack's beats through an
+elastic buffer into the core clock, corrects and checks them, assembles cells,
+checks per-stack sequence numbers and stages up to eight checked cells for the
+window banks. The top level (``reorder_buffer``) pulls those cells through a
+crossbar into a 512-cell reorder window and releases the head cell of each
+context to the egress port once every earlier sequence number of that context
+has arrived or has been declared lost.
 
 The block is implemented in ASAP7 at a core clock of 1.475 GHz and holds 30
 SRAM macros. Release runs at one cell per core cycle (755 Gb/s). The four
@@ -45,8 +45,11 @@ Arrival rate                   1.2 G cells/s at most, 0.814 per core cycle
 =============================  ==============================================
 
 At ``WINDOW_BANKS`` = 4 the window keeps its 16 macros, each bank two macros
-deep, and the partitions lose four of their eight staging registers. This
-takes about a fifth of the cells off. Everything below is for 8 banks.
+deep, and its 16 landing entries, four to a bank. The partitions keep their
+eight staging registers. The setting therefore saves only the logic and
+read-data registers of four banks. It is checked in simulation, and the flow
+builds 8 banks only. Everything below is for 8 banks unless a figure for 4
+banks is given.
 
 2 Clocks, modes and resets
 ==========================
@@ -242,17 +245,18 @@ Sequence check and staging   core     c8      staging register loaded,
 
 The per-context sequence state is read while the cell assembles, from the
 descriptor that arrives with beats 0 and 1. The check and the staging load
-therefore fit one cycle. A cell whose staging register is still full waits in
-the check stage, and this stalls the pipeline back to the buffer read.
+therefore fit one cycle. A complete cell waits in the check stage only while
+all eight staging registers are busy, even if it is then dropped, and this
+stalls the pipeline back to the buffer read.
 
 The RTL takes 2 stack and 7 core edges from the edge that captures the last
 beat at the pin to the rise of ``stage_full``, and 8 core edges when the
-write-pointer crossing costs the phase edge. A leaving cell is loaded into its
-free staging register before its check result is known, which keeps the check
-off the clock-gate enable. Only a cell that passes sets ``stage_full``. A
-complete cell therefore waits whenever its bank's staging register is busy,
-even if the cell is then dropped. The register is busy while it is full and
-in the cycle after a pull, when the first transfer reads it.
+write-pointer crossing costs the phase edge. A leaving cell is loaded into the
+lowest-numbered free staging register before its check result is known, which
+keeps the check off the clock-gate enable. Only a cell that passes marks the
+register full and raises ``stage_full`` for its bank. A register is busy while
+it holds a checked cell and in the cycle after its pull, when the first
+transfer reads it.
 
 ``rst_core_n``, ``ctx_opened``, ``ctx_closed`` and ``cfg_gap_timeout`` are
 each registered once on entry to the partition, which gives their nets a whole
@@ -332,7 +336,7 @@ the registered pulse or the accepted cell.
 
 The timing of these updates is given in the following table. Edge ``E`` is
 the top's edge that samples ``ctx_valid``, and edge ``S`` is the partition's
-edge that loads an accepted cell into its staging register.
+edge that loads an accepted cell into a staging register.
 
 =========================================  ==========  =====================
 Event                                      Edge        Register
@@ -353,7 +357,7 @@ cell whose check completes at ``E+4`` or later is judged against the new
 epoch, and one whose check completes at ``E+3`` or earlier against the old.
 The scheduler's shortest latency from presenting an open to the first cell's
 check must therefore exceed 3 edges, which the Reorder Buffer Integration
-Notes, section 4, turn into a rule. An accepted cell's restart reaches the
+Notes, section 6, turn into a rule. An accepted cell's restart reaches the
 context table at ``S+3``, four edges before the cell is made present at
 ``S+7``, so the expired level is never older than the cell that restarted the
 timer.
@@ -366,12 +370,21 @@ up, before the context can go idle and open again.
 4.4 Staging and output
 ----------------------
 
-Each partition has ``WINDOW_BANKS`` staging registers of 544 bits, each behind
-its own clock gate. The cell goes to the staging register of its window bank,
-``cseq[2:0]`` XOR ``context_id[2:0]``. ``stage_full`` is a register. The top
-pulls one staging register at a time and the cell crosses the 290-bit cell bus
-in two transfers. The protocol is given cycle by cycle in the Reorder Buffer
-Interface Specification, section 6.
+Each partition has eight staging registers of 544 bits
+(``STAGING_REGISTERS`` in ``reorder_pkg``, independent of ``WINDOW_BANKS``),
+each behind its own clock gate and shared by all banks. Each register keeps
+the bank of its cell, ``cseq[2:0]`` XOR ``context_id[2:0]``, and an age order
+over the registers records which cell came first. ``stage_full[b]`` is a
+register, high while any staging register holds a checked cell for bank
+``b``. It stays high after a pull when a second cell for ``b`` waits.
+
+The top pulls one bank at a time, and the partition sends the oldest waiting
+cell of that bank across the 290-bit cell bus in two transfers. The pull
+arrives late from across the top, so the oldest cell of each bank and whether
+a second one waits are prepared from registers, and the pull only selects. The
+partition ignores a pull of a bank with no waiting cell and a pull sampled at
+the edge right after one that it took. The protocol is given cycle by cycle in
+the Reorder Buffer Interface Specification, section 6.
 
 5 Top
 =====
@@ -402,27 +415,49 @@ context table therefore ignores the ``ctx_gap_expired`` samples at the close
 edge and the two edges after it, and a drain ends only after every
 partition's bit has been sampled low at least once since then.
 
+The release arbiter takes the context table's idle condition (draining,
+every gap timer expired and seen running since the close, no presence bit
+set). It makes no cell present in a context that is idle or whose drain ends
+at the next edge. A cell that passed its check at retire but meets that
+condition when its presence bit would be set is not made present and is
+counted as a window drop. A late cell at the end of a drain is therefore
+either released while the context drains or dropped and counted once, and an
+idle context never advances. The condition comes from registers of the
+context table and from the presence bits, which keeps the partitions' expired
+bits off the path to the presence bits.
+
+Every rising bit on a draining context is counted as an open error, several in
+one sample included. The 32 bits are registered, summed and added to a
+pending count of 16 bits, which sends one event a cycle to
+``OPEN_ERROR_COUNT``.
+
 5.2 Pull scheduler, crossbar and landing
 ----------------------------------------
 
-Each bank has a credit counter of 2, one per entry of its landing buffer. A
-credit is taken at the pull and returned when both the bank write and the
-header write of that cell are done, or when the cell is dropped at the window
-check. Each cycle the scheduler pulls at most one cell per partition and one
-per bank, round-robin, and only where the bank has a credit. A partition is
+Each bank has ``LANDING_ENTRIES`` = 16 / ``WINDOW_BANKS`` landing entries, 2
+at 8 banks and 4 at 4 banks, so the window keeps 16 in all. A credit counter
+per bank holds one credit per entry. A credit is taken at the pull and
+returned when both the bank write and the header write of that cell are
+done, or when the cell is dropped at the window check. Each cycle the
+scheduler pulls at most one cell per partition and one per bank, round-robin,
+and only where the bank has a credit. A partition, and likewise a bank, is
 pulled at most once every two cycles.
 
-Per bank a 4:1 multiplexer takes the four cell buses into a two-entry landing
-buffer, which joins the two transfers. When the cell is complete the window
-check is made. The context must be open or draining, the epoch must equal the
-context's, and the offset ``(cseq - head) mod 64`` must be 0 to 15. A cell
-that fails is dropped and counted as a window drop. The context state is
-taken with the first transfer and compared during the second. The check is
-made again against the current state when both writes of the cell are done,
-and a cell that fails then is not made present and counts as a window drop.
-A checked cell reaches its writes in well under 100 cycles, far less than the
-gap timeout, which restarted when the partition accepted it, so with a correct
-timeout its slot is not skipped, nor its context made idle, while it waits.
+Per bank a 4:1 multiplexer takes the four cell buses into the landing entries,
+which join the two transfers. The entries form a ring in arrival order. A cell
+takes the entry at the tail with its first transfer, and the data writes, the
+header writes and the retire each walk the ring in order with a pointer of
+their own. When the cell is complete the window check is made. The context
+must be open or draining, the epoch must equal the context's, and the offset
+``(cseq - head) mod 64`` must be 0 to 15. A cell that fails is dropped and
+counted as a window drop. The context state is taken with the first transfer
+and compared during the second. The check is made again against the current
+state when both writes of the cell are done, and a cell that fails then is not
+made present and counts as a window drop. A checked cell waits in staging at
+most for the other cells in flight for its bank, which section 6.3 bounds at
+about 290 cycles. That is far less than the gap timeout, which restarted when
+the partition accepted the cell, so with a correct timeout its slot is not
+skipped, nor its context made idle, while it waits.
 
 A credit returns at the second edge after the bank write, when the cell is
 made present, and a pull can use it two edges later. Each credit therefore
@@ -450,9 +485,12 @@ Header macro            ``cseq[0] ^ context[0]``        same
 Header row              ``{context, cseq[3:1]}``        same
 ======================  ==============================  =======================
 
-The header macro is always ``bank[0]``. Each header macro therefore serves four
-banks and has a write queue of 8 entries, which is all the credits of those
-banks, so it never overflows.
+The header macro is always ``bank[0]``, so each header macro serves half the
+banks. Its write queue is formed by the landing entries of those banks, whose
+descriptors it copies one edge after the bank. That is 4 banks of 2 entries at
+8 banks and 2 banks of 4 at 4 banks, 8 entries in both, which is all the
+credits of those banks, so the queue never overflows. It takes the banks
+round-robin and the headers of each bank in arrival order.
 
 5.4 Window write
 ----------------
@@ -485,16 +523,18 @@ a later slot present and every timer expired is then a lost cell and not a
 late one.
 
 A late head cell whose writes are done in the cycle in which its context is
-granted the skip, or in the cycle after, is never made present. From release
-1.1 the release arbiter counts each such cell in ``WINDOW_DROP_COUNT``. It
-sends two event bits into the merge of window drops, one for a cell found at
-the head in the cycle of the skip and one for a cell held out of the slot just
-passed in the cycle after. Both bits are found from registered state, one and
-two cycles after the skip, so that the release loop carries only one more flop
-load on each ready bit. The merge sums the banks' drops and these bits each a
-cycle ahead of its count, so a window drop reaches the register file one core
-cycle later than in release 1.0. Release 1.0 lost these cells without a
-count.
+granted the skip, or in the cycle after, is never made present. The release
+arbiter counts each such cell in ``WINDOW_DROP_COUNT`` through two event bits,
+one for a cell found at the head in the cycle of the skip and one for a cell
+held out of the slot just passed in the cycle after. Both bits are found from
+registered state, one and two cycles after the skip, so that the release loop
+carries only one more flop load on each ready bit. A further bit a bank
+reports a cell refused at the end of a drain (section 5.1).
+
+The window drops of a cycle, two from each bank (the check on the second
+transfer and the check at retire), the two late-head bits and the refused-cell
+bit of each bank, are summed a cycle ahead of a pending count of 8 bits. The
+count sends one event a cycle to ``WINDOW_DROP_COUNT``.
 
 The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two
@@ -607,16 +647,21 @@ Header macros, steady                0.814 writes + 0.814 reads    1.63      2.0
 Header macros, full-rate drain       0.814 writes + 1.0 reads      1.81      2.0
 Banks, steady                        1.63 accesses over 8 banks    0.20      1.0
                                      (per bank)
-Bank intake                          2 credits per 8-cycle loop    0.10      0.25
+Bank intake, 8 banks                 2 credits per 8-cycle loop    0.10      0.25
                                      (per bank)
+Bank intake, 4 banks                 4 credits per 8-cycle loop,   0.20      0.5
+                                     one pull every second
+                                     cycle (per bank)
 Elastic buffer read (beats)          1.2004 G/s / 1.475 GHz        0.814     1.0
 ===================================  ============================  ========  ========
 
 A bank credit is taken at the pull and returned six edges later, when the
-cell is made present. The next pull can use it two edges after that. Each
-credit therefore serves a cell every 8 cycles, and two give 0.25 cells a
-cycle, two and a half times the average need. Release at one cell per cycle is 512 bits x
-1.475 GHz = 755 Gb/s.
+cell is made present. The next pull can use it two edges after that, so each
+credit serves a cell about every 8 cycles. At 8 banks the two credits of a
+bank give 0.25 cells a cycle. At 4 banks the four credits give 0.5, which is
+also the limit of one pull of a bank every second cycle. Either is about two
+and a half times the bank's average need. Release at one cell per cycle is
+512 bits x 1.475 GHz = 755 Gb/s.
 
 The headers are the tightest resource, at 81% in steady state and 91% in a
 full-rate drain. Because a context's header macro alternates with its
@@ -641,22 +686,54 @@ synchronized read pointer, and up to three stay unused because a cell needs
 four free entries at its beat 0. About 57 beats are left. From empty, the
 buffer therefore absorbs a full stall of 57 / 0.8138 = 70 core cycles.
 
-A partition stalls when its next cell finds the staging register of its bank
-full. The longest such wait comes from release reads, which always win their
-bank. A context's head visits a bank once in 8 of its releases and
-round-robin grants every head-ready context once in 32 grants, so a bank is
-read back to back for at most 32 cycles. That happens only when all 32 heads
-sit on one bank. The two landed cells are then written in 2 cycles, and up to
-four staged cells, one per partition, follow at 0.25 cells a cycle, about 16
-cycles. The worst stall is therefore about 50 core cycles, which fills about
-41 beats and leaves about 16 beats in hand. The buffer needs about 220 cycles
-to drain afterwards.
+A checked cell waits for its bank in a staging register, not in the check
+stage. A partition therefore stalls, and its buffer fills, only while all
+eight of its staging registers wait.
 
-This bound rests on the analysis above, and patterns that repeat such runs
-before the buffer drains are not covered by it. The aligned testbench run
-drives all heads onto one bank and one header macro at full rate, with the
-stacks at +300 ppm, and reports the worst fill level of each buffer. Overflow
-is not fatal. It drops whole cells, counts them and keeps the framing.
+The scheduler rules of the Reorder Buffer Integration Notes, section 6, bound
+the cells that can wait for one bank. A context has at most 16 ``cseq``
+outstanding and issues them in order, so at most 16 / ``WINDOW_BANKS`` of them
+map to any one bank, and at most 64 cells (8 banks) or 128 cells (4 banks) can
+be in flight for one bank over the 32 contexts. The bank takes them at its
+intake of 0.25 or 0.5 cells a cycle (section 6.2), so the largest burst drains
+in 256 cycles at either bank count. Release reads, which always win the bank,
+can hold it for up to 32 cycles more, when all 32 heads sit on it.
+
+The burst arrives at no more than 0.814 cells a cycle. At 8 banks the bank
+takes about 20 of the 64 cells meanwhile, so at most about 44 wait at once. Of
+these, 2 wait in the bank's landing entries and 32 in the staging registers
+of the four partitions. The other 10 cells, and 8 more for 32 cycles of
+release reads, wait in the elastic buffers, 72 beats or about 18 beats a
+buffer when the burst is spread over the stacks. At 4 banks the bank takes
+about 79 of the 128 cells while they arrive. Of the 49 left, 4 wait in the
+landing entries and 32 in the staging registers, and 13 cells and 16 more for
+release reads wait in the buffers, about 29 beats a buffer. Both leave the
+usable 57 beats in hand.
+
+The testbench measures the worst fill level of each buffer in the runs listed
+in the following table. ``bank_burst`` brings every head to one bank, with
+every window empty, and then sends 16 rounds over the 32 contexts at +300 ppm,
+for two banks in turn. ``stop_go`` stops and restarts ``egress_ready`` 60
+times under random opens and closes, and ``random_banks`` runs the same opens
+and closes at the full stack rate. Each figure is the largest ``HIGH_WATER``
+of the four stacks, and ``OVERFLOW_DROP`` is the sum over the four stacks.
+
+=======================================================================  ==========  =================
+Run                                                                      Worst fill  ``OVERFLOW_DROP``
+                                                                         (beats)
+=======================================================================  ==========  =================
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a    19          0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a    1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a       1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a       1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a  1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a  1           0
+=======================================================================  ==========  =================
+
+No run drops a cell for overflow. At 4 banks the hot bank of ``bank_burst``
+takes its cells twice as fast, the cells that wait fit in the staging
+registers, and no buffer fills. Overflow is not fatal. Where it happens
+outside the protocol, it drops whole cells, counts them and keeps the framing.
 
 6.4 Sizes
 ---------
@@ -673,13 +750,15 @@ Partition       about 6,700         58,000       116,000      pending
 Top             about 22,500        38,000       76,000       pending
 ==============  ==================  ===========  ===========  ================
 
-In the partition the staging registers take 4,352 flops. At the top the
-landing buffers take 8,704, the bank read-data registers 4,128 and the skid
-buffer and egress register 5,185. The flop counts suggest that the partition
-will come in under its estimate and the top over it. The limits are twice the
-estimates because synthesis settings alone move a count by half. The sign-off
-run fits a level of up to about 110,000 cells, and that bound is applied to
-the first synthesis count, which also decides ``WINDOW_BANKS``.
+In the partition the eight staging registers take 8 x 544 = 4,352 flops and
+their bank tags, age order and state about 100 more, at both bank counts. At
+the top the landing buffers take 16 x 544 = 8,704 at both bank counts, the
+bank read-data registers 4,128 and the skid buffer and egress register 5,185.
+The flop counts suggest that the partition will come in under its estimate and
+the top over it. The limits are twice the estimates because synthesis settings
+alone move a count by half. The sign-off run fits a level of up to about
+110,000 cells, and that bound is applied to the first synthesis count, which
+also decides ``WINDOW_BANKS``.
 
 7 Floorplan
 ===========
@@ -962,7 +1041,11 @@ table. The times are for two threads.
      - Opens, closes and epochs, because contexts stay open. Egress
        backpressure, because the egress is always ready. Round-robin order,
        because the arbiters pick any eligible request. Cells arrive at most
-       one slot beyond the window.
+       one slot beyond the window. The model keeps one staging register per
+       bank in each partition and two landing entries per bank, where the
+       design shares eight staging registers among the banks, pulls the
+       oldest cell of a bank first and keeps 16 / ``WINDOW_BANKS`` landing
+       entries a bank in a ring.
 
 The write and release model finds no checked write that waits more than 3
 edges. Each model has switches that remove one rule of the design. The
