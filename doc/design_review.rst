@@ -17,7 +17,9 @@ first check and cases 1 to 5 from the second. Items Model 1 to Model 3 come
 from the protocol models, each found with one rule of the design switched off,
 as the Reorder Buffer Specification, section 10, records. The Murphi models
 are run by ``make model``. Item ECO 1 is a fault of release 1.0 that the
-testbench found, and release 1.1 fixes it by a functional ECO.
+testbench found, and release 1.1 fixes it by a functional ECO. Items Bench 1
+to Bench 3 are faults of release 1.1 that later testbench runs found, and
+release 1.2 fixes them in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,8 @@ testbench found, and release 1.1 fixes it by a functional ECO.
        landing register is empty. A release read holds bank 5 at cycle 3, and
        B overwrites A.
      - high
-     - A credit counter of 2 per bank and a two-entry landing buffer.
+     - A credit counter per bank with one credit for each of its landing
+       entries, two at 8 banks.
      - test=aligned, the landing assertion in every run, ``make model``
    * - R3
      - A cut east of the keep-out meets four 545-bit buses and about 250
@@ -156,7 +159,7 @@ testbench found, and release 1.1 fixes it by a functional ECO.
      - high
      - A bank credit returns only when both the data and the header write of
        its cell are done, or the cell is dropped. Each header queue holds
-       eight entries, all the credits of the four banks that it serves.
+       eight entries, all the credits of the banks that it serves.
      - test=backpressure
    * - Model 1
      - An idle context, with every gap timer expired, is opened, gets one
@@ -200,6 +203,46 @@ testbench found, and release 1.1 fixes it by a functional ECO.
        head in the cycle of the skip and a cell held out of the passed slot
        in the cycle after as two more inputs of the window drop merge.
      - test=skip_race in the ECO top's sign-off run top-33
+   * - Bench 1
+     - Every head is brought to one bank with every window empty, and 16
+       rounds over the 32 contexts follow at +300 ppm, within the scheduler
+       rules. A cell whose bank's one staging register is full stalls its
+       partition, and the elastic buffers overflow. Bench run bank_burst,
+       seed 1, at ``WINDOW_BANKS`` = 8, commit 7a9e2e1, loses 133 of 512
+       cells. Random opens and closes with ``egress_ready`` stopped and
+       restarted lose cells too, and at 4 banks so does the full stack rate.
+     - high
+     - Eight staging registers a partition, shared by all banks, with the
+       oldest cell of a bank pulled first, so a partition stalls only when
+       all eight wait. 16 / ``WINDOW_BANKS`` landing entries and credits a
+       bank. The Reorder Buffer Specification, section 6.3, derives the
+       bound.
+     - test=bank_burst, test=stop_go and test=random_banks, which pass at
+       ``WINDOW_BANKS`` = 8 and 4 (seed 1, commit 3e9034a)
+   * - Bench 2
+     - Rising bits on draining contexts are sampled two cycles apart. An open
+       error left as a single pulse from a pending bit per context, so a
+       context that erred again before its pulse had left was counted once.
+       Bench run open_errors, seed 1, at ``WINDOW_BANKS`` = 8, commit
+       7a9e2e1, reads ``OPEN_ERROR_COUNT`` 34 where 64 are due.
+     - medium
+     - The open errors are registered, summed and added to a pending count
+       of 16 bits, which sends one event a cycle to ``OPEN_ERROR_COUNT``.
+     - test=open_errors, which passes at ``WINDOW_BANKS`` = 8 and 4 (seed 1,
+       commit 3e9034a)
+   * - Bench 3
+     - A context with one cell released is closed while its next ``cseq``
+       returns, with ``GAP_TIMEOUT`` 0 to 3. A cell that passes its check at
+       retire as the drain ends is lost without a count, or the context
+       advances after ``ctx_idle`` has risen. Bench run drain_race, seed 1,
+       at ``WINDOW_BANKS`` = 8, commit 7a9e2e1, does one or the other in 10
+       of 112 trials.
+     - medium
+     - The release arbiter makes no cell present in a context that is idle
+       or goes idle at the next edge, by the context table's own idle
+       condition, and counts each cell that it refuses as a window drop.
+     - test=drain_race, which passes at ``WINDOW_BANKS`` = 8 and 4 (seed 1,
+       commit 3e9034a)
 
 2 Surviving mutants and known weaknesses
 ========================================
