@@ -17,8 +17,11 @@ set core_utilization $target_utilization
 set core_aspect      2.0
 set core_margin      2.16
 
-# The crossbar band carries four 290-bit cell buses with their control
-set band_height_min  58.0
+# The crossbar band carries four 290-bit cell buses with their control and
+# the landing logic. With the grid step the band comes out at least 2.16 um
+# above this minimum. A band of 65.97 um placed 180 to 280 ps short with a
+# third more buffers, and 67.59 and 68.13 um placed within 25 ps.
+set band_height_min  65.0
 
 # ---------------------------------------------------------------------------
 # Partitions

@@ -22,8 +22,8 @@ package reorder_pkg;
   localparam int LANDING_ENTRIES = 16 / WINDOW_BANKS;
   localparam int ENTRY_BITS      = $clog2(LANDING_ENTRIES);
 
-  // Staging registers of a partition, shared by all banks
-  localparam int STAGING_REGISTERS = 8;
+  // Staging registers of a partition, one a bank, each taking a cell of any bank
+  localparam int STAGING_REGISTERS = WINDOW_BANKS;
   localparam int STAGING_BITS      = $clog2(STAGING_REGISTERS);
 
   // Stack port beat
