@@ -212,13 +212,13 @@ release 1.2 fixes them in the RTL.
        cells. Random opens and closes with ``egress_ready`` stopped and
        restarted lose cells too, and at 4 banks so does the full stack rate.
      - high
-     - Eight staging registers a partition, shared by all banks, with the
-       oldest cell of a bank pulled first, so a partition stalls only when
-       all eight wait. 16 / ``WINDOW_BANKS`` landing entries and credits a
+     - One staging register a bank in each partition, any of which takes a
+       cell of any bank, with the oldest cell of a bank pulled first, so a
+       partition stalls only when all of them wait. 16 / ``WINDOW_BANKS`` landing entries and credits a
        bank. The Reorder Buffer Specification, section 6.3, derives the
        bound.
      - test=bank_burst, test=stop_go and test=random_banks, which pass at
-       ``WINDOW_BANKS`` = 8 and 4 (seed 1, commit 3e9034a)
+       ``WINDOW_BANKS`` = 8 and 4 (seed 1, commit 53e144e)
    * - Bench 2
      - Rising bits on draining contexts are sampled two cycles apart. An open
        error left as a single pulse from a pending bit per context, so a

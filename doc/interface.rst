@@ -244,15 +244,15 @@ S+7                                                          cell made present, 
 S+8                                                          head ready, if the cell is at the head
 ======  ===================================================  ==========================================
 
-Each partition has 8 staging registers, whatever ``WINDOW_BANKS`` is, and
-any of them can hold a cell for any bank. The protocol keeps the following
+Each partition has ``WINDOW_BANKS`` staging registers, and any of them can
+hold a cell for any bank. The protocol keeps the following
 rules:
 
 * A leaving cell is loaded into the lowest-numbered free staging register
   before its check result is known, and it marks the register full only if
   it passes. A register is busy while it holds a checked cell and in the
   cycle after its pull.
-* The partition stalls its next cell only while all 8 registers are busy,
+* The partition stalls its next cell only while all its registers are busy,
   even if that cell is then dropped. A cell that waits for its bank does not
   hold up the cells behind it while a register is free.
 * ``stage_full[b]`` is high while any staging register holds a checked cell

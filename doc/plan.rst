@@ -45,9 +45,9 @@ Arrival rate                   1.2 G cells/s at most, 0.814 per core cycle
 =============================  ==============================================
 
 At ``WINDOW_BANKS`` = 4 the window keeps its 16 macros, each bank two macros
-deep, and its 16 landing entries, four to a bank. The partitions keep their
-eight staging registers. The setting therefore saves only the logic and
-read-data registers of four banks. It is checked in simulation, and the flow
+deep, and its 16 landing entries, four to a bank. Each partition has four
+staging registers, one a bank. The setting therefore saves the logic and
+read-data registers of four banks and half the staging registers. It is checked in simulation, and the flow
 builds 8 banks only. Everything below is for 8 banks unless a figure for 4
 banks is given.
 
@@ -246,7 +246,7 @@ Sequence check and staging   core     c8      staging register loaded,
 The per-context sequence state is read while the cell assembles, from the
 descriptor that arrives with beats 0 and 1. The check and the staging load
 therefore fit one cycle. A complete cell waits in the check stage only while
-all eight staging registers are busy, even if it is then dropped, and this
+all the staging registers are busy, even if it is then dropped, and this
 stalls the pipeline back to the buffer read.
 
 The RTL takes 2 stack and 7 core edges from the edge that captures the last
@@ -370,9 +370,9 @@ up, before the context can go idle and open again.
 4.4 Staging and output
 ----------------------
 
-Each partition has eight staging registers of 544 bits
-(``STAGING_REGISTERS`` in ``reorder_pkg``, independent of ``WINDOW_BANKS``),
-each behind its own clock gate and shared by all banks. Each register keeps
+Each partition has one staging register of 544 bits a bank
+(``STAGING_REGISTERS`` in ``reorder_pkg``, equal to ``WINDOW_BANKS``), each
+behind its own clock gate. Any register takes a cell for any bank. Each register keeps
 the bank of its cell, ``cseq[2:0]`` XOR ``context_id[2:0]``, and an age order
 over the registers records which cell came first. ``stage_full[b]`` is a
 register, high while any staging register holds a checked cell for bank
@@ -688,7 +688,7 @@ buffer therefore absorbs a full stall of 57 / 0.8138 = 70 core cycles.
 
 A checked cell waits for its bank in a staging register, not in the check
 stage. A partition therefore stalls, and its buffer fills, only while all
-eight of its staging registers wait.
+of its staging registers wait.
 
 The scheduler rules of the Reorder Buffer Integration Notes, section 6, bound
 the cells that can wait for one bank. A context has at most 16 ``cseq``
@@ -706,8 +706,8 @@ of the four partitions. The other 10 cells, and 8 more for 32 cycles of
 release reads, wait in the elastic buffers, 72 beats or about 18 beats a
 buffer when the burst is spread over the stacks. At 4 banks the bank takes
 about 79 of the 128 cells while they arrive. Of the 49 left, 4 wait in the
-landing entries and 32 in the staging registers, and 13 cells and 16 more for
-release reads wait in the buffers, about 29 beats a buffer. Both leave the
+landing entries and 16 in the staging registers, and 29 cells and 16 more for
+release reads wait in the buffers, about 45 beats a buffer. Both leave the
 usable 57 beats in hand.
 
 The testbench measures the worst fill level of each buffer in the runs listed
@@ -722,17 +722,15 @@ of the four stacks, and ``OVERFLOW_DROP`` is the sum over the four stacks.
 Run                                                                      Worst fill  ``OVERFLOW_DROP``
                                                                          (beats)
 =======================================================================  ==========  =================
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a    19          0
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a    1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a       1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a       1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 3e9034a  1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 3e9034a  1           0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e    19          0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e    17          0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e       1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e       5           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e  1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e  1           0
 =======================================================================  ==========  =================
 
-No run drops a cell for overflow. At 4 banks the hot bank of ``bank_burst``
-takes its cells twice as fast, the cells that wait fit in the staging
-registers, and no buffer fills. Overflow is not fatal. Where it happens
+No run drops a cell for overflow. Overflow is not fatal. Where it happens
 outside the protocol, it drops whole cells, counts them and keeps the framing.
 
 6.4 Sizes
@@ -750,8 +748,8 @@ Partition       about 6,700         58,000       116,000      pending
 Top             about 22,500        38,000       76,000       pending
 ==============  ==================  ===========  ===========  ================
 
-In the partition the eight staging registers take 8 x 544 = 4,352 flops and
-their bank tags, age order and state about 100 more, at both bank counts. At
+In the partition the staging registers take 8 x 544 = 4,352 flops and their
+bank tags, age order and state about 100 more (half at 4 banks). At
 the top the landing buffers take 16 x 544 = 8,704 at both bank counts, the
 bank read-data registers 4,128 and the skid buffer and egress register 5,185.
 The flop counts suggest that the partition will come in under its estimate and
@@ -1043,7 +1041,7 @@ table. The times are for two threads.
        because the arbiters pick any eligible request. Cells arrive at most
        one slot beyond the window. The model keeps one staging register per
        bank in each partition and two landing entries per bank, where the
-       design shares eight staging registers among the banks, pulls the
+       design lets any staging register take a cell of any bank, pulls the
        oldest cell of a bank first and keeps 16 / ``WINDOW_BANKS`` landing
        entries a bank in a ring.
 
