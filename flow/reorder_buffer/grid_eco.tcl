@@ -247,11 +247,17 @@ foreach inst [lsort -command compare_inst_names $partitions] {
   define_pdn_grid -name grid_$name -voltage_domains CORE -macro -instances [list $name] \
     -halo [lrepeat 4 $macro_halo]
 
-  # M7 pair, ground first, moved in steps of a site until it is clear
+  # M7 pair, ground first, moved in steps of a site until it is clear. The
+  # partitions sit on their own grid, so the clear slot nearest the center
+  # can be up to about a strap pitch away.
   set pair "none"
   if {$vdd_distance > $center_reach || $vss_distance > $center_reach} {
     set straps [concat $power $ground]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set steps {0}
+    for {set step 1} {$step <= 40} {incr step} {
+      lappend steps $step [expr {-$step}]
+    }
+    foreach step $steps {
       set ground_center [expr {$center - ($m7_width + $m7_spacing) / 2 + $step * $site_width}]
       set left  [expr {$ground_center - $m7_width / 2}]
       set right [expr {$left + 2 * $m7_width + $m7_spacing}]
