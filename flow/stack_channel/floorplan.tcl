@@ -31,8 +31,16 @@ set row_width [expr {$macro_channel_min + $macro_halo + ($count - 1) * $spacing_
 set core_width [expr {max($core_width_target, $row_width)}]
 set core_width [snap_up [expr {$macro_x_phase + $macro_width + \
   $strap_pitch * ceil(($core_width - $macro_x_phase - $macro_width) / $strap_pitch)}] $site_width]
-set core_height [snap_up [expr {$needed / $core_width}] $row_height]
 set die_width   [expr {$core_width + 2 * $core_margin}]
+
+# The outline is held within the die area of the specification, so logic
+# added since it was fixed raises the starting utilization instead
+set core_height [snap_up [expr {$needed / $core_width}] $row_height]
+set height_max  [expr {$row_height * floor(($target_die_area_max / $die_width - 2 * $core_margin) / $row_height + 1e-6)}]
+if {$core_height > $height_max} {
+  puts [format "outline: core height %.3f um held to %.3f um by the die area" $core_height $height_max]
+  set core_height $height_max
+}
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" \
   $core_width $core_height $die_width $die_height]

@@ -6,6 +6,7 @@
 # Targets of the specification
 # ---------------------------------------------------------------------------
 set target_utilization     0.62
+set target_die_area_max    6600.0
 set target_top_layer       M6
 set target_slvt_share      0.25
 set target_keepouts        {}

@@ -38,6 +38,7 @@ module channel_staging
   logic [STAGING_REGISTERS-1:0][BANK_BITS-1:0]  bank_tag;
   logic [STAGING_REGISTERS-1:0][BANK_BITS-1:0]  bank_tag_next;
   registers_t                                   older [STAGING_REGISTERS];
+  logic [STAGING_REGISTERS-1:0]                 ahead [STAGING_REGISTERS];
 
   // The first transfer reads a register at the edge after its pull, so a new cell
   // may not be written at that edge.
@@ -136,19 +137,36 @@ module channel_staging
     end
   end
 
-  // Age order: older[i][j] is set while register j holds a cell that came before the
-  // one in register i
+  // Age order: ahead[i][j], for j below i, is set when the cell in register j came
+  // before the one in register i. The order of a pair is kept once, and older[i]
+  // spells out every register ahead of register i.
+  always_comb begin
+    for (int index = 0; index < STAGING_REGISTERS; index++) begin
+      for (int other = 0; other < STAGING_REGISTERS; other++) begin
+        if (other < index) begin
+          older[index][other] = ahead[index][other];
+        end else if (other > index) begin
+          older[index][other] = !ahead[other][index];
+        end else begin
+          older[index][other] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       for (int index = 0; index < STAGING_REGISTERS; index++) begin
-        older[index] <= '0;
+        ahead[index] <= '0;
       end
     end else begin
       for (int index = 0; index < STAGING_REGISTERS; index++) begin
-        if (stage_write[index]) begin
-          older[index] <= full;
-        end else begin
-          older[index] <= older[index] & ~stage_write;
+        for (int other = 0; other < index; other++) begin
+          if (stage_write[index]) begin
+            ahead[index][other] <= 1'b1;
+          end else if (stage_write[other]) begin
+            ahead[index][other] <= 1'b0;
+          end
         end
       end
     end
