@@ -64,10 +64,10 @@ reorder_buffer_eco,synth_cells,75288
 reorder_buffer_eco,timed_endpoints,113180
 reorder_buffer_eco,wire_length_um,2.50724e+06
 stack_channel,bench_cycles,6321
-stack_channel,bench_high_water_stk0,20
-stack_channel,bench_high_water_stk1,12
-stack_channel,bench_high_water_stk2,16
-stack_channel,bench_high_water_stk3,33
+stack_channel,bench_high_water_stk0,1
+stack_channel,bench_high_water_stk1,1
+stack_channel,bench_high_water_stk2,1
+stack_channel,bench_high_water_stk3,1
 stack_channel,bench_latency_core_cycles_max,23
 stack_channel,bench_latency_core_cycles_min,23
 stack_channel,bench_latency_ns_max,16.415
@@ -77,21 +77,21 @@ stack_channel,bench_latency_release_core_cycles_max,7
 stack_channel,bench_latency_release_core_cycles_min,7
 stack_channel,bench_latency_write_core_cycles_max,13
 stack_channel,bench_latency_write_core_cycles_min,13
-stack_channel,bench_ppm_load_min_pct,100
+stack_channel,bench_ppm_load_min_pct,99.9
 stack_channel,bench_release_burst_cycles,512
 stack_channel,bench_release_gbps,755.3
 stack_channel,bench_skew_episodes,7
-stack_channel,bench_sustained_gbps,573.7
-stack_channel,cell_area_um2,4022.78
-stack_channel,core_area_um2,6212.23
-stack_channel,die_area_um2,6568.22
+stack_channel,bench_sustained_gbps,574.1
+stack_channel,cell_area_um2,4133.49
+stack_channel,core_area_um2,6376.43
+stack_channel,die_area_um2,6735.92
 stack_channel,excepted_endpoints,104
 stack_channel,exceptions,8
-stack_channel,hold_slack_ns,0.00737
+stack_channel,hold_slack_ns,0.007498
 stack_channel,max_delays_ns,0.6
 stack_channel,period_ns,0.6779
-stack_channel,power_mw,32.5467
-stack_channel,setup_slack_ns,0.026631
-stack_channel,synth_cells,17212
-stack_channel,timed_endpoints,28698
-stack_channel,wire_length_um,145098
+stack_channel,power_mw,32.8338
+stack_channel,setup_slack_ns,0.010418
+stack_channel,synth_cells,17971
+stack_channel,timed_endpoints,29082
+stack_channel,wire_length_um,157325
