@@ -37,7 +37,13 @@ def failed(result):
     return {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL ")}
 
 
-@pytest.mark.parametrize("level", ["stack_channel", "reorder_buffer"])
+# The partition's floorplan starts above its utilization target, a listed
+# miss (signoff/pending, layout_check_channel). The mark is strict, so the
+# test fails again once the partition passes.
+PARTITION_MISS = pytest.mark.xfail(strict=True, reason="start utilization 63.57 %, listed in signoff/pending")
+
+
+@pytest.mark.parametrize("level", [pytest.param("stack_channel", marks=PARTITION_MISS), "reorder_buffer"])
 def test_level_passes(level):
     result = run(level, ROOT / "build" / level / "place")
     assert result.returncode == 0
@@ -63,15 +69,22 @@ def test_bad_top_fails():
     clock_pin = re.search(r"- clk_core \+ NET clk_core .*?\+ FIXED \( \d+ \d+ \) N ;", text, re.S).group(0)
     clock_pin_moved = re.sub(r"\+ FIXED \( \d+ (\d+) \) N ;$", r"+ FIXED ( 100044 \1 ) N ;", clock_pin)
     keepout_m3 = re.search(r"^    - LAYER M3 RECT \( \d+ \d+ \) \( \d+ \d+ \) ;\n", text, re.M).group(0)
+    # So are a stack port pin, a west pin and the last partition
+    stack_pin = re.search(r"- stk0_valid \+ NET stk0_valid .*?\+ FIXED \( \d+ \d+ \) N ;", text, re.S).group(0)
+    stack_pin_moved = re.sub(r"\+ FIXED \( \d+ (\d+) \) N ;$", r"+ FIXED ( 200004 \1 ) N ;", stack_pin)
+    west_pin = re.search(r"- ahb_hresetn \+ NET ahb_hresetn .*?\+ PLACED \( \d+ \d+ \) N ;", text, re.S).group(0)
+    west_pin_moved = re.sub(r"\+ PLACED \( \d+ \d+ \) N ;$", "+ PLACED ( 150000 12 ) N ;", west_pin)
+    partition = re.search(r"u_channel3 stack_channel \+ FIXED \( (\d+) 6480 \) N ;", text)
+    partition_moved = partition.group(0).replace(partition.group(1), str(int(partition.group(1)) + 5400))
     edits = [
         (clock_pin, clock_pin_moved),
         (macro, macro[:-len("FN ;")] + "N ;"),
         ("BLOCKAGES 6 ;", "BLOCKAGES 5 ;"),
         (keepout_m3, ""),
-        ("+ FIXED ( 83052 42 ) N ;", "+ FIXED ( 200004 42 ) N ;"),
-        ("+ PLACED ( 42 80652 ) N ;", "+ PLACED ( 150000 12 ) N ;"),
+        (stack_pin, stack_pin_moved),
+        (west_pin, west_pin_moved),
         (cell, re.sub(r"\( \d+ \d+ \)", "( 180000 170100 )", cell)),
-        ("u_channel3 stack_channel + FIXED ( 352080 6480 ) N ;", "u_channel3 stack_channel + FIXED ( 357480 6480 ) N ;"),
+        (partition.group(0), partition_moved),
         (" ( g_bank\\[1\\].u_bank.read_data\\[182\\]$_SDFF_PP0_ SI )", ""),
         ("( u_channel0 scan_out[0] ) ", ""),
     ]

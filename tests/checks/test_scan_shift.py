@@ -97,6 +97,8 @@ def test_broken_partition_chain_fails(fault):
         text = text[:first.start(1)] + "1'b0" + text[first.end(1):]
     else:
         second = scan_input(text, order[200])
+        # The two inputs are swapped in file order, whichever flop comes first
+        first, second = sorted((first, second), key=lambda match: match.start(1))
         text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)]
                 + first.group(1) + text[second.end(1):])
     mutant = folder / "stack_channel.v"
