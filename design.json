@@ -41,12 +41,7 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=latency",
-      "+test=skip_race",
-      "+test=bank_burst",
-      "+test=stop_go",
-      "+test=random_banks",
-      "+test=open_errors",
-      "+test=drain_race"
+      "+test=hazards"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,8 @@
       "+test=reset_stack",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=latency"
+      "+test=latency",
+      "+test=hazards"
     ]
   },
   "spec": "doc/plan.rst",

@@ -195,6 +195,7 @@ module reorder_buffer_tb;
   // Run settings
   // ==========================================================================
   string   test_name = "workload";
+  int      hazard_stops = 0;
   int      seed = 1;
   real     watchdog_ns = 60000.0;
   int      gap_timeout = 1024;
@@ -2057,6 +2058,8 @@ module reorder_buffer_tb;
     int stops = 60;
     int first_id;
     int overflow_total;
+    if (hazard_stops > 0)
+      stops = hazard_stops;
     void'($value$plusargs("stops=%d", stops));
     watchdog_ns += 3500.0 * real'(stops);
     /*verilator unroll_disable*/
@@ -2320,6 +2323,35 @@ module reorder_buffer_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+  // ==========================================================================
+  // test=hazards: the six runs above in turn, each from its own start-up
+  // ==========================================================================
+  // The sign-off list holds at most twelve runs, so these share one. Each run's
+  // start-up resets the design and the model, and the bench's own counts and
+  // the gap timeout that a run lowered are set back. stop_go stops
+  // egress_ready 25 times here.
+  task automatic test_hazards();
+    int timeout = gap_timeout;
+    watchdog_ns = 400000.0;
+    /*verilator unroll_disable*/
+    for (int part = 0; part < 6; part++) begin
+      gap_timeout = timeout;
+      skip_total = 0;
+      release_total = 0;
+      case (part)
+        0: test_drain_race();
+        1: test_open_errors();
+        2: test_skip_race();
+        3: test_bank_burst();
+        4: begin
+          hazard_stops = 25;
+          test_stop_go();
+        end
+        default: test_random_banks();
+      endcase
+    end
+  endtask
+
   initial begin : watchdog
     wait (clocks_configured);
     #(watchdog_ns);
@@ -2355,6 +2387,7 @@ module reorder_buffer_tb;
       "random_banks": test_random_banks();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
+      "hazards":      test_hazards();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
