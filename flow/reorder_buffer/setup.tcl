@@ -36,9 +36,10 @@ set partition_grid     0.432
 set partition_south    {stk_* clk_stk rst_stk_n}
 set partition_scan     {scan_[io]*}
 
-# Rows for the stack port buffers under the partitions: eight rows are left
-# after the partitions' 2 um halo.
-set port_band          4.32
+# Rows for the stack port buffers under the partitions: seven rows are left
+# after the partitions' 2 um halo. The eighth went to the crossbar band when
+# the partitions grew by a row, which kept the band at 67.59 um (run top-39).
+set port_band          4.05
 
 # ---------------------------------------------------------------------------
 # Window banks and header macros
