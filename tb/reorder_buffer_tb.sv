@@ -750,7 +750,79 @@ module reorder_buffer_tb;
     quiesce("hot bank");
     check_stack_counters("hot bank", 1'b1, 1'b0);
     check_top_counters("hot bank", 0, 0);
+
+    // Late cell behind the hot bank, once for every bank
+    open_contexts('1);
+    /*verilator unroll_disable*/
+    for (int late_bank = 0; late_bank < reorder_pkg::WINDOW_BANKS; late_bank++)
+      late_cell_round(late_bank, (late_bank + random_range(1, reorder_pkg::WINDOW_BANKS - 1))
+                                 % reorder_pkg::WINDOW_BANKS);
+    quiesce("late cell");
+    check_stack_counters("late cell", 1'b1, 1'b0);
+    check_top_counters("late cell", 0, 0);
+    $display("FIGURE late_cell_edges_max %0d", late_worst_edges);
     report_high_water("aligned", 1'b1);
+  endtask
+
+  // Late cell round
+  // The late cell follows the seven hot cells of its stack after a pause of
+  // about ten core cycles, so that a pull of the hot bank has freed a low
+  // staging register for it while the higher ones still wait. The limit gives
+  // each of the three other late cells of its bank a whole 8-cycle credit loop
+  // on top of the uncontended 23 core edges.
+  localparam int  LATE_SLOT     = 7;
+  localparam int  LATE_LIMIT    = 47;
+  localparam real LATE_DELAY_NS = 30.0;
+  int late_worst_edges;
+
+  task automatic late_cell_round(int late_bank, int hot_bank);
+    string what = $sformatf("late cell, bank %0d behind bank %0d", late_bank, hot_bank);
+    int late_ids [STACKS];
+    realtime deadline;
+
+    // Heads on the hot bank, one context a stack on the late bank
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int bank = (c / STACKS == LATE_SLOT) ? late_bank : hot_bank;
+      while ((ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS != bank)
+        void'(issue_cell(c, random_range(0, STACKS - 1), FAULT_NONE));
+    end
+    wait_stacks_idle(2000.0);
+    deadline = $realtime + 1000.0;
+    while (!windows_empty() && $realtime < deadline)
+      @(posedge clk_core);
+
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (c / STACKS != LATE_SLOT)
+        void'(issue_cell(c, c % STACKS, FAULT_NONE));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      late_ids[s] = issue_cell(LATE_SLOT * STACKS + s, s, FAULT_NONE);
+      cell_store[late_ids[s]].ready_time += LATE_DELAY_NS;
+      stack_last_ready[s] = cell_store[late_ids[s]].ready_time;
+    end
+    wait_stacks_idle(2000.0);
+    deadline = $realtime + 1000.0;
+    while (!windows_empty() && $realtime < deadline)
+      @(posedge clk_core);
+
+    // Core edges from the second stack edge to egress_valid, as in the latency run
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      int id = late_ids[s];
+      int edges;
+      if (!cell_store[id].released) begin
+        fail($sformatf("%s: stack %0d cell not released", what, s));
+        continue;
+      end
+      edges = int'($ceil((cell_store[id].release_time - core_period_ns - cell_store[id].last_beat_time
+                          - stack_period_ns[s]) / core_period_ns - 1.0e-6));
+      late_worst_edges = edges > late_worst_edges ? edges : late_worst_edges;
+      if (edges > LATE_LIMIT)
+        fail($sformatf("%s: stack %0d cell at egress_valid %0d core edges after its second stack edge, at most %0d allowed",
+                       what, s, edges, LATE_LIMIT));
+    end
   endtask
 
   // ==========================================================================
