@@ -214,8 +214,8 @@ release 1.2 fixes them in the RTL.
      - high
      - One staging register a bank in each partition, any of which takes a
        cell of any bank, with the oldest cell of a bank pulled first, so a
-       partition stalls only when all of them wait. 16 / ``WINDOW_BANKS`` landing entries and credits a
-       bank. The Reorder Buffer Specification, section 6.3, derives the
+       partition stalls only when all of them wait. 16 / ``WINDOW_BANKS``
+       landing entries and credits a bank. The Reorder Buffer Specification, section 6.3, derives the
        bound.
      - test=bank_burst, test=stop_go and test=random_banks, which pass at
        ``WINDOW_BANKS`` = 8 and 4 (seed 1, commit 53e144e)

@@ -63,6 +63,14 @@ sc-11   stack_channel   sign-off    +26.6      0         +7.4 (FF)  0          0
 top-32  reorder_buffer  sign-off    +3.2       0         +5.4 (FF)  233        0    19,427           126,616   c36193c
 top-33  reorder_buffer  ECO route   +0.3       0         +8.0 (FF)  -          0    -                127,239   79dc7b2
 top-33  reorder_buffer  sign-off    +3.0       0         +5.4 (FF)  -          0    19,494           127,239   79dc7b2
+top-34  reorder_buffer  global rte  -328.2     -176,324  -12.3      2,426      -    -                177,473   a85368a+
+top-35  reorder_buffer  placement   -285.1     -122,849  +40.1      not run    -    -                142,786   3e9034a
+top-36  reorder_buffer  placement   -218.3     -79,339   not read   not run    -    -                139,589   f791eff+
+top-37  reorder_buffer  routed      +1.7       0         +8.1 (FF)  101        0    19,657           126,519   9568a87
+sc-12   stack_channel   sign-off    +19.7      0         +6.7 (FF)  0          0    4,132            18,188    4a31a85
+top-38  reorder_buffer  routed      -71.0      -12,761   +8.2 (FF)  378        0    20,321           133,108   b85af42
+top-39  reorder_buffer  routed      -13.5      -55       +8.1 (FF)  145        0    20,263           131,676   c275464
+top-39  reorder_buffer  sign-off    -11.8      -38       +4.3       145        0    19,970           131,676   c275464
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -110,6 +118,20 @@ Runs sc-11 and top-32 are one ``make signoff`` run at commit c36193c on the
 build of sc-10 and top-28, with no stage redone (``signoff_02.rst``): the
 bench gained the cases that catch two more of the partition's mutants, and
 both levels ended ``SIGNOFF PASS`` again.
+
+Runs top-34 to top-39 and sc-12 are release 1.2 (``top_34_release_1_2.rst``):
+the RTL mended for overflow under legal traffic, lost open errors and the
+late cell at a drain's end, and both levels laid out again. Run top-34 tried
+four landing entries a bank and was stopped at global routing. Runs top-35
+placed 210 to 285 ps short with the taller partition, and run top-36 placed
+release 1.0's top with the new partition's views, one change at a time, which
+showed the lost crossbar band height as the cause. Run top-37 closed, with
+both outlines over their die areas. Run sc-12 is the partition's whole
+sign-off run in a clean clone (``SIGNOFF PASS``, 28 checks), and runs top-38
+and top-39 the top within its die area, with the crossbar band at 67.32 and
+67.59 um. Run top-39 is release 1.2's top. Slack of top-34 to top-36 and of
+the routed runs is the router's; top-36's row is its second diagnostic
+placement.
 
 Run top-33 is release 1.1 (``top_33_eco.rst``): the count of late heads
 lost to a skip, added by a functional ECO on top-28's routed database

@@ -1,9 +1,9 @@
 name,figure,value
 reorder_buffer,bench_cycles,6321
-reorder_buffer,bench_high_water_stk0,20
-reorder_buffer,bench_high_water_stk1,12
-reorder_buffer,bench_high_water_stk2,16
-reorder_buffer,bench_high_water_stk3,33
+reorder_buffer,bench_high_water_stk0,1
+reorder_buffer,bench_high_water_stk1,1
+reorder_buffer,bench_high_water_stk2,1
+reorder_buffer,bench_high_water_stk3,1
 reorder_buffer,bench_latency_core_cycles_max,23
 reorder_buffer,bench_latency_core_cycles_min,23
 reorder_buffer,bench_latency_ns_max,16.415
@@ -13,24 +13,24 @@ reorder_buffer,bench_latency_release_core_cycles_max,7
 reorder_buffer,bench_latency_release_core_cycles_min,7
 reorder_buffer,bench_latency_write_core_cycles_max,13
 reorder_buffer,bench_latency_write_core_cycles_min,13
-reorder_buffer,bench_ppm_load_min_pct,100
+reorder_buffer,bench_ppm_load_min_pct,99.9
 reorder_buffer,bench_release_burst_cycles,512
 reorder_buffer,bench_release_gbps,755.3
 reorder_buffer,bench_skew_episodes,7
-reorder_buffer,bench_sustained_gbps,573.7
-reorder_buffer,cell_area_um2,19427.1
-reorder_buffer,core_area_um2,106234
-reorder_buffer,die_area_um2,109237
+reorder_buffer,bench_sustained_gbps,574.1
+reorder_buffer,cell_area_um2,19969.7
+reorder_buffer,core_area_um2,106334
+reorder_buffer,die_area_um2,109338
 reorder_buffer,excepted_endpoints,240
 reorder_buffer,exceptions,6
-reorder_buffer,hold_slack_ns,0.005442
+reorder_buffer,hold_slack_ns,0.00426
 reorder_buffer,max_delays_ns,0.6
 reorder_buffer,period_ns,0.6779
-reorder_buffer,power_mw,292.636
-reorder_buffer,setup_slack_ns,0.003192
-reorder_buffer,synth_cells,74990
-reorder_buffer,timed_endpoints,112980
-reorder_buffer,wire_length_um,2.49652e+06
+reorder_buffer,power_mw,294.852
+reorder_buffer,setup_slack_ns,-0.011837
+reorder_buffer,synth_cells,74950
+reorder_buffer,timed_endpoints,113450
+reorder_buffer,wire_length_um,2.47053e+06
 reorder_buffer_eco,bench_cycles,6321
 reorder_buffer_eco,bench_high_water_stk0,20
 reorder_buffer_eco,bench_high_water_stk1,12
@@ -82,16 +82,16 @@ stack_channel,bench_release_burst_cycles,512
 stack_channel,bench_release_gbps,755.3
 stack_channel,bench_skew_episodes,7
 stack_channel,bench_sustained_gbps,574.1
-stack_channel,cell_area_um2,4133.49
-stack_channel,core_area_um2,6376.43
-stack_channel,die_area_um2,6735.92
+stack_channel,cell_area_um2,4132.37
+stack_channel,core_area_um2,6239.6
+stack_channel,die_area_um2,6596.17
 stack_channel,excepted_endpoints,104
 stack_channel,exceptions,8
-stack_channel,hold_slack_ns,0.007498
+stack_channel,hold_slack_ns,0.006734
 stack_channel,max_delays_ns,0.6
 stack_channel,period_ns,0.6779
-stack_channel,power_mw,32.8338
-stack_channel,setup_slack_ns,0.010418
-stack_channel,synth_cells,17971
-stack_channel,timed_endpoints,29082
-stack_channel,wire_length_um,157325
+stack_channel,power_mw,32.6645
+stack_channel,setup_slack_ns,0.019692
+stack_channel,synth_cells,18188
+stack_channel,timed_endpoints,28938
+stack_channel,wire_length_um,148029

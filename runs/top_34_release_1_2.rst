@@ -67,8 +67,10 @@ top-35  placement   -210.9      -94.2        -      -         two entries, parti
 top-36  placement   see below                                 release 1.0's top with 1.2's partition views
 top-37  final       +1.7        0            +8.1   101       53e144e and 9568a87, band 68.13 um, die
                                                               110,855 um2 over its limit
-top-38  final       FIGURE                                    b85af42, band 67.32 um, die 109,338 um2
-top-39  FIGURE                                                core aspect 1.95, band 69.48 um
+top-38  global rte  -178.1      -20.6        -28.1  378       b85af42, band 67.32 um, die 109,338 um2
+top-38  final       -71.0       -12.8        +8.2   -         b85af42, route repair ended at -71.0
+top-39  global rte  -127.1      -6.3         -4.7   145       c275464, port band 4.05 um, band 67.59 um
+top-39  final       -13.5       -0.055       +8.1   -         c275464, router clean, die 109,338 um2
 ======  ==========  ==========  ===========  =====  ========  ==========================================
 
 Run top-34 reached global routing with 177,473 cells. Hold repair after the
@@ -104,6 +106,84 @@ of 110,855 um2 broke the top's limit of 109,500 um2, and the partition's
 The partition's outline is now held within its die area (103.518 x 63.720
 um, 6,596 um2), so its floorplan starts at 63.57% against the 62% target
 (``signoff/pending``). The top's outline came back to 464.4 x 235.44 um
-(109,338 um2) with a band of 67.32 um in run top-38.
+(109,338 um2) with a band of 67.32 um in run top-38. Its global route
+overflowed 378 gcell edges, detailed routing needed every round it had,
+and the routed repair ended at -71.0 ps. The worst paths run from the bank
+macros' read data to their read-data registers, placed up to 460 ps of wire
+away.
 
-FIGURE
+A trial with a core aspect of 1.95 (454.5 x 233.3 um, band 69.48 um)
+placed at -73.5 ps and routed globally at -123.0 ps and -66.8 ns with 703
+edges over, and was stopped. Run top-39 gives the band one of the eight
+rows of the stack port band under the partitions (``port_band`` 4.05 um),
+which brings it back to release 1.0's 67.59 um within the same outline.
+Global routing then read -127.1 ps with 145 edges over, the routed repair
+ended at -13.5 ps and -54.6 ps in all, and the router left no violation.
+The timing ECO stage took 9 hold buffers out and gained nothing more. The
+five failing paths in the final report are listed below.
+
+======  =================================================  ================================================
+Slack   From                                               To
+======  =================================================  ================================================
+-13.5   ``g_bus[3].u_register.bus_payload[257]``           ``g_bus[3].u_check.pass``
+-6.8    ``g_bus[3].u_register.bus_last``                   ``g_bank[6].u_bank.g_entry[1].u_lower_gate``
+-6.6    ``g_bus[2].u_register.bus_payload[259]``           ``g_bus[2].u_check.pass``
+-5.8    ``u_egress_buffer.count[1]``                       ``u_egress_buffer.egress_data[340]``
+-4.2    ``g_bus[3].u_register.bus_valid``                  ``g_bank[6].u_bank.g_entry[0].u_lower_gate``
+======  =================================================  ================================================
+
+On the worst path the check flop's clock arrives 79 ps before the bus
+register's (328.7 against 407.9 ps), so useful skew at those leaves is the
+likely mend. It was not tried.
+
+Sign-off
+========
+
+Runs sc-12 and top-39 were built in a clean clone of commit b85af42 by
+``make signoff THREADS=8 SIGNOFF_JOBS=10`` and carried on, after the bench
+list and the top's floorplan changed, at commits 4a31a85 and c275464 in the
+same clone. The partition's layout did not change between them, and its
+whole sign-off run was made again at 4a31a85 with ``hazards`` in its bench.
+The top's whole run took 80 minutes at ``-j 12``.
+
+The partition's run ended ``SIGNOFF PASS`` (28 checks, ``reports/
+stack_channel_signoff.txt``), and the top's ``SIGNOFF FAIL``, 27 passed,
+``slack`` and ``clocks`` failed (``reports/reorder_buffer_signoff.txt``)::
+
+    FAIL  slack        35 of 36 items passed, 2140 s
+            fail setup/func/SS: -0.011837 ns (at least 0), g_bus[3].u_register.bus_payload[261]$_DFF_P_/QN
+            to g_bank[6].u_bank.g_entry[1].u_lower_gate.u_icg/ENA; 7 of 56065 endpoints miss, by 0.03756 ns in all
+    FAIL  clocks       13 of 16 items passed, 3744 s
+            fail port_skew/func/SS/clk_core: 0.051372 ns (at most 0.033895), u_egress_buffer.egress_data[343]$_DFFE_PP_/CLK
+            at 0.4185, mean 0.3671; 68 of 660 port registers over
+
+The port skew fails at every corner (41.5 ps at TT, 35.9 ps at FF), on the
+egress register's clock leaves. The project's scripts on the top pass but for
+the route check (setup at SS -13.6 ps, 7 endpoints) and flat timing (setup at
+SS -20.0 ps with the partitions' own paths, hold +8.1 ps at FF). On the
+partition every script passes but for the layout check's start utilization.
+
+The following table compares the sign-off figures.
+
+=========================  ==============  ==============  ==============
+Figure                     top-33 (1.1)    top-39 (1.2)    sc-12 (1.2)
+=========================  ==============  ==============  ==============
+Setup, func, SS            +3.0 ps         -11.8 ps        +19.7 ps
+Hold, worst corner         +5.4 ps         +4.3 ps         +6.7 ps
+Port skew, clk_core, SS    passed          51.4 ps         passed
+Static IR drop             invalid         1.84%           0.42%
+Die area                   109,237 um2     109,338 um2     6,596 um2
+Mutants, all / control     93.3% / 100%    93.3% / 95.0%   93.3% / 100%
+Lines / branches           99.8% / 99.1%   99.8% / 99.1%   100% / 98.4%
+Router violations          0               0               0
+=========================  ==============  ==============  ==============
+
+The top's mutant check passed its thresholds with a new control survivor,
+104 (``context_table.sv`` line 123, the core reset inverted into the reset
+of ``armed``), which was not analysed. The partition's new survivor 15
+(``bank_has_one`` of staging register 3) is caught by the ``aligned`` run
+of commit ac3a322, which came after both sign-off runs.
+
+Not done: the useful-skew ECO for the seven late endpoints, a tree or ECO
+mend for the egress registers' port skew, and a clean-clone ``make
+signoff`` at one commit from start to end.
