@@ -74,8 +74,9 @@ def test_bad_top_fails():
     stack_pin_moved = re.sub(r"\+ FIXED \( \d+ (\d+) \) N ;$", r"+ FIXED ( 200004 \1 ) N ;", stack_pin)
     west_pin = re.search(r"- ahb_hresetn \+ NET ahb_hresetn .*?\+ PLACED \( \d+ \d+ \) N ;", text, re.S).group(0)
     west_pin_moved = re.sub(r"\+ PLACED \( \d+ \d+ \) N ;$", "+ PLACED ( 150000 12 ) N ;", west_pin)
-    partition = re.search(r"u_channel3 stack_channel \+ FIXED \( (\d+) 6480 \) N ;", text)
-    partition_moved = partition.group(0).replace(partition.group(1), str(int(partition.group(1)) + 5400))
+    partition = re.search(r"u_channel3 stack_channel \+ FIXED \( (\d+) (\d+) \) N ;", text)
+    partition_moved = partition.group(0).replace(f"( {partition.group(1)} ",
+                                                 f"( {int(partition.group(1)) + 5400} ")
     edits = [
         (clock_pin, clock_pin_moved),
         (macro, macro[:-len("FN ;")] + "N ;"),
