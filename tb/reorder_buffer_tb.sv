@@ -2204,6 +2204,129 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
+  // test=refill: windows refilled as heads leave, from heads on one bank
+  // ==========================================================================
+  localparam int REFILL_ROUNDS = 3;
+  localparam int REFILL_QUEUE = 4;
+  localparam int REFILL_LAND_CYCLES = 300;
+  localparam int REFILL_CYCLES = 1500;
+
+  // A stack with room for one more request, at random, or -1
+  function automatic int random_stack_with_room();
+    int candidates [$];
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      if (stack_queue[s].size() < stack_queue_limit)
+        candidates.push_back(s);
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_range(0, candidates.size() - 1)];
+  endfunction
+
+  // An open context below 16 outstanding, at random, or -1
+  function automatic int random_context_with_room();
+    int candidates [$];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ctx_state[c] == CTX_OPEN && outstanding(c) < WINDOW)
+        candidates.push_back(c);
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_range(0, candidates.size() - 1)];
+  endfunction
+
+  // Release is held by CTRL.RELEASE_ENABLE, or by egress_ready low
+  task automatic refill_round(string what, int bank, bit hold_by_ready);
+    int first_id;
+    int overflow_total;
+    int id;
+    realtime deadline;
+
+    // Every head on the bank and every window empty
+    loss_check_deferred = 1'b0;
+    open_contexts('1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      while ((ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS != bank) begin
+        @(posedge clk_core);
+        issue_paced(c, random_range(0, STACKS - 1), FAULT_NONE, id);
+      end
+    wait_stacks_idle(2000.0);
+    deadline = $realtime + 1000.0;
+    while (!windows_empty() && $realtime < deadline)
+      @(posedge clk_core);
+    if (!windows_empty())
+      fail({what, ": a window still holds cells before the fill"});
+    clear_counters();
+
+    // Fill with release held
+    loss_check_deferred = 1'b1;
+    first_id = next_cell_id;
+    if (hold_by_ready)
+      ready_mode = READY_NEVER;
+    else
+      write_register(REG_CTRL, 32'h2);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < BURST_ROUNDS; round++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++) begin
+        @(posedge clk_core);
+        issue_paced(c, (c + round) % STACKS, FAULT_NONE, id);
+      end
+    end
+    wait_stacks_idle(4000.0);
+    core_cycles(REFILL_LAND_CYCLES);
+
+    // Refill at the full stack rate
+    // The scheduler's count of advances can lag the pin by a cycle here,
+    // which only delays a refill
+    if (hold_by_ready)
+      ready_mode = READY_ALWAYS;
+    else
+      write_register(REG_CTRL, 32'h3);
+    repeat (REFILL_CYCLES) begin
+      int s;
+      int c;
+      @(posedge clk_core);
+      s = random_stack_with_room();
+      c = random_context_with_room();
+      if (s >= 0 && c >= 0)
+        void'(issue_cell(c, s, FAULT_NONE));
+    end
+    $display("%s: bank %0d, release held by %s, %0d cells", what, bank,
+             hold_by_ready ? "egress_ready" : "CTRL.RELEASE_ENABLE", next_cell_id - first_id);
+
+    // Drain and account
+    quiesce(what);
+    check_no_loss(what, first_id, overflow_total);
+    expect_register(REG_LOSS, 0, {what, ": LOSS_COUNT"});
+    check_stack_counters(what, overflow_total == 0, 1'b1);
+    check_top_counters(what, 0, 0);
+  endtask
+
+  task automatic test_refill();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+
+    // The run goes on after a failing round, so that every round reports its figures
+    error_limit = 100;
+
+    // Skew, queue and latency are set here, since hazards runs this case after
+    // stop_go and random_banks, which leave theirs behind
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = 0.0;
+    set_clocks(ppm);
+    stack_queue_limit = REFILL_QUEUE;
+    base_latency_ns = 5.0;
+    latency_spread_ns = 0.0;
+    start_up();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2 * REFILL_ROUNDS; round++)
+      refill_round($sformatf("refill %0d", round), random_range(0, reorder_pkg::WINDOW_BANKS - 1),
+                   round >= REFILL_ROUNDS);
+  endtask
+
+  // ==========================================================================
   // test=open_errors: rising bits on draining contexts in nearby samples
   // ==========================================================================
   // Each pattern is set at a falling edge, so it is sampled at exactly one
@@ -2396,7 +2519,7 @@ module reorder_buffer_tb;
   // Run
   // ==========================================================================
   // ==========================================================================
-  // test=hazards: the six runs above in turn, each from its own start-up
+  // test=hazards: the seven runs above in turn, each from its own start-up
   // ==========================================================================
   // The sign-off list holds at most twelve runs, so these share one. Each run's
   // start-up resets the design and the model, and the bench's own counts and
@@ -2406,7 +2529,7 @@ module reorder_buffer_tb;
     int timeout = gap_timeout;
     watchdog_ns = 400000.0;
     /*verilator unroll_disable*/
-    for (int part = 0; part < 6; part++) begin
+    for (int part = 0; part < 7; part++) begin
       gap_timeout = timeout;
       skip_total = 0;
       release_total = 0;
@@ -2419,7 +2542,8 @@ module reorder_buffer_tb;
           hazard_stops = 25;
           test_stop_go();
         end
-        default: test_random_banks();
+        5: test_random_banks();
+        default: test_refill();
       endcase
     end
   endtask
@@ -2457,6 +2581,7 @@ module reorder_buffer_tb;
       "bank_burst":   test_bank_burst();
       "stop_go":      test_stop_go();
       "random_banks": test_random_banks();
+      "refill":       test_refill();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
       "hazards":      test_hazards();
