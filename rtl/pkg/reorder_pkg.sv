@@ -17,9 +17,11 @@ package reorder_pkg;
   localparam int EPOCH_BITS    = 2;
   localparam int HEADER_MACROS = 2;
 
-  // Landing entries of a bank, each with a pull credit. The window keeps 16 in
-  // all, so a bank that takes a larger share of the cells has more.
-  localparam int LANDING_ENTRIES = 16 / WINDOW_BANKS;
+  // Landing of a bank: data slots, freed at the bank write, and entries that keep
+  // the descriptor until the retire. Each has a pull credit of its own.
+  localparam int DATA_SLOTS      = 16 / WINDOW_BANKS;
+  localparam int SLOT_BITS       = $clog2(DATA_SLOTS);
+  localparam int LANDING_ENTRIES = 32 / WINDOW_BANKS;
   localparam int ENTRY_BITS      = $clog2(LANDING_ENTRIES);
 
   // Staging registers of a partition, one a bank, each taking a cell of any bank

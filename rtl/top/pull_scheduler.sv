@@ -13,14 +13,19 @@ module pull_scheduler
   output logic [STACKS-1:0][BANK_BITS-1:0]      pull_bank,
 
   // Banks
-  input  logic [WINDOW_BANKS-1:0][1:0]          credit_return,
+  input  logic [WINDOW_BANKS-1:0][1:0]          slot_return,
+  input  logic [WINDOW_BANKS-1:0][1:0]          entry_return,
   output logic [WINDOW_BANKS-1:0]               bank_pull_valid,
   output logic [WINDOW_BANKS-1:0][1:0]          bank_pull_source
 );
 
-  localparam int CREDIT_BITS = $clog2(LANDING_ENTRIES + 1);
+  localparam int SLOT_CREDIT_BITS  = $clog2(DATA_SLOTS + 1);
+  localparam int ENTRY_CREDIT_BITS = $clog2(LANDING_ENTRIES + 1);
 
-  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits;
+  logic [WINDOW_BANKS-1:0][SLOT_CREDIT_BITS-1:0]  slot_credits;
+  logic [WINDOW_BANKS-1:0][ENTRY_CREDIT_BITS-1:0] entry_credits;
+  logic [WINDOW_BANKS-1:0]             slot_left;
+  logic [WINDOW_BANKS-1:0]             entry_left;
   logic [WINDOW_BANKS-1:0]             credit_ok;
   logic [WINDOW_BANKS-1:0]             bank_recent;
   logic [STACKS-1:0]                   stack_recent;
@@ -120,26 +125,38 @@ module pull_scheduler
     end
   end
 
-  // Credits count the free landing entries of each bank. Both outcomes of the pick are
-  // prepared from registers, so the late pull result only selects.
-  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits_kept;
-  logic [WINDOW_BANKS-1:0][CREDIT_BITS-1:0] credits_taken;
+  // Credits count the free data slots and landing entries of each bank. A credit
+  // returned at the last edge is usable in this cycle, since a slot is free once its
+  // bank write is done. Both outcomes of the pick are prepared from registers, so the
+  // late pull result only selects.
+  logic [WINDOW_BANKS-1:0][SLOT_CREDIT_BITS-1:0]  slots_kept;
+  logic [WINDOW_BANKS-1:0][SLOT_CREDIT_BITS-1:0]  slots_taken;
+  logic [WINDOW_BANKS-1:0][ENTRY_CREDIT_BITS-1:0] entries_kept;
+  logic [WINDOW_BANKS-1:0][ENTRY_CREDIT_BITS-1:0] entries_taken;
 
   for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_credit
-    assign credits_kept[bank]  = credits[bank] + CREDIT_BITS'(credit_return[bank]);
-    assign credits_taken[bank] = credits_kept[bank] - 1'b1;
+    assign credit_ok[bank]     = (slot_left[bank] || (slot_return[bank] != '0))
+                              && (entry_left[bank] || (entry_return[bank] != '0));
+    assign slots_kept[bank]    = slot_credits[bank] + SLOT_CREDIT_BITS'(slot_return[bank]);
+    assign slots_taken[bank]   = slots_kept[bank] - 1'b1;
+    assign entries_kept[bank]  = entry_credits[bank] + ENTRY_CREDIT_BITS'(entry_return[bank]);
+    assign entries_taken[bank] = entries_kept[bank] - 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
-        credits[bank] <= CREDIT_BITS'(LANDING_ENTRIES);
+        slot_credits[bank]  <= SLOT_CREDIT_BITS'(DATA_SLOTS);
+        entry_credits[bank] <= ENTRY_CREDIT_BITS'(LANDING_ENTRIES);
       end
-      credit_ok <= '1;
+      slot_left  <= '1;
+      entry_left <= '1;
     end else begin
       for (int bank = 0; bank < WINDOW_BANKS; bank++) begin
-        credits[bank]   <= bank_pulled[bank] ? credits_taken[bank] : credits_kept[bank];
-        credit_ok[bank] <= bank_pulled[bank] ? (credits_taken[bank] != '0) : (credits_kept[bank] != '0);
+        slot_credits[bank]  <= bank_pulled[bank] ? slots_taken[bank] : slots_kept[bank];
+        slot_left[bank]     <= bank_pulled[bank] ? (slots_taken[bank] != '0) : (slots_kept[bank] != '0);
+        entry_credits[bank] <= bank_pulled[bank] ? entries_taken[bank] : entries_kept[bank];
+        entry_left[bank]    <= bank_pulled[bank] ? (entries_taken[bank] != '0) : (entries_kept[bank] != '0);
       end
     end
   end

@@ -276,7 +276,8 @@ module reorder_buffer
   // Pull scheduler and bus checks
   // --------------------------------------------------------------------------
 
-  logic [WINDOW_BANKS-1:0][1:0] credit_return;
+  logic [WINDOW_BANKS-1:0][1:0] slot_return;
+  logic [WINDOW_BANKS-1:0][1:0] entry_return;
   logic [WINDOW_BANKS-1:0]      bank_pull_valid;
   logic [WINDOW_BANKS-1:0][1:0] bank_pull_source;
   logic [STACKS-1:0]            cell_pass;
@@ -287,7 +288,8 @@ module reorder_buffer
     .stage_full       (stage_full),
     .pull_valid       (pull_valid),
     .pull_bank        (pull_bank),
-    .credit_return    (credit_return),
+    .slot_return      (slot_return),
+    .entry_return     (entry_return),
     .bank_pull_valid  (bank_pull_valid),
     .bank_pull_source (bank_pull_source)
   );
@@ -376,7 +378,8 @@ module reorder_buffer
       .header_written     (header_written[bank]),
       .retire_valid       (retire_valid[bank]),
       .retire_row         (retire_row[bank]),
-      .credit_return      (credit_return[bank]),
+      .slot_return        (slot_return[bank]),
+      .entry_return       (entry_return[bank]),
       .window_drop        (window_drop[bank]),
       .read_data_valid    (bank_data_valid[bank]),
       .read_data          (bank_data[bank])

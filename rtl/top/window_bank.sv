@@ -40,10 +40,11 @@ module window_bank
   output logic [LANDING_ENTRIES-1:0]            landing_loaded,
   input  logic                                  header_written,
 
-  // Retire
+  // Retire and pull credits
   output logic                                  retire_valid,
   output logic [ROW_BITS-1:0]                   retire_row,
-  output logic [1:0]                            credit_return,
+  output logic [1:0]                            slot_return,
+  output logic [1:0]                            entry_return,
   output logic [1:0]                            window_drop,
 
   // Read data
@@ -69,18 +70,19 @@ module window_bank
 
   // Sources of the pulled cells, oldest first. The source at the head is kept one-hot
   // in a register of its own because it selects all the bus bits; the straight write's
-  // select below is loaded from the same next value.
-  localparam int COUNT_BITS = $clog2(LANDING_ENTRIES + 1);
+  // select below is loaded from the same next value. Every pulled cell holds a data
+  // slot credit until it is complete, so the queue needs one place a slot.
+  localparam int COUNT_BITS = $clog2(DATA_SLOTS + 1);
 
-  logic [LANDING_ENTRIES-1:0][1:0] source_queue;
-  logic [ENTRY_BITS-1:0]           source_write;
-  logic [ENTRY_BITS-1:0]           source_read;
-  logic [COUNT_BITS-1:0]           source_count;
-  logic [STACKS-1:0]               source_select;
-  logic [STACKS-1:0]               source_select_next;
-  logic [COUNT_BITS-1:0]           source_count_next;
-  logic [COUNT_BITS-1:0]           source_kept;
-  logic [ENTRY_BITS-1:0]           source_read_next;
+  logic [DATA_SLOTS-1:0][1:0] source_queue;
+  logic [SLOT_BITS-1:0]       source_write;
+  logic [SLOT_BITS-1:0]       source_read;
+  logic [COUNT_BITS-1:0]      source_count;
+  logic [STACKS-1:0]          source_select;
+  logic [STACKS-1:0]          source_select_next;
+  logic [COUNT_BITS-1:0]      source_count_next;
+  logic [COUNT_BITS-1:0]      source_kept;
+  logic [SLOT_BITS-1:0]       source_read_next;
 
   logic                     bus_valid;
   logic                     bus_last;
@@ -117,7 +119,7 @@ module window_bank
 
   assign source_kept       = source_count - COUNT_BITS'(second_transfer);
   assign source_count_next = source_kept + COUNT_BITS'(pull_valid);
-  assign source_read_next  = source_read + ENTRY_BITS'(second_transfer);
+  assign source_read_next  = source_read + SLOT_BITS'(second_transfer);
 
   always_comb begin
     source_select_next = source_select;
@@ -137,7 +139,7 @@ module window_bank
       source_count  <= '0;
       source_select <= '0;
     end else begin
-      source_write  <= source_write + ENTRY_BITS'(pull_valid);
+      source_write  <= source_write + SLOT_BITS'(pull_valid);
       source_read   <= source_read_next;
       source_count  <= source_count_next;
       source_select <= source_select_next;
@@ -154,18 +156,29 @@ module window_bank
   // Landing entries
   // --------------------------------------------------------------------------
 
-  // The entries form a ring in arrival order. A cell takes the entry at the tail at
-  // its first transfer, and credits guarantee that the entry is free then. Data and
-  // header writes and the retire each keep a pointer that walks the ring in order.
+  // The entries form a ring in arrival order and keep each cell's descriptor until
+  // its retire. The cell data waits in a data slot, a second ring in the same order,
+  // which is free again once the bank write is done. A cell takes the entry and the
+  // slot at the tails at its first transfer, and credits guarantee that both are free
+  // then. Data and header writes and the retire each keep a pointer that walks the
+  // entries in order.
   typedef logic [LANDING_ENTRIES-1:0] entries_t;
+  typedef logic [DATA_SLOTS-1:0]      slots_t;
 
   entries_t                          entry_valid;
   entries_t                          entry_complete;
   entries_t                          entry_data_done;
   entries_t                          entry_header_done;
   descriptor_t [LANDING_ENTRIES-1:0] entry_descriptor;
-  logic [LANDING_ENTRIES-1:0][HALF_BITS-1:0] entry_lower;
-  logic [LANDING_ENTRIES-1:0][HALF_BITS-1:0] entry_upper;
+  logic [DATA_SLOTS-1:0][HALF_BITS-1:0] slot_lower;
+  logic [DATA_SLOTS-1:0][HALF_BITS-1:0] slot_upper;
+
+  logic [SLOT_BITS-1:0] slot_tail;
+  logic [SLOT_BITS-1:0] slot_newest;
+  logic [SLOT_BITS-1:0] slot_read;
+  logic [SLOT_BITS-1:0] slot_tail_next;
+  logic [SLOT_BITS-1:0] slot_newest_next;
+  logic [SLOT_BITS-1:0] slot_read_next;
 
   logic [ENTRY_BITS-1:0] tail;
   logic [ENTRY_BITS-1:0] newest;
@@ -191,10 +204,12 @@ module window_bank
   logic       retire_ready;
   logic       retire_pass;
   logic       landing_drop;
-  entries_t   lower_load;
-  entries_t   upper_load;
-  entries_t   lower_clock;
-  entries_t   upper_clock;
+  entries_t   entry_load;
+  entries_t   entry_clock;
+  slots_t     lower_load;
+  slots_t     upper_load;
+  slots_t     lower_clock;
+  slots_t     upper_clock;
 
   // Data writes go in arrival order. Only the newest entry can be incomplete, so when
   // no complete entry waits, the data pointer is at the newest one.
@@ -242,6 +257,8 @@ module window_bank
     header_done_next = entry_header_done;
     tail_next        = tail;
     newest_next      = newest;
+    slot_tail_next   = slot_tail;
+    slot_newest_next = slot_newest;
     if (first_transfer) begin
       valid_next[tail]       = 1'b1;
       complete_next[tail]    = 1'b0;
@@ -249,13 +266,16 @@ module window_bank
       header_done_next[tail] = 1'b0;
       newest_next            = tail;
       tail_next              = tail + 1'b1;
+      slot_newest_next       = slot_tail;
+      slot_tail_next         = slot_tail + 1'b1;
     end
     if (second_transfer) begin
       valid_next[newest]     = bus_pass;
       complete_next[newest]  = bus_pass;
       data_done_next[newest] = write_straight;
       if (!bus_pass) begin
-        tail_next = newest;
+        tail_next      = newest;
+        slot_tail_next = slot_newest;
       end
     end
     if (write_entry) begin
@@ -270,14 +290,16 @@ module window_bank
   end
 
   assign data_pointer_next   = data_pointer + ENTRY_BITS'(write_any);
+  assign slot_read_next      = slot_read + SLOT_BITS'(write_any);
   assign header_pointer_next = header_pointer + ENTRY_BITS'(header_written);
   assign oldest_next         = oldest + ENTRY_BITS'(retire_ready);
 
   // The write selects reach all 512 bits at the macros, so they come from registers of
   // their own, one-hot, loaded with what the entry state gives after the edge. Each
   // equals its function of the entry state in every cycle, reset included.
-  entries_t          lower_source;
-  entries_t          entry_source;
+  slots_t            lower_source;
+  slots_t            slot_source;
+  entries_t          row_source;
   logic [STACKS-1:0] straight_source;
 
   assign data_waiting_next = valid_next[data_pointer_next] && complete_next[data_pointer_next]
@@ -285,12 +307,14 @@ module window_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lower_source    <= entries_t'(1);
-      entry_source    <= '0;
+      lower_source    <= slots_t'(1);
+      slot_source     <= '0;
+      row_source      <= entries_t'(1);
       straight_source <= '0;
     end else begin
-      lower_source    <= entries_t'(1) << (data_waiting_next ? data_pointer_next : newest_next);
-      entry_source    <= data_waiting_next ? (entries_t'(1) << data_pointer_next) : '0;
+      lower_source    <= slots_t'(1) << (data_waiting_next ? slot_read_next : slot_newest_next);
+      slot_source     <= data_waiting_next ? (slots_t'(1) << slot_read_next) : '0;
+      row_source      <= entries_t'(1) << (data_waiting_next ? data_pointer_next : newest_next);
       straight_source <= data_waiting_next ? '0 : source_select_next;
     end
   end
@@ -329,6 +353,9 @@ module window_bank
       data_pointer      <= '0;
       header_pointer    <= '0;
       oldest            <= '0;
+      slot_tail         <= '0;
+      slot_newest       <= '0;
+      slot_read         <= '0;
       filling           <= 1'b0;
       header_pending    <= 1'b0;
       header_entry      <= '0;
@@ -342,6 +369,9 @@ module window_bank
       data_pointer      <= data_pointer_next;
       header_pointer    <= header_pointer_next;
       oldest            <= oldest_next;
+      slot_tail         <= slot_tail_next;
+      slot_newest       <= slot_newest_next;
+      slot_read         <= slot_read_next;
       filling           <= (filling && !second_transfer) || first_transfer;
       header_pending    <= header_written ? header_after : header_here;
       header_entry      <= header_pointer_next;
@@ -354,61 +384,80 @@ module window_bank
     if (!rst_n) begin
       landing_loaded <= '0;
     end else begin
-      landing_loaded <= lower_load;
+      landing_loaded <= entry_load;
     end
   end
 
   assign landing_descriptor = entry_descriptor;
 
-  // Entry data behind clock gates
+  // Entry descriptors and slot data behind clock gates
   for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
-    assign lower_load[entry] = first_transfer && (tail == ENTRY_BITS'(entry));
-    assign upper_load[entry] = second_transfer && (newest == ENTRY_BITS'(entry));
+    assign entry_load[entry] = first_transfer && (tail == ENTRY_BITS'(entry));
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[entry])
+    );
+
+    descriptor_t descriptor_store;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      descriptor_store <= bus_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
+    end
+
+    assign entry_descriptor[entry] = descriptor_store;
+  end
+
+  for (genvar slot = 0; slot < DATA_SLOTS; slot++) begin : g_slot
+    assign lower_load[slot] = first_transfer && (slot_tail == SLOT_BITS'(slot));
+    assign upper_load[slot] = second_transfer && (slot_newest == SLOT_BITS'(slot));
 
     clock_gate u_lower_gate (
       .clk       (clk),
-      .enable    (lower_load[entry]),
+      .enable    (lower_load[slot]),
       .scan_en   (scan_en),
-      .gated_clk (lower_clock[entry])
+      .gated_clk (lower_clock[slot])
     );
 
     clock_gate u_upper_gate (
       .clk       (clk),
-      .enable    (upper_load[entry]),
+      .enable    (upper_load[slot]),
       .scan_en   (scan_en),
-      .gated_clk (upper_clock[entry])
+      .gated_clk (upper_clock[slot])
     );
 
-    descriptor_t          descriptor_store;
     logic [HALF_BITS-1:0] lower_store;
     logic [HALF_BITS-1:0] upper_store;
 
-    always_ff @(posedge lower_clock[entry]) begin
-      descriptor_store <= bus_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
-      lower_store      <= bus_payload[HALF_BITS-1:0];
+    always_ff @(posedge lower_clock[slot]) begin
+      lower_store <= bus_payload[HALF_BITS-1:0];
     end
 
-    always_ff @(posedge upper_clock[entry]) begin
+    always_ff @(posedge upper_clock[slot]) begin
       upper_store <= bus_payload[HALF_BITS-1:0];
     end
 
-    assign entry_descriptor[entry] = descriptor_store;
-    assign entry_lower[entry]      = lower_store;
-    assign entry_upper[entry]      = upper_store;
+    assign slot_lower[slot] = lower_store;
+    assign slot_upper[slot] = upper_store;
   end
 
-  // Retire and credit return
+  // Retire and credit returns. A slot is free after its bank write, an entry after
+  // its retire, and both after a landing drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_valid  <= 1'b0;
-      retire_row    <= '0;
-      credit_return <= '0;
-      window_drop   <= '0;
+      retire_valid <= 1'b0;
+      retire_row   <= '0;
+      slot_return  <= '0;
+      entry_return <= '0;
+      window_drop  <= '0;
     end else begin
-      retire_valid  <= retire_ready && retire_pass;
-      retire_row    <= row_of(retire_descriptor);
-      credit_return <= 2'(retire_ready) + 2'(landing_drop);
-      window_drop   <= {retire_ready && !retire_pass, landing_drop};
+      retire_valid <= retire_ready && retire_pass;
+      retire_row   <= row_of(retire_descriptor);
+      slot_return  <= 2'(write_any) + 2'(landing_drop);
+      entry_return <= 2'(retire_ready) + 2'(landing_drop);
+      window_drop  <= {retire_ready && !retire_pass, landing_drop};
     end
   end
 
@@ -432,10 +481,12 @@ module window_bank
     upper_data       = '0;
     lower_data       = '0;
     write_descriptor = '0;
+    for (int slot = 0; slot < DATA_SLOTS; slot++) begin
+      upper_data = upper_data | ({HALF_BITS{slot_source[slot]}} & slot_upper[slot]);
+      lower_data = lower_data | ({HALF_BITS{lower_source[slot]}} & slot_lower[slot]);
+    end
     for (int entry = 0; entry < LANDING_ENTRIES; entry++) begin
-      upper_data       = upper_data | ({HALF_BITS{entry_source[entry]}} & entry_upper[entry]);
-      lower_data       = lower_data | ({HALF_BITS{lower_source[entry]}} & entry_lower[entry]);
-      write_descriptor = write_descriptor | ({DESCRIPTOR_BITS{lower_source[entry]}} & entry_descriptor[entry]);
+      write_descriptor = write_descriptor | ({DESCRIPTOR_BITS{row_source[entry]}} & entry_descriptor[entry]);
     end
     for (int stack = 0; stack < STACKS; stack++) begin
       upper_data = upper_data | ({HALF_BITS{straight_source[stack]}} & cell_payload[stack][HALF_BITS-1:0]);
