@@ -222,7 +222,7 @@ Second      1               1              ``{32'b0, data[511:256]}``
 
 The handshake for one cell into bank ``b`` runs as given in the following
 table, with no contention. Edge ``S`` is the one at which the cell enters a
-staging register. The five edges from ``S`` to the bank write are the top's
+staging register. The six edges from ``S`` to the bank write are the top's
 part of the latency budget.
 
 ======  ===================================================  ==========================================
@@ -231,17 +231,21 @@ Edge    Partition                                            Top
 S       staging register loaded, ``stage_full[b]``
         rises
 S+1                                                          ``pull_valid`` = 1 and ``pull_bank`` = b
-                                                             loaded, a credit of bank b taken
+                                                             loaded, a data slot and a landing entry
+                                                             of bank b taken
 S+2     pull sampled, ``stage_full[b]`` falls unless
         another cell for bank b waits
 S+3     first transfer loaded, ``cell_valid`` rises
-S+4     second transfer loaded, the cell's staging           first transfer held in the landing buffer
+S+4     second transfer loaded, the cell's staging           first transfer in the cell bus register
         register may take a new cell
-S+5     ``cell_valid`` falls unless another pull was         window check on the second transfer, bank
-        sampled at S+4                                       write straight from the bus
-S+6                                                          header write at the earliest
-S+7                                                          cell made present, credit returned
-S+8                                                          head ready, if the cell is at the head
+S+5     ``cell_valid`` falls unless another pull was         first transfer held in the data slot,
+        sampled at S+4                                       descriptor in the landing entry
+S+6                                                          window check on the second transfer, bank
+                                                             write straight from the bus, data slot
+                                                             returned (a pull can take it at S+7)
+S+7                                                          header write at the earliest
+S+8                                                          cell made present, landing entry returned
+S+9                                                          head ready, if the cell is at the head
 ======  ===================================================  ==========================================
 
 Each partition has ``WINDOW_BANKS`` staging registers, and any of them can
@@ -588,7 +592,8 @@ Cell checked in its partition at or before      Judged against the old epoch, so
 ``E+3`` of its context's open                   open is dropped as stale and counted in
                                                 ``STALE_DROP``.
 Cell for an idle context                        Dropped at the window check and counted in
-                                                ``WINDOW_DROP_COUNT``. Its credit returns.
+                                                ``WINDOW_DROP_COUNT``. Its data slot and landing
+                                                entry return.
 Cell of an old epoch                            Dropped as stale at the partition and counted in
                                                 ``STALE_DROP``. If the epoch changed after the
                                                 partition's check, dropped at the window check and

@@ -45,7 +45,8 @@ Arrival rate                   1.2 G cells/s at most, 0.814 per core cycle
 =============================  ==============================================
 
 At ``WINDOW_BANKS`` = 4 the window keeps its 16 macros, each bank two macros
-deep, and its 16 landing entries, four to a bank. Each partition has four
+deep, and its 16 data slots and 32 landing entries, four slots and eight
+entries to a bank. Each partition has four
 staging registers, one a bank. The setting therefore saves the logic and
 read-data registers of four banks and half the staging registers. It is checked in simulation, and the flow
 builds 8 banks only. Everything below is for 8 banks unless a figure for 4
@@ -434,20 +435,24 @@ pending count of 16 bits, which sends one event a cycle to
 5.2 Pull scheduler, crossbar and landing
 ----------------------------------------
 
-Each bank has ``LANDING_ENTRIES`` = 16 / ``WINDOW_BANKS`` landing entries, 2
-at 8 banks and 4 at 4 banks, so the window keeps 16 in all. A credit counter
-per bank holds one credit per entry. A credit is taken at the pull and
-returned when both the bank write and the header write of that cell are
-done, or when the cell is dropped at the window check. Each cycle the
-scheduler pulls at most one cell per partition and one per bank, round-robin,
-and only where the bank has a credit. A partition, and likewise a bank, is
-pulled at most once every two cycles.
+Each bank lands its cells in ``DATA_SLOTS`` = 16 / ``WINDOW_BANKS`` data
+slots and ``LANDING_ENTRIES`` = 32 / ``WINDOW_BANKS`` landing entries: 2 slots
+and 4 entries at 8 banks, 4 and 8 at 4 banks. A slot holds the cell's 512 data
+bits until its bank write. An entry holds its descriptor until the retire,
+when the cell is made present. The scheduler keeps two credit counters per
+bank, one a slot and one an entry. A pull takes one of each. A slot credit
+returns at the edge of the bank write, and an entry credit when the cell is
+made present, or both when the cell is dropped at the window check. Each
+cycle the scheduler pulls at most one cell per partition and one per bank,
+round-robin, and only where the bank has both credits. A partition, and
+likewise a bank, is pulled at most once every two cycles.
 
-Per bank a 4:1 multiplexer takes the four cell buses into the landing entries,
-which join the two transfers. The entries form a ring in arrival order. A cell
-takes the entry at the tail with its first transfer, and the data writes, the
-header writes and the retire each walk the ring in order with a pointer of
-their own. When the cell is complete the window check is made. The context
+Per bank a 4:1 multiplexer takes the four cell buses into the data slots,
+which join the two transfers. The slots and the entries each form a ring in
+arrival order. A cell takes the slot and the entry at the tails with its first
+transfer, and the data writes, the header writes and the retire each walk the
+entries in order with a pointer of their own. The data writes walk the slots
+with a pointer too. When the cell is complete the window check is made. The context
 must be open or draining, the epoch must equal the context's, and the offset
 ``(cseq - head) mod 64`` must be 0 to 15. A cell that fails is dropped and
 counted as a window drop. The context state is taken with the first transfer
@@ -459,9 +464,14 @@ about 290 cycles. That is far less than the gap timeout, which restarted when
 the partition accepted the cell, so with a correct timeout its slot is not
 skipped, nor its context made idle, while it waits.
 
-A credit returns at the second edge after the bank write, when the cell is
-made present, and a pull can use it two edges later. Each credit therefore
-serves at most one cell every 8 cycles.
+A slot credit is returned at the edge of the bank write, and a pull in the
+cycle after it can take the slot again, because the next cell reaches the slot
+four cycles after its pull. A slot therefore serves a cell every 6 cycles, from
+pull to pull. An entry credit is returned two edges later, when the cell is
+made present, so an entry serves a cell every 8 cycles. At 8 banks a bank then
+takes up to 2 / 6 = 0.33 cells a cycle, bound by its slots. At 4 banks the
+slots and entries would allow more, and one pull every second cycle bounds the
+bank at 0.5.
 
 5.3 Window and header mapping
 -----------------------------
@@ -487,9 +497,9 @@ Header row              ``{context, cseq[3:1]}``        same
 
 The header macro is always ``bank[0]``, so each header macro serves half the
 banks. Its write queue is formed by the landing entries of those banks, whose
-descriptors it copies one edge after the bank. That is 4 banks of 2 entries at
-8 banks and 2 banks of 4 at 4 banks, 8 entries in both, which is all the
-credits of those banks, so the queue never overflows. It takes the banks
+descriptors it copies one edge after the bank. That is 4 banks of 4 entries at
+8 banks and 2 banks of 8 at 4 banks, 16 entries in both, which is all the
+entry credits of those banks, so the queue never overflows. It takes the banks
 round-robin and the headers of each bank in arrival order.
 
 5.4 Window write
@@ -594,9 +604,9 @@ The specification's limit is 14 core plus 2 stack cycles. The partition takes
 2 stack and 8 core edges to ``stage_full`` and the top takes 6 core edges from
 there to the macro write, 14 in all. The sixth edge is a register on each
 cell bus at the top, because partition 0's bus needs about 490 ps of wire and
-buffers to reach banks 6 and 7 (run top-04), so the path has no margin left. The first transfer is held in the landing
-buffer, and the second is written into the bank straight from the bus. The
-selects of the write data (which landing entry, or which bus) reach all 512
+buffers to reach banks 6 and 7 (run top-04), so the path has no margin left. The first transfer is held in a data
+slot, and the second is written into the bank straight from the bus. The
+selects of the write data (which data slot, or which bus) reach all 512
 data pins of the bank's macros, so they are registers of their own, loaded
 with the value that the landing state gives after the edge; the paths to the
 macros' data pins then start at a flop and its buffer tree, not behind the
@@ -647,27 +657,23 @@ Header macros, steady                0.814 writes + 0.814 reads    1.63      2.0
 Header macros, full-rate drain       0.814 writes + 1.0 reads      1.81      2.0
 Banks, steady                        1.63 accesses over 8 banks    0.20      1.0
                                      (per bank)
-Bank intake, 8 banks                 2 credits per 8-cycle loop    0.10      0.25
+Bank intake, 8 banks                 2 slots per 6-cycle loop      0.10      0.33
                                      (per bank)
-Bank intake, 4 banks                 4 credits per 8-cycle loop,   0.20      0.5
-                                     one pull every second
+Bank intake, 4 banks                 one pull every second         0.20      0.5
                                      cycle (per bank)
 Elastic buffer read (beats)          1.2004 G/s / 1.475 GHz        0.814     1.0
 ===================================  ============================  ========  ========
 
-A bank credit is taken at the pull and returned six edges later, when the
-cell is made present. The next pull can use it two edges after that, so each
-credit serves a cell about every 8 cycles. At 8 banks the two credits of a
-bank give 0.25 cells a cycle. At 4 banks the four credits give 0.5, which is
-also the limit of one pull of a bank every second cycle. Either is about two
-and a half times the bank's average need. Release at one cell per cycle is
+The bank intake follows from the credit loops of section 5.2. Either figure
+is at least two and a half times the bank's average need, and three banks at
+8 banks, or two at 4 banks, take more than the block's arrivals. Release at one cell per cycle is
 512 bits x 1.475 GHz = 755 Gb/s.
 
 The headers are the tightest resource, at 81% in steady state and 91% in a
 full-rate drain. Because a context's header macro alternates with its
 ``cseq``, a drain in which every context's head sits on one header macro
 reads that macro for 32 cycles and then the other for 32. The header write
-queue of 8 and the bank credits absorb the writes that wait meanwhile, and
+queue of 16 and the entry credits absorb the writes that wait meanwhile, and
 the aligned testbench run drives exactly this case.
 
 The crossbar band carries four cell buses of 290 wires (288 payload,
@@ -695,40 +701,60 @@ the cells that can wait for one bank. A context has at most 16 ``cseq``
 outstanding and issues them in order, so at most 16 / ``WINDOW_BANKS`` of them
 map to any one bank, and at most 64 cells (8 banks) or 128 cells (4 banks) can
 be in flight for one bank over the 32 contexts. The bank takes them at its
-intake of 0.25 or 0.5 cells a cycle (section 6.2), so the largest burst drains
-in 256 cycles at either bank count. Release reads, which always win the bank,
-can hold it for up to 32 cycles more, when all 32 heads sit on it.
+intake of 0.33 or 0.5 cells a cycle (section 6.2), so the largest burst drains
+in 192 cycles at 8 banks and 256 at 4 banks. Release reads, which always win
+the bank, can hold it for up to 32 cycles more, when all 32 heads sit on it.
 
 The burst arrives at no more than 0.814 cells a cycle. At 8 banks the bank
-takes about 20 of the 64 cells meanwhile, so at most about 44 wait at once. Of
-these, 2 wait in the bank's landing entries and 32 in the staging registers
-of the four partitions. The other 10 cells, and 8 more for 32 cycles of
-release reads, wait in the elastic buffers, 72 beats or about 18 beats a
-buffer when the burst is spread over the stacks. At 4 banks the bank takes
-about 79 of the 128 cells while they arrive. Of the 49 left, 4 wait in the
-landing entries and 16 in the staging registers, and 29 cells and 16 more for
-release reads wait in the buffers, about 45 beats a buffer. Both leave the
-usable 57 beats in hand.
+takes about 26 of the 64 cells meanwhile, so at most about 38 wait at once. Of
+these, 2 wait in the bank's data slots and 32 in the staging registers of the
+four partitions. The other 4 cells, and 11 more for 32 cycles of release
+reads, wait in the elastic buffers, 60 beats or about 15 beats a buffer when
+the burst is spread over the stacks. At 4 banks the bank takes about 79 of
+the 128 cells while they arrive. Of the 49 left, 4 wait in the data slots and
+16 in the staging registers, and 29 cells and 16 more for release reads wait
+in the buffers, about 45 beats a buffer. Both leave the usable 57 beats in
+hand.
+
+Arrivals can also stay on a few banks for hundreds of cycles, as when every
+head starts on one bank and each context is refilled as its head leaves. A
+released ``cseq`` frees the slot of ``cseq`` + 16, which maps to the same
+bank, so the refill follows the order of the releases, a group of 32 cells at
+a time on one to three banks. The cells waiting for several banks then add up,
+and no single bank bounds them. Three banks at 8 banks, or two at 4 banks,
+take at least 1.0 cells a cycle, more than the 0.814 that arrive. While cells
+wait for that many banks or more, the number waiting therefore falls, and it
+can grow only while every waiting cell is for one or two banks (8 banks) or
+for one bank (4 banks). Two banks at 8 banks have at most 128 cells in flight,
+which arrive over at least 157 cycles while the banks take 0.67 cells a cycle,
+so at most about 23 wait, fewer than for one bank. The one-bank figures above
+therefore bound the buffers for every mix of banks.
 
 The testbench measures the worst fill level of each buffer in the runs listed
 in the following table. ``bank_burst`` brings every head to one bank, with
 every window empty, and then sends 16 rounds over the 32 contexts at +300 ppm,
 for two banks in turn. ``stop_go`` stops and restarts ``egress_ready`` 60
 times under random opens and closes, and ``random_banks`` runs the same opens
-and closes at the full stack rate. Each figure is the largest ``HIGH_WATER``
-of the four stacks, and ``OVERFLOW_DROP`` is the sum over the four stacks.
+and closes at the full stack rate. ``refill`` brings every head to one bank,
+fills all 32 windows with release held, and then refills each context as its
+head leaves, at the full stack rate for 1,500 cycles, three times with
+``CTRL.RELEASE_ENABLE`` and three times with ``egress_ready``. Each figure is
+the largest ``HIGH_WATER`` of the four stacks, and ``OVERFLOW_DROP`` is the sum
+over the four stacks.
 
-=======================================================================  ==========  =================
-Run                                                                      Worst fill  ``OVERFLOW_DROP``
-                                                                         (beats)
-=======================================================================  ==========  =================
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e    19          0
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e    17          0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e       1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e       5           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 53e144e  1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 53e144e  1           0
-=======================================================================  ==========  =================
+=========================================================================  ==========  =================
+Run                                                                        Worst fill  ``OVERFLOW_DROP``
+                                                                           (beats)
+=========================================================================  ==========  =================
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae      1           0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae      4           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae         1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae         1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae    1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae    1           0
+bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 8, commit a6b07ae   17          0
+bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 4, commit a6b07ae   38          0
+=========================================================================  ==========  =================
 
 No run drops a cell for overflow. Overflow is not fatal. Where it happens
 outside the protocol, it drops whole cells, counts them and keeps the framing.
@@ -750,7 +776,8 @@ Top             about 22,500        38,000       76,000       pending
 
 In the partition the staging registers take 8 x 544 = 4,352 flops and their
 bank tags, age order and state about 100 more (half at 4 banks). At
-the top the landing buffers take 16 x 544 = 8,704 at both bank counts, the
+the top the data slots take 16 x 512 = 8,192 at both bank counts, the landing
+entries and their copies at the header macros 2 x 32 x 32 = 2,048, the
 bank read-data registers 4,128 and the skid buffer and egress register 5,185.
 The flop counts suggest that the partition will come in under its estimate and
 the top over it. The limits are twice the estimates because synthesis settings
@@ -1040,10 +1067,12 @@ table. The times are for two threads.
        backpressure, because the egress is always ready. Round-robin order,
        because the arbiters pick any eligible request. Cells arrive at most
        one slot beyond the window. The model keeps one staging register per
-       bank in each partition and two landing entries per bank, where the
-       design lets any staging register take a cell of any bank, pulls the
-       oldest cell of a bank first and keeps 16 / ``WINDOW_BANKS`` landing
-       entries a bank in a ring.
+       bank in each partition and two landing entries per bank, each holding
+       a whole cell until its retire, where the design lets any staging
+       register take a cell of any bank, pulls the oldest cell of a bank
+       first, and keeps the data in 16 / ``WINDOW_BANKS`` data slots a bank,
+       freed at the bank write, and the descriptors in 32 / ``WINDOW_BANKS``
+       landing entries, freed at the retire.
 
 The write and release model finds no checked write that waits more than 3
 edges. Each model has switches that remove one rule of the design. The
