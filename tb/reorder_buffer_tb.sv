@@ -2327,6 +2327,207 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
+  // test=uneven: a one-bank burst split unevenly over the stacks
+  // ==========================================================================
+  localparam int UNEVEN_ROUNDS = 4;
+  localparam int UNEVEN_QUEUE = 4;
+  localparam int UNEVEN_LAND_CYCLES = 300;
+
+  int uneven_percent = 38;
+  int uneven_release_cycle = reorder_pkg::WINDOW_BANKS == 4 ? 110 : 130;
+  bit uneven_paced = 1'b0;
+  int uneven_quota [STACKS];
+  int uneven_bank_cells [STACKS];
+  int uneven_end [CONTEXTS];
+  int uneven_pointer;
+
+  function automatic bit next_on_bank(int c, int bank);
+    return (ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS == bank;
+  endfunction
+
+  function automatic bit may_issue(int c);
+    return ctx_state[c] == CTX_OPEN && outstanding(c) < WINDOW && ctx_issued[c] < uneven_end[c];
+  endfunction
+
+  // A context whose next cseq is on the bank, taken in turn
+  function automatic int bank_context(int bank);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < CONTEXTS; k++) begin
+      int c = (uneven_pointer + k) % CONTEXTS;
+      if (may_issue(c) && next_on_bank(c, bank)) begin
+        uneven_pointer = (c + 1) % CONTEXTS;
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Fillers go to the context furthest from its next cell on the bank, so
+  // that the contexts reach the bank together and its cells come in layers
+  function automatic int filler_context(int bank);
+    int best = -1;
+    int best_left = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < CONTEXTS; k++) begin
+      int c = (uneven_pointer + k) % CONTEXTS;
+      int left = ((bank ^ (c % reorder_pkg::WINDOW_BANKS)) - ctx_issued[c] % reorder_pkg::WINDOW_BANKS
+                  + reorder_pkg::WINDOW_BANKS) % reorder_pkg::WINDOW_BANKS;
+      if (may_issue(c) && !next_on_bank(c, bank) && left > best_left) begin
+        best = c;
+        best_left = left;
+      end
+    end
+    return best;
+  endfunction
+
+  // Paced stacks 1 to 3 keep their cells for the bank in step with stack 0
+  function automatic bit wants_bank(int s);
+    if (uneven_bank_cells[s] >= uneven_quota[s])
+      return 1'b0;
+    if (s == 0 || !uneven_paced)
+      return 1'b1;
+    return uneven_bank_cells[s] * uneven_quota[0] <= uneven_bank_cells[0] * uneven_quota[s];
+  endfunction
+
+  // One request a cycle, stack 0 asked first
+  task automatic uneven_request(int bank, int first_stack);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STACKS; k++) begin
+      int s = (k == 0) ? 0 : 1 + (first_stack + k - 1) % (STACKS - 1);
+      int c = -1;
+      bit on_bank = 1'b0;
+      if (stack_queue[s].size() >= UNEVEN_QUEUE)
+        continue;
+      if (wants_bank(s)) begin
+        c = bank_context(bank);
+        on_bank = c >= 0;
+      end
+      if (c < 0)
+        c = filler_context(bank);
+      if (c < 0 && uneven_bank_cells[s] < uneven_quota[s]) begin
+        c = bank_context(bank);
+        on_bank = c >= 0;
+      end
+      if (c >= 0) begin
+        if (on_bank)
+          uneven_bank_cells[s]++;
+        void'(issue_cell(c, s, FAULT_NONE));
+        return;
+      end
+    end
+  endtask
+
+  task automatic uneven_round(string what, int bank, bit release_reads);
+    int first_id;
+    int overflow_total;
+    int bank_cells = CONTEXTS * WINDOW / reorder_pkg::WINDOW_BANKS;
+    int cycle = 0;
+    int id;
+    real worst_latency = 0.0;
+    realtime deadline;
+
+    // Every head on the bank and every window empty
+    loss_check_deferred = 1'b0;
+    open_contexts('1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      while (!next_on_bank(c, bank)) begin
+        @(posedge clk_core);
+        issue_paced(c, random_range(0, STACKS - 1), FAULT_NONE, id);
+      end
+    wait_stacks_idle(2000.0);
+    deadline = $realtime + 1000.0;
+    while (!windows_empty() && $realtime < deadline)
+      @(posedge clk_core);
+    if (!windows_empty())
+      fail({what, ": a window still holds cells before the burst"});
+    write_register(REG_CTRL, 32'h2);
+    clear_counters();
+
+    // Shares of the bank's cells
+    uneven_quota[0] = (bank_cells * uneven_percent + 50) / 100;
+    /*verilator unroll_disable*/
+    for (int s = 1; s < STACKS; s++)
+      uneven_quota[s] = (bank_cells - uneven_quota[0]) / (STACKS - 1)
+                      + ((s - 1) < (bank_cells - uneven_quota[0]) % (STACKS - 1) ? 1 : 0);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      uneven_bank_cells[s] = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      uneven_end[c] = ctx_issued[c] + WINDOW;
+
+    // Burst
+    // In the variant the release bit is set while the burst arrives, so that
+    // the 32 heads on the bank are read back to back. The write runs beside
+    // the requests, because a register access takes many core cycles.
+    loss_check_deferred = 1'b1;
+    first_id = next_cell_id;
+    while (next_cell_id - first_id < CONTEXTS * WINDOW) begin
+      @(posedge clk_core);
+      if (release_reads && cycle == uneven_release_cycle)
+        fork
+          write_register(REG_CTRL, 32'h3);
+        join_none
+      uneven_request(bank, cycle % (STACKS - 1));
+      cycle++;
+    end
+    $display("%s: bank %0d, %s, %0d cells in %0d cycles, cells for the bank by stack %0d, %0d, %0d and %0d",
+             what, bank, release_reads ? $sformatf("release bit written from cycle %0d", uneven_release_cycle)
+                                       : "release held",
+             next_cell_id - first_id, cycle, uneven_bank_cells[0], uneven_bank_cells[1],
+             uneven_bank_cells[2], uneven_bank_cells[3]);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      if (uneven_bank_cells[s] != uneven_quota[s])
+        fail($sformatf("%s: stack %0d took %0d cells for the bank, planned %0d", what, s,
+                       uneven_bank_cells[s], uneven_quota[s]));
+    wait_stacks_idle(4000.0);
+    core_cycles(UNEVEN_LAND_CYCLES);
+
+    // Request to last beat against the gap timeout rule
+    foreach (cell_store[key])
+      if (key >= first_id && cell_store[key].last_beat_time - cell_store[key].issue_time > worst_latency)
+        worst_latency = cell_store[key].last_beat_time - cell_store[key].issue_time;
+    $display("%s: longest request to last beat %0.1f ns, GAP_TIMEOUT %0d", what, worst_latency, gap_timeout);
+    if (1.475 * (worst_latency + 300.0) >= real'(gap_timeout))
+      fail($sformatf("%s: GAP_TIMEOUT %0d breaks the scheduler rule for %0.1f ns", what, gap_timeout,
+                     worst_latency));
+
+    // Drain and account
+    write_register(REG_CTRL, 32'h3);
+    quiesce(what);
+    check_no_loss(what, first_id, overflow_total);
+    expect_register(REG_LOSS, 0, {what, ": LOSS_COUNT"});
+    check_stack_counters(what, overflow_total == 0, 1'b1);
+    check_top_counters(what, 0, 0);
+  endtask
+
+  task automatic test_uneven();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+    void'($value$plusargs("uneven_percent=%d", uneven_percent));
+    void'($value$plusargs("uneven_paced=%d", uneven_paced));
+    void'($value$plusargs("uneven_release_cycle=%d", uneven_release_cycle));
+
+    // The run goes on after a failing round, so that every round reports its figures
+    error_limit = 100;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = 0.0;
+    set_clocks(ppm);
+    stack_queue_limit = UNEVEN_QUEUE;
+    base_latency_ns = 5.0;
+    latency_spread_ns = 0.0;
+    start_up();
+    $display("uneven: %0d banks, %0d%% of the bank's cells on stack 0", reorder_pkg::WINDOW_BANKS,
+             uneven_percent);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < UNEVEN_ROUNDS; round++)
+      uneven_round($sformatf("uneven %0d", round), random_range(0, reorder_pkg::WINDOW_BANKS - 1),
+                   round >= UNEVEN_ROUNDS / 2);
+  endtask
+
+  // ==========================================================================
   // test=open_errors: rising bits on draining contexts in nearby samples
   // ==========================================================================
   // Each pattern is set at a falling edge, so it is sampled at exactly one
@@ -2582,6 +2783,7 @@ module reorder_buffer_tb;
       "stop_go":      test_stop_go();
       "random_banks": test_random_banks();
       "refill":       test_refill();
+      "uneven":       test_uneven();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
       "hazards":      test_hazards();
