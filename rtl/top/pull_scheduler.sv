@@ -125,18 +125,15 @@ module pull_scheduler
     end
   end
 
-  // Credits count the free data slots and landing entries of each bank. A credit
-  // returned at the last edge is usable in this cycle, since a slot is free once its
-  // bank write is done. Both outcomes of the pick are prepared from registers, so the
-  // late pull result only selects.
+  // Credits count the free data slots and landing entries of each bank. Both outcomes
+  // of the pick are prepared from registers, so the late pull result only selects.
   logic [WINDOW_BANKS-1:0][SLOT_CREDIT_BITS-1:0]  slots_kept;
   logic [WINDOW_BANKS-1:0][SLOT_CREDIT_BITS-1:0]  slots_taken;
   logic [WINDOW_BANKS-1:0][ENTRY_CREDIT_BITS-1:0] entries_kept;
   logic [WINDOW_BANKS-1:0][ENTRY_CREDIT_BITS-1:0] entries_taken;
 
   for (genvar bank = 0; bank < WINDOW_BANKS; bank++) begin : g_credit
-    assign credit_ok[bank]     = (slot_left[bank] || (slot_return[bank] != '0))
-                              && (entry_left[bank] || (entry_return[bank] != '0));
+    assign credit_ok[bank]     = slot_left[bank] && entry_left[bank];
     assign slots_kept[bank]    = slot_credits[bank] + SLOT_CREDIT_BITS'(slot_return[bank]);
     assign slots_taken[bank]   = slots_kept[bank] - 1'b1;
     assign entries_kept[bank]  = entry_credits[bank] + ENTRY_CREDIT_BITS'(entry_return[bank]);

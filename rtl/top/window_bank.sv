@@ -59,9 +59,18 @@ module window_bank
     return {descriptor.context_id, descriptor.cseq[3:BANK_BITS]};
   endfunction
 
-  function automatic logic held(input descriptor_t descriptor, input logic valid,
-                                input logic [CONTEXT_BITS-1:0] hold_id, input logic [3:0] slot);
-    return valid && (descriptor.context_id == hold_id) && (descriptor.cseq[3:0] == slot);
+  // Context and window slot of a cell, all that its bank write needs
+  typedef struct packed {
+    logic [CONTEXT_BITS-1:0] context_id;
+    logic [3:0]              slot;
+  } tag_t;
+
+  function automatic tag_t tag_of(input descriptor_t descriptor);
+    return '{context_id: descriptor.context_id, slot: descriptor.cseq[3:0]};
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] tag_row(input tag_t tag);
+    return {tag.context_id, tag.slot[3:BANK_BITS]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -160,8 +169,10 @@ module window_bank
   // its retire. The cell data waits in a data slot, a second ring in the same order,
   // which is free again once the bank write is done. A cell takes the entry and the
   // slot at the tails at its first transfer, and credits guarantee that both are free
-  // then. Data and header writes and the retire each keep a pointer that walks the
-  // entries in order.
+  // then. Header writes and the retire each keep a pointer that walks the entries in
+  // order. The bank write is decided from the slots alone, which keep the cell's tag
+  // and their own state, so that the late grant and read paths see two slots and not
+  // every entry.
   typedef logic [LANDING_ENTRIES-1:0] entries_t;
   typedef logic [DATA_SLOTS-1:0]      slots_t;
 
@@ -172,6 +183,11 @@ module window_bank
   descriptor_t [LANDING_ENTRIES-1:0] entry_descriptor;
   logic [DATA_SLOTS-1:0][HALF_BITS-1:0] slot_lower;
   logic [DATA_SLOTS-1:0][HALF_BITS-1:0] slot_upper;
+  tag_t [DATA_SLOTS-1:0]                slot_tag;
+  slots_t                               slot_busy;
+  slots_t                               slot_complete;
+  slots_t                               busy_next;
+  slots_t                               slot_complete_next;
 
   logic [SLOT_BITS-1:0] slot_tail;
   logic [SLOT_BITS-1:0] slot_newest;
@@ -211,22 +227,22 @@ module window_bank
   slots_t     lower_clock;
   slots_t     upper_clock;
 
-  // Data writes go in arrival order. Only the newest entry can be incomplete, so when
-  // no complete entry waits, the data pointer is at the newest one.
-  assign data_waiting = entry_valid[data_pointer] && entry_complete[data_pointer]
-                     && !entry_data_done[data_pointer];
+  // Data writes go in arrival order. Only the newest slot can be incomplete, so when
+  // no complete cell waits, the read pointer is at the newest slot.
+  assign data_waiting = slot_busy[slot_read] && slot_complete[slot_read];
 
-  // The hold is compared for every entry in parallel, so that the late grant registers
-  // do not wait for the entry pointers.
-  entries_t entry_held;
+  // The hold is compared for every slot in parallel, so that the late grant registers
+  // do not wait for the slot pointers.
+  slots_t slot_held;
 
-  for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_held
-    assign entry_held[entry] = held(entry_descriptor[entry], hold_valid, hold_context, hold_slot);
+  for (genvar slot = 0; slot < DATA_SLOTS; slot++) begin : g_held
+    assign slot_held[slot] = hold_valid && (slot_tag[slot].context_id == hold_context)
+                          && (slot_tag[slot].slot == hold_slot);
   end
 
   // A complete cell writes its data straight from the bus when nothing waits before it
-  assign write_entry    = data_waiting && !read_valid && !entry_held[data_pointer];
-  assign write_straight = second_transfer && bus_pass && !data_waiting && !read_valid && !entry_held[newest];
+  assign write_entry    = data_waiting && !read_valid && !slot_held[slot_read];
+  assign write_straight = second_transfer && bus_pass && !data_waiting && !read_valid && !slot_held[slot_newest];
   assign write_any      = write_entry || write_straight;
 
   assign landing_drop = second_transfer && !bus_pass;
@@ -259,7 +275,11 @@ module window_bank
     newest_next      = newest;
     slot_tail_next   = slot_tail;
     slot_newest_next = slot_newest;
+    busy_next          = slot_busy;
+    slot_complete_next = slot_complete;
     if (first_transfer) begin
+      busy_next[slot_tail]          = 1'b1;
+      slot_complete_next[slot_tail] = 1'b0;
       valid_next[tail]       = 1'b1;
       complete_next[tail]    = 1'b0;
       data_done_next[tail]   = 1'b0;
@@ -273,6 +293,8 @@ module window_bank
       valid_next[newest]     = bus_pass;
       complete_next[newest]  = bus_pass;
       data_done_next[newest] = write_straight;
+      busy_next[slot_newest]          = bus_pass && !write_straight;
+      slot_complete_next[slot_newest] = bus_pass;
       if (!bus_pass) begin
         tail_next      = newest;
         slot_tail_next = slot_newest;
@@ -280,6 +302,7 @@ module window_bank
     end
     if (write_entry) begin
       data_done_next[data_pointer] = 1'b1;
+      busy_next[slot_read]         = 1'b0;
     end
     if (header_written) begin
       header_done_next[header_pointer] = 1'b1;
@@ -299,22 +322,18 @@ module window_bank
   // equals its function of the entry state in every cycle, reset included.
   slots_t            lower_source;
   slots_t            slot_source;
-  entries_t          row_source;
   logic [STACKS-1:0] straight_source;
 
-  assign data_waiting_next = valid_next[data_pointer_next] && complete_next[data_pointer_next]
-                          && !data_done_next[data_pointer_next];
+  assign data_waiting_next = busy_next[slot_read_next] && slot_complete_next[slot_read_next];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lower_source    <= slots_t'(1);
       slot_source     <= '0;
-      row_source      <= entries_t'(1);
       straight_source <= '0;
     end else begin
       lower_source    <= slots_t'(1) << (data_waiting_next ? slot_read_next : slot_newest_next);
       slot_source     <= data_waiting_next ? (slots_t'(1) << slot_read_next) : '0;
-      row_source      <= entries_t'(1) << (data_waiting_next ? data_pointer_next : newest_next);
       straight_source <= data_waiting_next ? '0 : source_select_next;
     end
   end
@@ -356,6 +375,8 @@ module window_bank
       slot_tail         <= '0;
       slot_newest       <= '0;
       slot_read         <= '0;
+      slot_busy         <= '0;
+      slot_complete     <= '0;
       filling           <= 1'b0;
       header_pending    <= 1'b0;
       header_entry      <= '0;
@@ -372,6 +393,8 @@ module window_bank
       slot_tail         <= slot_tail_next;
       slot_newest       <= slot_newest_next;
       slot_read         <= slot_read_next;
+      slot_busy         <= busy_next;
+      slot_complete     <= slot_complete_next;
       filling           <= (filling && !second_transfer) || first_transfer;
       header_pending    <= header_written ? header_after : header_here;
       header_entry      <= header_pointer_next;
@@ -428,10 +451,12 @@ module window_bank
       .gated_clk (upper_clock[slot])
     );
 
+    tag_t                 tag_store;
     logic [HALF_BITS-1:0] lower_store;
     logic [HALF_BITS-1:0] upper_store;
 
     always_ff @(posedge lower_clock[slot]) begin
+      tag_store   <= tag_of(bus_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS]);
       lower_store <= bus_payload[HALF_BITS-1:0];
     end
 
@@ -439,6 +464,7 @@ module window_bank
       upper_store <= bus_payload[HALF_BITS-1:0];
     end
 
+    assign slot_tag[slot]   = tag_store;
     assign slot_lower[slot] = lower_store;
     assign slot_upper[slot] = upper_store;
   end
@@ -475,18 +501,16 @@ module window_bank
   // bits pass one AND-OR level on their way to the macro.
   logic [HALF_BITS-1:0] upper_data;
   logic [HALF_BITS-1:0] lower_data;
-  descriptor_t          write_descriptor;
+  tag_t                 write_tag;
 
   always_comb begin
-    upper_data       = '0;
-    lower_data       = '0;
-    write_descriptor = '0;
+    upper_data = '0;
+    lower_data = '0;
+    write_tag  = '0;
     for (int slot = 0; slot < DATA_SLOTS; slot++) begin
       upper_data = upper_data | ({HALF_BITS{slot_source[slot]}} & slot_upper[slot]);
       lower_data = lower_data | ({HALF_BITS{lower_source[slot]}} & slot_lower[slot]);
-    end
-    for (int entry = 0; entry < LANDING_ENTRIES; entry++) begin
-      write_descriptor = write_descriptor | ({DESCRIPTOR_BITS{row_source[entry]}} & entry_descriptor[entry]);
+      write_tag  = write_tag | ({$bits(tag_t){lower_source[slot]}} & slot_tag[slot]);
     end
     for (int stack = 0; stack < STACKS; stack++) begin
       upper_data = upper_data | ({HALF_BITS{straight_source[stack]}} & cell_payload[stack][HALF_BITS-1:0]);
@@ -495,7 +519,7 @@ module window_bank
 
   assign write_data[HALF_BITS-1:0]         = lower_data;
   assign write_data[DATA_BITS-1:HALF_BITS] = upper_data;
-  assign macro_row = read_valid ? read_row : row_of(write_descriptor);
+  assign macro_row = read_valid ? read_row : tag_row(write_tag);
 
   window_bank_ram #(
     .ROWS (ROWS)
