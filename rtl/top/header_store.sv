@@ -10,12 +10,10 @@ module header_store
   input  logic                                    rst_n,
   input  logic                                    scan_en,
 
-  // Write queue: the pending header of each bank served, and its landing descriptors
-  input  logic [SOURCES-1:0]                           pending,
-  input  logic [SOURCES-1:0][ENTRY_BITS-1:0]                         pending_entry,
-  input  logic [SOURCES-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
-  input  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]                      landing_loaded,
-  output logic [SOURCES-1:0]                           written,
+  // Write queue: the pending header of each bank served, with its descriptor
+  input  logic [SOURCES-1:0]                    pending,
+  input  descriptor_t [SOURCES-1:0]             pending_descriptor,
+  output logic [SOURCES-1:0]                    written,
 
   // Release read, and the release granted at the last edge
   input  logic                                    read_valid,
@@ -40,40 +38,15 @@ module header_store
   logic                       read_done;
   logic                       read_clock;
 
-  // Local copies of the landing descriptors, loaded one edge after the bank's own
-  // registers. They keep the wide header data off the wires across the die in the
-  // cycle of the write.
-  descriptor_t [SOURCES-1:0][LANDING_ENTRIES-1:0] copy;
-  descriptor_t [SOURCES-1:0]                       descriptor;
-  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]         copy_clock;
-  logic [SOURCES-1:0][LANDING_ENTRIES-1:0]         copy_held;
-  logic [SOURCES-1:0]                              source_held;
+  descriptor_t [SOURCES-1:0] descriptor;
+  logic [SOURCES-1:0]        source_held;
 
+  // A header that matches a granted release not yet read waits
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
-    for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
-      clock_gate u_copy_gate (
-        .clk       (clk),
-        .enable    (landing_loaded[source][entry]),
-        .scan_en   (scan_en),
-        .gated_clk (copy_clock[source][entry])
-      );
-
-      descriptor_t copy_store;
-
-      always_ff @(posedge copy_clock[source][entry]) begin
-        copy_store <= landing_descriptor[source][entry];
-      end
-
-      assign copy[source][entry] = copy_store;
-
-      // A header that matches a granted release not yet read waits
-      assign copy_held[source][entry] = hold_valid
-                                     && (copy[source][entry].context_id == hold_context)
-                                     && (copy[source][entry].cseq[3:0] == hold_slot);
-    end
-
-    assign descriptor[source]  = copy[source][pending_entry[source]];
-    assign source_held[source] = copy_held[source][pending_entry[source]];
+    assign descriptor[source]  = pending_descriptor[source];
+    assign source_held[source] = hold_valid
+                              && (descriptor[source].context_id == hold_context)
+                              && (descriptor[source].cseq[3:0] == hold_slot);
   end
 
   // The pick looks at the pending headers only, so that the data select does not wait

@@ -337,9 +337,7 @@ module reorder_buffer
   logic [HEADER_MACROS-1:0]                    header_read;
   logic [7:0]                                  header_row;
   logic [WINDOW_BANKS-1:0]                          header_pending;
-  logic [WINDOW_BANKS-1:0][ENTRY_BITS-1:0]          header_entry;
-  logic [WINDOW_BANKS-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor;
-  logic [WINDOW_BANKS-1:0][LANDING_ENTRIES-1:0]     landing_loaded;
+  descriptor_t [WINDOW_BANKS-1:0]                   header_descriptor;
   logic [WINDOW_BANKS-1:0]                          header_written;
   logic [WINDOW_BANKS-1:0]                     retire_valid;
   logic [WINDOW_BANKS-1:0][ROW_BITS-1:0]       retire_row;
@@ -372,9 +370,7 @@ module reorder_buffer
       .ctx_epoch          (ctx_epoch),
       .head               (head),
       .header_pending     (header_pending[bank]),
-      .header_entry       (header_entry[bank]),
-      .landing_descriptor (landing_descriptor[bank]),
-      .landing_loaded     (landing_loaded[bank]),
+      .header_descriptor  (header_descriptor[bank]),
       .header_written     (header_written[bank]),
       .retire_valid       (retire_valid[bank]),
       .retire_row         (retire_row[bank]),
@@ -388,17 +384,13 @@ module reorder_buffer
 
   // Header macro m serves the banks whose lowest bit is m
   for (genvar macro = 0; macro < HEADER_MACROS; macro++) begin : g_header
-    logic [BANKS_PER_HEADER-1:0]                           pending;
-    logic [BANKS_PER_HEADER-1:0][ENTRY_BITS-1:0]                         pending_entry;
-    logic [BANKS_PER_HEADER-1:0][LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] descriptor;
-    logic [BANKS_PER_HEADER-1:0][LANDING_ENTRIES-1:0]                      loaded;
-    logic [BANKS_PER_HEADER-1:0]                           written;
+    logic [BANKS_PER_HEADER-1:0] pending;
+    descriptor_t [BANKS_PER_HEADER-1:0] descriptor;
+    logic [BANKS_PER_HEADER-1:0] written;
 
     for (genvar member = 0; member < BANKS_PER_HEADER; member++) begin : g_member
-      assign pending[member]       = header_pending[member * HEADER_MACROS + macro];
-      assign pending_entry[member] = header_entry[member * HEADER_MACROS + macro];
-      assign descriptor[member]    = landing_descriptor[member * HEADER_MACROS + macro];
-      assign loaded[member]        = landing_loaded[member * HEADER_MACROS + macro];
+      assign pending[member]    = header_pending[member * HEADER_MACROS + macro];
+      assign descriptor[member] = header_descriptor[member * HEADER_MACROS + macro];
       assign header_written[member * HEADER_MACROS + macro] = written[member];
     end
 
@@ -409,9 +401,7 @@ module reorder_buffer
       .rst_n              (core_reset_n),
       .scan_en            (scan_en),
       .pending            (pending),
-      .pending_entry      (pending_entry),
-      .landing_descriptor (descriptor),
-      .landing_loaded     (loaded),
+      .pending_descriptor (descriptor),
       .written            (written),
       .read_valid         (header_read[macro]),
       .read_row           (header_row),

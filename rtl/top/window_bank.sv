@@ -33,11 +33,9 @@ module window_bank
   input  logic [CONTEXTS-1:0][EPOCH_BITS-1:0]   ctx_epoch,
   input  logic [CONTEXTS-1:0][CSEQ_BITS-1:0]    head,
 
-  // Header write queue, with the landing descriptors for the copies at the header macro
+  // Header write queue: the pending header and its descriptor
   output logic                                  header_pending,
-  output logic [ENTRY_BITS-1:0]                 header_entry,
-  output logic [LANDING_ENTRIES-1:0][DESCRIPTOR_BITS-1:0] landing_descriptor,
-  output logic [LANDING_ENTRIES-1:0]            landing_loaded,
+  output descriptor_t                           header_descriptor,
   input  logic                                  header_written,
 
   // Retire and pull credits
@@ -379,7 +377,6 @@ module window_bank
       slot_complete     <= '0;
       filling           <= 1'b0;
       header_pending    <= 1'b0;
-      header_entry      <= '0;
     end else begin
       entry_valid       <= valid_next;
       entry_complete    <= complete_next;
@@ -397,21 +394,17 @@ module window_bank
       slot_complete     <= slot_complete_next;
       filling           <= (filling && !second_transfer) || first_transfer;
       header_pending    <= header_written ? header_after : header_here;
-      header_entry      <= header_pointer_next;
     end
   end
 
-  // The header macro keeps its own copies of the landing descriptors, one edge behind.
-  // A header is pending from the edge after its second transfer, so the copy is current.
+  // The pending header's descriptor has a register of its own, which drives the wires
+  // to the header macro. Both candidates are prepared, so the late write done only
+  // selects. A header is pending from the edge after its second transfer, when its
+  // descriptor has been in its entry for at least a cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      landing_loaded <= '0;
-    end else begin
-      landing_loaded <= entry_load;
-    end
+    header_descriptor <= header_written ? entry_descriptor[header_following]
+                                        : entry_descriptor[header_pointer];
   end
-
-  assign landing_descriptor = entry_descriptor;
 
   // Entry descriptors and slot data behind clock gates
   for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
