@@ -1,5 +1,5 @@
 // ============================================================================
-// egress_buffer.sv : egress register and skid buffer with credit return
+// egress_buffer.sv : egress registers and skid queue with credit return
 // ============================================================================
 module egress_buffer
   import reorder_pkg::*;
@@ -23,37 +23,56 @@ module egress_buffer
   output logic                   credit_return
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // Two egress registers take turns at the port, and a queue holds the rest of the
+  // DEPTH + 1 places. The registers are filled from the queue, or from the pipeline
+  // when the queue is empty, whenever one is free before the edge. egress_ready arrives
+  // late, so it only moves the head and the counts, never a data register's load.
+  localparam int OUTPUTS       = 2;
+  localparam int QUEUE         = DEPTH + 1 - OUTPUTS;
+  localparam int POINTER_BITS  = $clog2(QUEUE);
+  localparam int COUNT_BITS    = $clog2(QUEUE + 1);
+  localparam int SELECT_COPIES = 18;
+  localparam int COPY_BITS     = EGRESS_BITS / SELECT_COPIES;
 
-  logic [DEPTH-1:0][EGRESS_BITS-1:0] entry;
-  logic [DEPTH-1:0]                  entry_clock;
+  // Skid queue
+  logic [QUEUE-1:0][EGRESS_BITS-1:0] entry;
+  logic [QUEUE-1:0]                  entry_clock;
   logic [POINTER_BITS-1:0]           write_pointer;
   logic [POINTER_BITS-1:0]           read_pointer;
-  logic [POINTER_BITS:0]             count;
-  logic                              empty;
-  logic                              load;
-  logic                              take;
+  logic [COUNT_BITS-1:0]             queue_count;
+  logic                              queue_empty;
+  logic                              queue_write;
+  logic                              queue_read;
 
-  // Every cell is written at the write pointer. When the buffer is empty and the
-  // egress register is free, the same cell also goes straight to the register.
-  logic                    available;
-  logic [POINTER_BITS:0]   count_kept;
-  logic [POINTER_BITS:0]   count_taken;
-  logic [POINTER_BITS-1:0] read_pointer_taken;
+  // Egress registers
+  logic [OUTPUTS-1:0][EGRESS_BITS-1:0] out_data;
+  logic [OUTPUTS-1:0]                  out_clock;
+  logic [OUTPUTS-1:0]                  out_load;
+  logic [1:0]                          out_count;
+  logic                                head;
+  logic [SELECT_COPIES-1:0]            head_copy;
+  logic                                fill;
+  logic                                fill_index;
+  logic                                take;
+  logic [EGRESS_BITS-1:0]              fill_data;
 
-  // egress_ready arrives late, so it only selects between values prepared from registers
-  assign empty              = count == '0;
-  assign available          = !empty || cell_valid;
-  assign count_kept         = count + (POINTER_BITS + 1)'(cell_valid);
-  assign count_taken        = count_kept - 1'b1;
-  assign read_pointer_taken = read_pointer + 1'b1;
-  assign load               = !egress_valid || egress_ready;
-  assign take               = load && available;
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(QUEUE - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  // Fill and take
+  assign queue_empty = queue_count == '0;
+  assign fill        = (out_count != 2'd2) && (!queue_empty || cell_valid);
+  assign fill_index  = head ^ (out_count == 2'd1);
+  assign fill_data   = queue_empty ? cell_data : entry[read_pointer];
+  assign queue_read  = fill && !queue_empty;
+  assign queue_write = cell_valid && !(fill && queue_empty);
+  assign take        = egress_valid && egress_ready;
+
+  for (genvar index = 0; index < QUEUE; index++) begin : g_entry
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (cell_valid && (write_pointer == POINTER_BITS'(index))),
+      .enable    (queue_write && (write_pointer == POINTER_BITS'(index))),
       .scan_en   (scan_en),
       .gated_clk (entry_clock[index])
     );
@@ -71,37 +90,62 @@ module egress_buffer
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      queue_count   <= '0;
     end else begin
-      if (cell_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (queue_write) begin
+        write_pointer <= next_pointer(write_pointer);
       end
-      if (take) begin
-        read_pointer <= read_pointer_taken;
+      if (queue_read) begin
+        read_pointer <= next_pointer(read_pointer);
       end
-      count <= take ? count_taken : count_kept;
+      queue_count <= queue_count + COUNT_BITS'(queue_write) - COUNT_BITS'(queue_read);
     end
   end
 
-  // Egress register. Its load enable is a select at each flop, not a clock gate: a
-  // gate's enable would have to arrive ahead of the gate's own clock, which comes early
-  // by the depth of the gated tree, and egress_ready comes late.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      egress_data <= empty ? cell_data : entry[read_pointer];
+  // Egress registers behind clock gates, loaded from registers' decisions only
+  for (genvar index = 0; index < OUTPUTS; index++) begin : g_out
+    assign out_load[index] = fill && (fill_index == 1'(index));
+
+    clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (out_clock[index])
+    );
+
+    logic [EGRESS_BITS-1:0] store;
+
+    always_ff @(posedge out_clock[index]) begin
+      store <= fill_data;
     end
+
+    assign out_data[index] = store;
   end
 
+  // Head, counts and credit. The head is kept in one copy for each group of port bits,
+  // so that its select reaches the port multiplexers through one level of buffers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_count     <= '0;
+      head          <= 1'b0;
+      head_copy     <= '0;
       egress_valid  <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      if (load) begin
-        egress_valid <= available;
-      end
-      credit_return <= egress_valid && egress_ready;
+      out_count     <= out_count + 2'(fill) - 2'(take);
+      head          <= head ^ take;
+      head_copy     <= {SELECT_COPIES{head ^ take}};
+      egress_valid  <= (out_count + 2'(fill) - 2'(take)) != 2'd0;
+      credit_return <= take;
     end
+  end
+
+  // Port multiplexers
+  for (genvar group = 0; group < SELECT_COPIES; group++) begin : g_port
+    localparam int LOW = group * COPY_BITS;
+
+    assign egress_data[LOW +: COPY_BITS] = head_copy[group] ? out_data[1][LOW +: COPY_BITS]
+                                                            : out_data[0][LOW +: COPY_BITS];
   end
 
 endmodule
