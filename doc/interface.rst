@@ -242,7 +242,8 @@ S+5     ``cell_valid`` falls unless another pull was         first transfer held
         sampled at S+4                                       descriptor in the landing entry
 S+6                                                          window check on the second transfer, bank
                                                              write straight from the bus, data slot
-                                                             returned (a pull can take it at S+7)
+                                                             returned (the next pull that can take it
+                                                             is loaded at S+8)
 S+7                                                          header write at the earliest
 S+8                                                          cell made present, landing entry returned
 S+9                                                          head ready, if the cell is at the head
@@ -464,7 +465,7 @@ appear as sequence gaps and, unless sent again, as losses.
 ``rst_core_n`` clears every core-domain register in the partitions and at the
 top. Every context becomes idle, and the windows, heads, epochs, sequence
 state, gap timers, staging and landing registers, credits, egress pipeline and
-skid buffer are cleared. ``CTRL``, ``GAP_TIMEOUT`` and ``INT_MASK`` return to
+egress queue are cleared. ``CTRL``, ``GAP_TIMEOUT`` and ``INT_MASK`` return to
 their reset values, and every counter and ``INT_STATUS`` to 0. Through the
 synchronized copies it also clears the write side of every elastic buffer and
 the ``hclk`` end of every crossing. The ``ID`` register keeps answering.

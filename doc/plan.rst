@@ -441,8 +441,11 @@ and 4 entries at 8 banks, 4 and 8 at 4 banks. A slot holds the cell's 512 data
 bits until its bank write. An entry holds its descriptor until the retire,
 when the cell is made present. The scheduler keeps two credit counters per
 bank, one a slot and one an entry. A pull takes one of each. A slot credit
-returns at the edge of the bank write, and an entry credit when the cell is
-made present, or both when the cell is dropped at the window check. Each
+returns at the edge of the bank write, and an entry credit at the retire,
+whether or not the cell is then made present. A cell dropped at the window
+check on its second transfer returns both at once. It is the newest cell in
+both rings, so the tails step back over its slot and entry, and the next
+cell takes them again. Each
 cycle the scheduler pulls at most one cell per partition and one per bank,
 round-robin, and only where the bank has both credits. A partition, and
 likewise a bank, is pulled at most once every two cycles.
@@ -452,7 +455,10 @@ which join the two transfers. The slots and the entries each form a ring in
 arrival order. A cell takes the slot and the entry at the tails with its first
 transfer, and the data writes, the header writes and the retire each walk the
 entries in order with a pointer of their own. The data writes walk the slots
-with a pointer too. When the cell is complete the window check is made. The context
+with a pointer too. A cell whose bank write waits keeps both halves in its
+slot. Each slot also keeps the cell's context and window slot, and the bank
+write, its row and the hold of section 5.4 are decided from the two slots
+alone, so that the late grant and read paths do not pass the entries. When the cell is complete the window check is made. The context
 must be open or draining, the epoch must equal the context's, and the offset
 ``(cseq - head) mod 64`` must be 0 to 15. A cell that fails is dropped and
 counted as a window drop. The context state is taken with the first transfer
@@ -464,14 +470,16 @@ about 290 cycles. That is far less than the gap timeout, which restarted when
 the partition accepted the cell, so with a correct timeout its slot is not
 skipped, nor its context made idle, while it waits.
 
-A slot credit is returned at the edge of the bank write, and a pull in the
-cycle after it can take the slot again, because the next cell reaches the slot
-four cycles after its pull. A slot therefore serves a cell every 6 cycles, from
-pull to pull. An entry credit is returned two edges later, when the cell is
-made present, so an entry serves a cell every 8 cycles. At 8 banks a bank then
-takes up to 2 / 6 = 0.33 cells a cycle, bound by its slots. At 4 banks the
-slots and entries would allow more, and one pull every second cycle bounds the
-bank at 0.5.
+A slot credit is returned at the edge of the bank write and counted at the
+next edge, and a pull in the cycle after that can take the slot again. The
+next cell reaches the slot four cycles after its pull, long after the old
+one left it. A slot therefore serves a cell every 7 cycles, from pull to
+pull. An entry credit is returned two edges after the bank write, when the
+cell is retired, so an entry serves a cell every 9 cycles. At 8 banks a bank
+then takes up to 2 / 7 = 0.29 cells a cycle, bound by its slots. At 4 banks
+the slots and entries would allow more, and one pull every second cycle
+bounds the bank at 0.5. The credit checks are registers, as are both results
+of the pick, so the late pull decision only selects between them.
 
 5.3 Window and header mapping
 -----------------------------
@@ -496,11 +504,14 @@ Header row              ``{context, cseq[3:1]}``        same
 ======================  ==============================  =======================
 
 The header macro is always ``bank[0]``, so each header macro serves half the
-banks. Its write queue is formed by the landing entries of those banks, whose
-descriptors it copies one edge after the bank. That is 4 banks of 4 entries at
-8 banks and 2 banks of 8 at 4 banks, 16 entries in both, which is all the
-entry credits of those banks, so the queue never overflows. It takes the banks
-round-robin and the headers of each bank in arrival order.
+banks. Its write queue is formed by the landing entries of those banks. Each
+bank offers the header at its header pointer, from a register that holds that
+entry's descriptor and drives the 32 wires to the macro. The late write done
+only selects between the entry at the pointer and the next one. That is 4
+banks of 4 entries at 8 banks and 2 banks of 8 at 4 banks, 16 entries in
+both, which is all the entry credits of those banks, so the queue never
+overflows. It takes the banks round-robin and the headers of each bank in
+arrival order.
 
 5.4 Window write
 ----------------
@@ -548,20 +559,21 @@ count sends one event a cycle to ``WINDOW_DROP_COUNT``.
 
 The egress path registers the bank and header addresses, reads the macros,
 registers the read data beside each bank, and joins the banks in two
-multiplexer stages that also compute the CRC. The egress register drives the
-port. ``egress_ready`` is registered at its entry for the credit count.
-Within its own cycle it reaches only the load enable of the egress register,
-a select at each of its flops, and a late select between values prepared
-from registers, the skid buffer's read pointer and count, which the
-handshake needs. The egress register has no clock gate: a gate's enable
-must arrive ahead of the gate's own clock, which comes early by the depth
-of the tree below it, and ``egress_ready`` comes late. A skid buffer
-holds every cell granted before a low ``egress_ready`` stops the grants. The
-credit loop runs from a grant through six edges to the egress register, the
+multiplexer stages that also compute the CRC. Two egress registers take turns
+at the port, through a 2:1 multiplexer whose select is a register kept in 18
+copies, one for each 32 port bits. A queue of seven entries holds the cells
+behind them. A free egress register is filled at every edge, from the queue
+or, when the queue is empty, from the pipeline, and whether one is free is
+known from registers before the edge. ``egress_ready`` therefore reaches only
+the head select, the counts, ``egress_valid`` and the credit return, about 25
+flops, and never a data register's load. Both egress registers and the queue
+entries have clock gates, since their enables come from registers. The
+credit loop runs from a grant through six edges to the egress registers, the
 transfer, the registered credit return and the registered credit check, 9
-cycles in all. There are
-therefore 9 credits, the egress register and 8 skid entries. With
-``egress_ready`` held high, release then runs at one cell per cycle.
+cycles in all. There are therefore 9 credits and 9 places, the two egress
+registers and seven queue entries. With ``egress_ready`` held high, release
+then runs at one cell per cycle, because the register emptied at one edge is
+filled at the next while the other one is at the port.
 
 5.6 Register file
 -----------------
@@ -657,7 +669,7 @@ Header macros, steady                0.814 writes + 0.814 reads    1.63      2.0
 Header macros, full-rate drain       0.814 writes + 1.0 reads      1.81      2.0
 Banks, steady                        1.63 accesses over 8 banks    0.20      1.0
                                      (per bank)
-Bank intake, 8 banks                 2 slots per 6-cycle loop      0.10      0.33
+Bank intake, 8 banks                 2 slots per 7-cycle loop      0.10      0.29
                                      (per bank)
 Bank intake, 4 banks                 one pull every second         0.20      0.5
                                      cycle (per bank)
@@ -701,15 +713,15 @@ the cells that can wait for one bank. A context has at most 16 ``cseq``
 outstanding and issues them in order, so at most 16 / ``WINDOW_BANKS`` of them
 map to any one bank, and at most 64 cells (8 banks) or 128 cells (4 banks) can
 be in flight for one bank over the 32 contexts. The bank takes them at its
-intake of 0.33 or 0.5 cells a cycle (section 6.2), so the largest burst drains
-in 192 cycles at 8 banks and 256 at 4 banks. Release reads, which always win
+intake of 0.29 or 0.5 cells a cycle (section 6.2), so the largest burst drains
+in 224 cycles at 8 banks and 256 at 4 banks. Release reads, which always win
 the bank, can hold it for up to 32 cycles more, when all 32 heads sit on it.
 
 The burst arrives at no more than 0.814 cells a cycle. At 8 banks the bank
-takes about 26 of the 64 cells meanwhile, so at most about 38 wait at once. Of
+takes about 22 of the 64 cells meanwhile, so at most about 42 wait at once. Of
 these, 2 wait in the bank's data slots and 32 in the staging registers of the
-four partitions. The other 4 cells, and 11 more for 32 cycles of release
-reads, wait in the elastic buffers, 60 beats or about 15 beats a buffer when
+four partitions. The other 8 cells, and 9 more for 32 cycles of release
+reads, wait in the elastic buffers, 68 beats or about 17 beats a buffer when
 the burst is spread over the stacks. At 4 banks the bank takes about 79 of
 the 128 cells while they arrive. Of the 49 left, 4 wait in the data slots and
 16 in the staging registers, and 29 cells and 16 more for release reads wait
@@ -722,13 +734,21 @@ released ``cseq`` frees the slot of ``cseq`` + 16, which maps to the same
 bank, so the refill follows the order of the releases, a group of 32 cells at
 a time on one to three banks. The cells waiting for several banks then add up,
 and no single bank bounds them. Three banks at 8 banks, or two at 4 banks,
-take at least 1.0 cells a cycle, more than the 0.814 that arrive. While cells
-wait for that many banks or more, the number waiting therefore falls, and it
-can grow only while every waiting cell is for one or two banks (8 banks) or
-for one bank (4 banks). Two banks at 8 banks have at most 128 cells in flight,
-which arrive over at least 157 cycles while the banks take 0.67 cells a cycle,
-so at most about 23 wait, fewer than for one bank. The one-bank figures above
-therefore bound the buffers for every mix of banks.
+take at least 1.0 cells a cycle, more than the 0.814 that arrive, so while
+cells wait for that many banks the number waiting falls. It can grow while
+every waiting cell is for one or two banks (8 banks) or one bank (4 banks).
+Two banks at 8 banks have at most 128 cells in flight, which arrive over at
+least 157 cycles while the banks take 0.57 cells a cycle, so at most about 38
+wait, fewer than for one bank. It can also grow while the header macro of
+the group is read. The banks of a group share one header macro, because a
+group's banks all have the same lowest bit, and a run of 32 release reads of
+that macro stops their retires. Three banks then take only their 12 entries,
+and about 14 more cells wait, a little more than the 9 that the one-bank
+figures allow for 32 cycles of release reads. This is an estimate, not a
+bound over every mix of banks and stacks, and it also assumes that a burst is
+spread evenly over the stacks. The runs below measure both cases, and the
+worst fill they reach is 20 beats at 8 banks and 46 at 4 banks, within the
+57 usable beats.
 
 The testbench measures the worst fill level of each buffer in the runs listed
 in the following table. ``bank_burst`` brings every head to one bank, with
@@ -738,7 +758,9 @@ times under random opens and closes, and ``random_banks`` runs the same opens
 and closes at the full stack rate. ``refill`` brings every head to one bank,
 fills all 32 windows with release held, and then refills each context as its
 head leaves, at the full stack rate for 1,500 cycles, three times with
-``CTRL.RELEASE_ENABLE`` and three times with ``egress_ready``. Each figure is
+``CTRL.RELEASE_ENABLE`` and three times with ``egress_ready``. ``uneven`` sends
+every context's 16 outstanding with 38% of the bank's cells on one stack, and
+lets the 32 heads be read from the bank while the burst arrives. Each figure is
 the largest ``HIGH_WATER`` of the four stacks, and ``OVERFLOW_DROP`` is the sum
 over the four stacks.
 
@@ -754,6 +776,8 @@ bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae    1    
 bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae    1           0
 bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 8, commit a6b07ae   17          0
 bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 4, commit a6b07ae   38          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit ae22905    20          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit ae22905    46          0
 =========================================================================  ==========  =================
 
 No run drops a cell for overflow. Overflow is not fatal. Where it happens
@@ -776,9 +800,9 @@ Top             about 22,500        38,000       76,000       pending
 
 In the partition the staging registers take 8 x 544 = 4,352 flops and their
 bank tags, age order and state about 100 more (half at 4 banks). At
-the top the data slots take 16 x 512 = 8,192 at both bank counts, the landing
-entries and their copies at the header macros 2 x 32 x 32 = 2,048, the
-bank read-data registers 4,128 and the skid buffer and egress register 5,185.
+the top the data slots take 16 x 521 = 8,336 at both bank counts, the landing
+entries and the pending headers 32 x 32 + 8 x 32 = 1,280, the
+bank read-data registers 4,128 and the egress registers and their queue 9 x 576 + 23 = 5,207.
 The flop counts suggest that the partition will come in under its estimate and
 the top over it. The limits are twice the estimates because synthesis settings
 alone move a count by half. The sign-off run fits a level of up to about
