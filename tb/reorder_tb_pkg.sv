@@ -98,6 +98,7 @@ package reorder_tb_pkg;
     bit           sent;
     bit           released;
     bit           skipped;
+    bit           checked;
   } cell_t;
 
   // ==========================================================================
@@ -508,6 +509,7 @@ package reorder_tb_pkg;
     record.sent = 0;
     record.released = 0;
     record.skipped = 0;
+    record.checked = 0;
     cell_store[id] = record;
     return id;
   endfunction
@@ -650,6 +652,7 @@ package reorder_tb_pkg;
     if (distance != 0)
       expect_gap[s]++;
     model_expected[s][c] = (record.sseq + 1) % 256;
+    cell_store[id].checked = 1;
   endfunction
 
   // ==========================================================================
