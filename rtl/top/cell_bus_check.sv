@@ -5,6 +5,12 @@ module cell_bus_check
   import reorder_pkg::*;
 (
   input  logic                                clk,
+
+  // The partition's bus ahead of the bus register, for the context decode
+  input  logic                                arriving_valid,
+  input  logic [CELL_BUS_BITS-1:0]            arriving_payload,
+
+  // The bus register
   input  logic                                cell_valid,
   input  logic                                cell_last,
   input  logic [CELL_BUS_BITS-1:0]            cell_payload,
@@ -23,8 +29,17 @@ module cell_bus_check
 
   assign arriving = cell_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
 
-  // Context state picked by a decoded select, so the late bus bits see an AND-OR tree
-  assign context_hit = CONTEXTS'(1) << arriving.context_id;
+  // Context state picked by a select decoded a cycle ahead, beside the bus register,
+  // so the late state bits see only an AND-OR tree
+  descriptor_t incoming;
+
+  assign incoming = arriving_payload[CELL_BUS_BITS-1 -: DESCRIPTOR_BITS];
+
+  always_ff @(posedge clk) begin
+    if (arriving_valid) begin
+      context_hit <= CONTEXTS'(1) << incoming.context_id;
+    end
+  end
 
   always_comb begin
     active    = 1'b0;

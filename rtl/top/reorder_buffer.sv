@@ -314,14 +314,16 @@ module reorder_buffer
     );
 
     cell_bus_check u_check (
-      .clk          (clk_core),
-      .cell_valid   (bus_valid[stack]),
-      .cell_last    (bus_last[stack]),
-      .cell_payload (bus_payload[stack]),
-      .ctx_active   (ctx_active),
-      .ctx_epoch    (ctx_epoch),
-      .head         (head),
-      .pass         (cell_pass[stack])
+      .clk              (clk_core),
+      .arriving_valid   (cell_valid[stack]),
+      .arriving_payload (cell_payload[stack]),
+      .cell_valid       (bus_valid[stack]),
+      .cell_last        (bus_last[stack]),
+      .cell_payload     (bus_payload[stack]),
+      .ctx_active       (ctx_active),
+      .ctx_epoch        (ctx_epoch),
+      .head             (head),
+      .pass             (cell_pass[stack])
     );
   end
 
