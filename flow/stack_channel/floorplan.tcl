@@ -36,19 +36,19 @@ set die_width   [expr {$core_width + 2 * $core_margin}]
 # The outline is held within the die area of the specification, so logic
 # added since it was fixed raises the starting utilization instead
 set core_height [snap_up [expr {$needed / $core_width}] $row_height]
-set height_max  [expr {$row_height * floor(($target_die_area_max / $die_width - 2 * $core_margin) / $row_height + 1e-6)}]
+set height_max  [expr {$row_height * floor(($target_die_area_max / $die_width - 2 * $core_margin_y) / $row_height + 1e-6)}]
 if {$core_height > $height_max} {
   puts [format "outline: core height %.3f um held to %.3f um by the die area" $core_height $height_max]
   set core_height $height_max
 }
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" \
   $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin $core_margin_y \
+    [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 platform_settings
 
@@ -70,7 +70,7 @@ set spacing [expr {$strap_pitch * floor(($core_width - $macro_channel_min - $mac
   / (($count - 1) * $strap_pitch))}]
 set last_x [expr {$core_margin + $macro_x_phase + \
   $strap_pitch * floor(($core_width - $macro_width - $macro_x_phase) / $strap_pitch)}]
-set macro_y [snap_up [expr {$core_margin + $return_band_height + $macro_band_gap}] $macro_y_grid]
+set macro_y [snap_up [expr {$core_margin_y + $return_band_height + $macro_band_gap}] $macro_y_grid]
 set index 0
 foreach macro $macros {
   set x [expr {$last_x - ($count - 1 - $index) * $spacing}]
@@ -116,22 +116,22 @@ foreach row $pin_table {
 # take a band under the north pins. Bands are closed to other cells, so the
 # multiplexers go inside too, or they would crowd the band's lower edge.
 make_band return_band $return_registers \
-  [list $core_margin $core_margin [expr {$core_margin + $core_width}] \
-    [expr {$core_margin + $return_band_height}]]
+  [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] \
+    [expr {$core_margin_y + $return_band_height}]]
 
 set bus_registers [registers_driving_ports [get_ports $cell_bus_outputs]]
 set staging_cells [concat $bus_registers \
   [registers_in_fanin [register_data_nets $bus_registers] $staging_depth -logic]]
 set staging_height [snap_up [expr {[scan_area_um2 $staging_cells] / ($core_width * $staging_density)}] \
   $row_height]
-set staging_bottom [expr {$core_margin + $core_height - $staging_height}]
+set staging_bottom [expr {$core_margin_y + $core_height - $staging_height}]
 puts [format "staging band: %.1f um2, %.2f um deep, macros end at %.2f" [scan_area_um2 $staging_cells] $staging_height $macro_top]
 if {$staging_bottom < $macro_top + $macro_halo} {
   error "staging band reaches down to the macros"
 }
 make_band staging_band $staging_cells \
   [list $core_margin $staging_bottom [expr {$core_margin + $core_width}] \
-    [expr {$core_margin + $core_height}]]
+    [expr {$core_margin_y + $core_height}]]
 
 # ---------------------------------------------------------------------------
 # Taps

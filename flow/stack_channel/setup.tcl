@@ -19,9 +19,13 @@ set placed_utilization_max 0.80
 # with channels of at most 12 um. The core width follows from the top's
 # outline at 62% (about 451 x 226 um from the first synthesis of both
 # levels), and the height from the partition's own area at 62%.
+#
+# The height is held to the die area, so the north and south margins are
+# one row each. The pins on those edges need no margin of their own.
 set core_utilization $target_utilization
 set core_width_target 100.5
 set core_margin      1.08
+set core_margin_y    0.27
 
 # ---------------------------------------------------------------------------
 # Macros
