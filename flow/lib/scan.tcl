@@ -158,6 +158,29 @@ proc order_by_location {flops band} {
   return $ordered
 }
 
+# Flops behind one clock gate follow each other, so that the shift path
+# crosses between gated and free-running branches of the tree only at the
+# ends of a group. The groups are ordered by the place of their first flop.
+proc order_by_clock_net {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set heads {}
+  set members [dict create]
+  dict for {net group} $groups {
+    set ordered [order_by_location $group $band]
+    set head [lindex $ordered 0]
+    lappend heads $head
+    dict set members [$head getName] $ordered
+  }
+  set chain {}
+  foreach head [order_by_location $heads $band] {
+    set chain [concat $chain [dict get $members [$head getName]]]
+  }
+  return $chain
+}
+
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -168,7 +191,7 @@ proc output_net {block inst pin} {
   return $net
 }
 
-proc stitch_scan_chains {chains in_port out_port last_excluded {band_um 10.0}} {
+proc stitch_scan_chains {chains in_port out_port last_excluded {band_um 10.0} {order order_by_location}} {
   set block [ord::get_db_block]
   set band  [expr {round($band_um * [$block getDbUnitsPerMicron])}]
   set domains {}
@@ -179,7 +202,7 @@ proc stitch_scan_chains {chains in_port out_port last_excluded {band_um 10.0}} {
     if {![dict exists $domains $clock]} {
       error "scan chain $index: no flops on $clock"
     }
-    set chain [order_by_location [dict get $domains $clock] $band]
+    set chain [$order [dict get $domains $clock] $band]
     dict unset domains $clock
 
     # Move the last flop that is no synchronizer stage to the end

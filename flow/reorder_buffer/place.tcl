@@ -20,11 +20,91 @@ load_stage scan
 set_dont_use *_SL
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# The egress port's buffers stand in the rows under their pins and stay
+# there. Left to the placer, they went a median 33 um and up to 238 um from
+# their pins, and the wire from buffer to pin took up to 110 ps of the
+# output budget (a run of release 1.3). Each buffer takes the free sites
+# nearest its pin, in the top row first and then the rows below it.
+set block [ord::get_db_block]
+set row_step [um_to_dbu $row_height]
+set site_step [um_to_dbu $site_width]
+set core_top [[$block getCoreArea] yMax]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [$box yMax] > $core_top - $egress_buffer_rows * $row_step} {
+    for {set row 0} {$row < $egress_buffer_rows} {incr row} {
+      set row_y0 [expr {$core_top - ($row + 1) * $row_step}]
+      if {[$box yMin] < $row_y0 + $row_step && [$box yMax] > $row_y0} {
+        dict lappend taken $row [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set row_orient [dict create]
+foreach block_row [$block getRows] {
+  dict set row_orient [[$block_row getBBox] yMin] [$block_row getOrient]
+}
+proc site_free {taken row x0 x1} {
+  if {![dict exists $taken $row]} {
+    return 1
+  }
+  foreach span [dict get $taken $row] {
+    lassign $span a b
+    if {$x0 < $b && $a < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match $egress_buffer_ports [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$bterm getBBox]
+    lappend port_buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+  }
+}
+foreach item [lsort -integer -index 0 $port_buffers] {
+  lassign $item pin_x inst
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  for {set row 0} {$row < $egress_buffer_rows && !$placed} {incr row} {
+    set y [expr {$core_top - ($row + 1) * $row_step}]
+    set centre [expr {($pin_x - $width / 2) / $site_step * $site_step}]
+    for {set step 0} {$step < 200 && !$placed} {incr step} {
+      foreach x [list [expr {$centre + $step * $site_step}] [expr {$centre - $step * $site_step}]] {
+        if {[site_free $taken $row $x [expr {$x + $width}]]} {
+          $inst setOrient [dict get $row_orient $y]
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          set_dont_touch [get_cells [$inst getName]]
+          dict lappend taken $row [list $x [expr {$x + $width}]]
+          set placed 1
+          break
+        }
+      }
+    }
+  }
+  if {!$placed} {
+    error "egress port buffer [$inst getName] found no free site under its pin"
+  }
+}
+puts "port buffers: [llength $port_buffers] egress buffers under their pins"
+
 # ---------------------------------------------------------------------------
 # Scan chains from a first placement
 # ---------------------------------------------------------------------------
+# Each chain follows the clock gates, because every step of a chain between
+# a gated and a free-running branch of the tree needs hold buffers on its
+# shift path. Ordered by place alone, the chains took 15,670 hold buffers
+# after the tree and 8,783 more after global routing (a run of release 1.3).
 global_placement -density $place_density -random_seed $place_seed
-stitch_scan_chains $scan_chains scan_in scan_out $sync_first_stage $scan_band_um
+stitch_scan_chains $scan_chains scan_in scan_out $sync_first_stage $scan_band_um order_by_clock_net
 
 # The top's chain outputs were tied low when the port buffers went in, so
 # each gets its own buffer now, apart from the last flop's functional load.

@@ -13,9 +13,10 @@ set placed_utilization_max 0.80
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
+# The margin is four rows, since no ring or pad lies outside the core.
 set core_utilization $target_utilization
 set core_aspect      2.0
-set core_margin      2.16
+set core_margin      1.08
 
 # The crossbar band carries four 290-bit cell buses with their control and
 # the landing logic. With the grid step the band comes out at least 2.16 um
@@ -128,6 +129,9 @@ set repair_area_per_period 20
 set place_seed    1
 set scan_band_um  10.0
 set port_buffer   BUFx3_ASAP7_75t_R
+# Egress port buffers stand in this many rows under their pins
+set egress_buffer_ports egress_*
+set egress_buffer_rows  6
 
 # ---------------------------------------------------------------------------
 # Clock trees
