@@ -19,7 +19,10 @@ as the Reorder Buffer Specification, section 10, records. The Murphi models
 are run by ``make model``. Item ECO 1 is a fault of release 1.0 that the
 testbench found, and release 1.1 fixes it by a functional ECO. Items Bench 1
 to Bench 3 are faults of release 1.1 that later testbench runs found, and
-release 1.2 fixes them in the RTL.
+release 1.2 fixes them in the RTL. Item Bench 4 is a fault of release 1.2,
+which release 1.3 fixes in the RTL. Items L1 to L5 come from a check of
+release 1.3's landing change, worked through concrete cases against the
+requirements and the three specifications alone.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +246,71 @@ release 1.2 fixes them in the RTL.
        condition, and counts each cell that it refuses as a window drop.
      - test=drain_race, which passes at ``WINDOW_BANKS`` = 8 and 4 (seed 1,
        commit 3e9034a)
+
+   * - Bench 4
+     - Every head is brought to one bank, 16 cells of every context land
+       with release held, and each context is refilled as its head leaves,
+       at the full stack rate with the stacks at +300 ppm. A bank took two
+       cells per credit loop of about 8 cycles, and the refill stayed on one
+       to three banks for hundreds of cycles. Bench run refill, seeds 1 to
+       4, commit e1ce256, drops 45 to 98 cells at 8 banks and 7 to 22 at 4.
+     - high
+     - Each bank keeps its data in two data slots, freed at the bank write,
+       and its descriptors in four landing entries, freed at the retire,
+       each with credits of its own (Reorder Buffer Specification, section
+       5.2).
+     - test=refill in test=hazards, which passes at ``WINDOW_BANKS`` = 8 and
+       4 (seeds 1 to 4, commit a7a0848)
+   * - L1
+     - A cell dropped at the window check on its second transfer returns
+       both credits at once, while an older cell still waits in its slot. If
+       the next cell took the slot at the tail, it would overwrite the older
+       cell's data.
+     - none
+     - No fault: the dropped cell is always the newest in both rings, and
+       the tails step back over its slot and entry. The specification now
+       says so.
+     - test=errors and test=contexts, whose window drops pass (seed 1,
+       commit a7a0848)
+   * - L2
+     - A one-bank burst split unevenly over the stacks (49, 27, 26 and 26
+       cells at 4 banks) gets a quarter of the bank's intake on the heavy
+       stack, and a model of the specification fills its buffer to 76 beats
+       with 32 cycles of release reads.
+     - high
+     - Not reproduced. Because each context issues its cseqs in order, the
+       bank's cells arrive in layers of at most 32, not at the full stack
+       rate. The specification's figures are marked as an estimate for an
+       even spread.
+     - test=uneven, which passes at ``WINDOW_BANKS`` = 8 and 4 with a worst
+       fill of 22 and 47 beats (seeds 1 to 4, commit a7a0848)
+   * - L3
+     - The specification returned an entry credit only when the cell was
+       made present, but a cell that fails the check at retire, one refused
+       at the end of a drain and a late head at a skip are never made
+       present.
+     - medium
+     - The entry credit returns at the retire, whatever the outcome, as the
+       RTL does. Section 5.2 says so.
+     - test=drain_race and test=skip_race (seed 1, commit a7a0848)
+   * - L4
+     - The step of section 6.3 for arrivals on several banks left out that a
+       group's banks share one header macro, whose 32-cycle runs of release
+       reads stop their retires, so about 14 more cells can wait.
+     - medium
+     - Section 6.3 adds that term and gives the step as an estimate; the
+       runs measure the fill.
+     - test=refill and test=uneven (seeds 1 to 4, commit a7a0848)
+   * - L5
+     - The gap timeout rule counted a cell's wait in staging only, but a cell
+       also waits in its elastic buffer while every staging register of its
+       partition waits.
+     - low
+     - The Reorder Buffer Integration Notes, section 6, state both waits and
+       the measured worst latency from the pin to the window write, 142 ns,
+       against the rule's 300 ns.
+     - write latency probe in test=uneven, seed 2, at 8 banks (commit
+       a7a0848)
 
 2 Surviving mutants and known weaknesses
 ========================================

@@ -747,7 +747,7 @@ and about 14 more cells wait, a little more than the 9 that the one-bank
 figures allow for 32 cycles of release reads. This is an estimate, not a
 bound over every mix of banks and stacks, and it also assumes that a burst is
 spread evenly over the stacks. The runs below measure both cases, and the
-worst fill they reach is 20 beats at 8 banks and 46 at 4 banks, within the
+worst fill they reach is 22 beats at 8 banks and 47 at 4 banks, within the
 57 usable beats.
 
 The testbench measures the worst fill level of each buffer in the runs listed
@@ -768,16 +768,16 @@ over the four stacks.
 Run                                                                        Worst fill  ``OVERFLOW_DROP``
                                                                            (beats)
 =========================================================================  ==========  =================
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae      1           0
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae      4           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae         1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae         1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit a6b07ae    1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit a6b07ae    1           0
-bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 8, commit a6b07ae   17          0
-bench run refill, seeds 1 to 16, at ``WINDOW_BANKS`` = 4, commit a6b07ae   38          0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit ae22905    20          0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit ae22905    46          0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848      3           0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848      5           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848         1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848         1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848    1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848    1           0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit a7a0848    22          0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit a7a0848    34          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit a7a0848    22          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit a7a0848    47          0
 =========================================================================  ==========  =================
 
 No run drops a cell for overflow. Overflow is not fatal. Where it happens
@@ -832,7 +832,10 @@ are set again from the first synthesis.
 
 The outlines derived from the first synthesis at 62% utilization were fixed
 at RTL freeze as limits on the die area: at most 6,600 um² for the partition
-and 109,500 um² for the top.
+and 109,500 um² for the top. The partition's core keeps a margin of 1.08 um
+on its east and west edges and one row (0.27 um) on its north and south edges,
+where the pins stand, which holds the outline within the die area at 62%.
+The top's core keeps a margin of 1.08 um on every edge.
 
 7.2 Placement
 -------------
@@ -871,8 +874,10 @@ is 30 x 30 um, centred at 40% of the die width (206 um) and 75% of its height
 (192.75 um). It holds no cells, and M1 to M5 are blocked over it. It takes one
 column slot, so three banks stand west of it and five east. The release loop,
 presence bits, head pointers and both header macros sit in that slot beside
-the keep-out, the header macros north of it. The egress multiplexers and skid
-buffer sit between them and the north edge. The context table and register
+the keep-out, the header macros north of it. The egress multiplexers and the
+egress queue sit between them and the north edge. The buffers of the egress
+port stand in the six rows under their pins and are fixed there before
+placement, so that the wire to each pin stays short. The context table and register
 file sit at the west edge.
 
 7.3 Macro orientation
@@ -1032,6 +1037,10 @@ request to the acknowledge. No crossing path is left unconstrained.
 Every flip-flop is a scan flop. Chains are built per clock domain, so no chain
 crosses between clocks, and they are stitched after placement. Every clock
 gate is an ICG cell whose SE pin is on ``scan_en``, so gated registers shift.
+At the top, a chain takes the registers behind one clock gate one after the
+other, ordered by place, and the groups follow each other by place, because
+each step between a gated and a free-running branch of the tree needs hold
+buffers on its shift path.
 No chain ends on the first stage of a synchronizer. The shift mode runs all six
 clocks at 100 MHz. The chains are given in the following table.
 

@@ -37,13 +37,7 @@ def failed(result):
     return {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL ")}
 
 
-# The partition's floorplan starts above its utilization target, a listed
-# miss (signoff/pending, layout_check_channel). The mark is strict, so the
-# test fails again once the partition passes.
-PARTITION_MISS = pytest.mark.xfail(strict=True, reason="start utilization 63.57 %, listed in signoff/pending")
-
-
-@pytest.mark.parametrize("level", [pytest.param("stack_channel", marks=PARTITION_MISS), "reorder_buffer"])
+@pytest.mark.parametrize("level", ["stack_channel", "reorder_buffer"])
 def test_level_passes(level):
     result = run(level, ROOT / "build" / level / "place")
     assert result.returncode == 0
