@@ -66,12 +66,10 @@ proc nearest {x ranges} {
 # Grid of each partition
 # ---------------------------------------------------------------------------
 # Sign-off's drop analysis takes a block's current in at the middle of each
-# of its supply pins. Where no strap of a rail stands within center_reach of
-# a partition's vertical center line, an M7 pair is put astride it, clear of
-# the existing straps. M8 pairs of 1.1 um fill the gaps between the core's
-# M8 pairs over the partition, from its south edge on, since M8 alone
-# carries the current sideways from the M9 columns.
-set center_reach   0.8
+# of its supply pins, so an M7 pair is put astride each partition's vertical
+# center line, clear of the existing straps. M8 pairs of 1.1 um fill the
+# gaps between the core's M8 pairs over the partition, from its south edge
+# on, since M8 alone carries the current sideways from the M9 columns.
 set m7_width       $strap_width_m7
 set m7_spacing     0.512
 set m8_width       1.0
@@ -249,29 +247,30 @@ foreach inst [lsort -command compare_inst_names $partitions] {
 
   # M7 pair, ground first, moved in steps of a site until it is clear. The
   # partitions sit on their own grid, so the clear slot nearest the center
-  # can be up to about a strap pitch away.
+  # can be up to about a strap pitch away. Every partition gets one, even
+  # where core straps pass near its center, since the grid of an instance
+  # must hold a shape of its own for its connections to be made (u_channel3
+  # of release 1.3's outline stopped the grid stage without one).
   set pair "none"
-  if {$vdd_distance > $center_reach || $vss_distance > $center_reach} {
-    set straps [concat $power $ground]
-    set steps {0}
-    for {set step 1} {$step <= 40} {incr step} {
-      lappend steps $step [expr {-$step}]
+  set straps [concat $power $ground]
+  set steps {0}
+  for {set step 1} {$step <= 40} {incr step} {
+    lappend steps $step [expr {-$step}]
+  }
+  foreach step $steps {
+    set ground_center [expr {$center - ($m7_width + $m7_spacing) / 2 + $step * $site_width}]
+    set left  [expr {$ground_center - $m7_width / 2}]
+    set right [expr {$left + 2 * $m7_width + $m7_spacing}]
+    if {[nearest $left $straps] >= $m7_spacing && [nearest $right $straps] >= $m7_spacing
+        && [nearest [expr {($left + $right) / 2}] $straps] > 0} {
+      add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -spacing $m7_spacing \
+        -pitch [expr {$x1 - $x0}] -offset [expr {$ground_center - $x0}] -number_of_straps 1
+      set pair [format "%.3f" $ground_center]
+      break
     }
-    foreach step $steps {
-      set ground_center [expr {$center - ($m7_width + $m7_spacing) / 2 + $step * $site_width}]
-      set left  [expr {$ground_center - $m7_width / 2}]
-      set right [expr {$left + 2 * $m7_width + $m7_spacing}]
-      if {[nearest $left $straps] >= $m7_spacing && [nearest $right $straps] >= $m7_spacing
-          && [nearest [expr {($left + $right) / 2}] $straps] > 0} {
-        add_pdn_stripe -grid grid_$name -layer M7 -width $m7_width -spacing $m7_spacing \
-          -pitch [expr {$x1 - $x0}] -offset [expr {$ground_center - $x0}] -number_of_straps 1
-        set pair [format "%.3f" $ground_center]
-        break
-      }
-    }
-    if {$pair eq "none"} {
-      error "grid_eco: no room for an M7 pair at the center of $name"
-    }
+  }
+  if {$pair eq "none"} {
+    error "grid_eco: no room for an M7 pair at the center of $name"
   }
   puts $out [format "%-12s %10.3f %10.3f %10.3f %s" $name $center $vdd_distance $vss_distance $pair]
 
