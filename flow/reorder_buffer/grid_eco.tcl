@@ -312,6 +312,10 @@ close $out
 # which changes no route. Run top-55's final database went from -13.4 to
 # +0.3 ps in three rounds of this, with 69 cells swapped and hold unchanged.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/$::env(DESIGN).spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(STAGE_DIR)/$::env(DESIGN).spef
+}
 set swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set names {}
@@ -340,5 +344,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 save_stage
-
-write_spef $::env(STAGE_DIR)/$::env(DESIGN).spef
