@@ -71,6 +71,17 @@ sc-12   stack_channel   sign-off    +19.7      0         +6.7 (FF)  0          0
 top-38  reorder_buffer  routed      -71.0      -12,761   +8.2 (FF)  378        0    20,321           133,108   b85af42
 top-39  reorder_buffer  routed      -13.5      -55       +8.1 (FF)  145        0    20,263           131,676   c275464
 top-39  reorder_buffer  sign-off    -11.8      -38       +4.3       145        0    19,970           131,676   c275464
+sc-13   stack_channel   sign-off    +12.4      0         +7.5 (FF)  0          0    4,119            18,184    69b85cd
+top-40  reorder_buffer  routed      -122.0     -10,485   +8.2 (FF)  744        0    -                -         a6b07ae
+top-44  reorder_buffer  global rte  -113.3     -15,543   not read   302        -    -                -         f9e26ba+
+top-47  reorder_buffer  global rte  -208.9     -161,375  -66.5      11,664     -    -                -         34318cc+
+top-53  reorder_buffer  global rte  -280.7     -40,386   -7.5       1,805      -    -                -         840279d
+top-55  reorder_buffer  global rte  -62.0      -2,627    +4.5       683        -    -                -         a7a0848
+top-55  reorder_buffer  routed      -13.4      -189      +10 (FF)   683        0    -                -         c403361
+top-57  reorder_buffer  routed      -50.8      -20,472   +8.1 (FF)  120        0    -                -         c403361+
+sc-14   stack_channel   sign-off    +12.4      0         +7.5 (FF)  0          0    4,119            18,184    c403361
+top-58  reorder_buffer  routed      +0.55      0         +10 (FF)   683        0    -                115,567   9b63342
+top-58  reorder_buffer  sign-off    -10.9      -94       +8.1       683        0    19,190           115,567   9b63342
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -132,6 +143,20 @@ and top-39 the top within its die area, with the crossbar band at 67.32 and
 67.59 um. Run top-39 is release 1.2's top. Slack of top-34 to top-36 and of
 the routed runs is the router's; top-36's row is its second diagnostic
 placement.
+
+Runs sc-13, sc-14 and top-40 to top-58 are release 1.3
+(``top_40_release_1_3.rst``): the landing mended for overflow when refills
+stay on a few banks, and both levels laid out again. The record's own table
+gives every top run at placement, after the tree and at global routing; this
+table keeps the runs that decided a step. Run top-44 is release 1.2's RTL on
+release 1.3's outline, top-47 one of the three egress band runs, top-53 the
+last netlist before the port buffers were fixed and the chains ordered by
+clock net, and top-55 the layout that release 1.3 keeps. Run top-57 tried
+the bank of a first transfer decoded ahead of the bus register and was
+dropped. Runs sc-14 and top-56 are the whole ``make signoff`` in a clean
+clone of commit c403361 with 8 threads; top-56's layout is top-55's, byte for
+byte. Run top-58 is the top's part run again in that clone at 9b63342, with
+the grid ECO's swap of 70 cells to SLVT; it is release 1.3's top. A plus after a commit marks a working tree with changes of that run.
 
 Run top-33 is release 1.1 (``top_33_eco.rst``): the count of late heads
 lost to a skip, added by a functional ECO on top-28's routed database

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================================================
-Runs sc-13, sc-14 and top-40 to top-56: release 1.3
+Runs sc-13, sc-14 and top-40 to top-58: release 1.3
 ==========================================================
 
 Release 1.3 mends the last case of elastic-buffer overflow under legal
@@ -108,6 +108,16 @@ shift paths added 15,802 buffers after the tree and 8,783 after global
 routing (top-53). Ordered by clock net they take 5,285 and 3,968 (top-55),
 and top-55 is the first run since top-44 to route globally within 100 ps.
 
+Routed. Run top-55 routed with no router violation and reached the final
+stage at -13.4 ps setup at SS in the router's timer (TNS -0.19 ns), hold
++10.0 ps at FF. Its worst paths run from a cell bus register through the
+bank match of a first transfer to a landing slot's clock gate enable, whose
+clock arrives 185 ps before the launch clock, and to the retire check's
+select. Run top-57 decoded the bank of a first transfer ahead of the bus
+register, 32 flops, which took the match off those paths. It placed at
++19.2 ps with 120 edges over at global routing, but routed at -50.8 ps (TNS
+-20.5 ns) on other paths, and was dropped; its RTL did not land.
+
 The partition
 =============
 
@@ -117,8 +127,43 @@ margins are now one row (commit 69b85cd). Run sc-13 (commit a6b07ae's
 partition, which release 1.3 leaves unchanged) signs off: SIGNOFF PASS, 28
 checks, the layout check at 62.48% at the floorplan.
 
+Grid ECO
+========
+
+The grid ECO stage now gives the cells on the last setup misses at SS their
+SLVT twins of the same size, which changes no route (commits 2d3ef77 and
+9b63342). On top-55's routed database it swapped 70 cells in three rounds,
+and the final stage then read +0.55 ps setup at SS (TNS 0) and +10.0 ps hold
+at FF in the router's timer, against -13.4 ps and +10.0 ps before. Its first
+version timed the stage on parasitics that were not read per corner, saw no
+miss and swapped nothing.
+
 Sign-off
 ========
 
-Run top-56 and sc-14 are the whole ``make signoff`` in a clean clone of
-commit 529f509 with 8 threads.
+Run sc-14 is ``make signoff`` in a clean clone of commit c403361 with 8
+threads. The partition signs off: SIGNOFF PASS, 28 checks, setup +12.4 ps at
+SS, hold +7.5 ps at FF, IR drop 0.41%, die 6,540 um2, mutants 96.7% and 100%
+(``reports/stack_channel_signoff.txt``). The top of that clone (top-56) was
+top-55's layout byte for byte, and its equivalence step ended inconclusive
+(exit 2 after 935 s). Its sign-off run was stopped to take in the grid ECO's
+swap.
+
+Run top-58 is the top's part of ``make signoff`` run again in the same clone
+at commit 9b63342, where only the grid ECO stage and the stages after it
+were redone, without the equivalence step and with 12 sign-off jobs. Its
+whole sign-off run ends SIGNOFF FAIL with 28 checks passed and ``slack``
+failed (``reports/reorder_buffer_signoff.txt``):
+
+::
+
+    fail setup/func/SS: -0.010864 ns (at least 0), ctx_open[29] to
+    u_context_table.open_sample[29]$_SDFF_PP0_/D; 11 of 57546 endpoints
+    miss, by 0.09392 ns in all
+
+The five endpoints that the report shows are inputs of the context port. Hold
+repair put five buffers, about 170 ps, on the worst path, and its capture
+flop is clocked 60 ps before the port's reference flop. The router's timer reads
++0.55 ps on the same database and did not show them. Hold passes at +8.1 ps,
+the port skew of ``clk_core`` is 19.9 ps against 33.9 ps, IR drop 1.78%, the
+die 108,033 um2, and the mutant draw 90.0% and 95.0%.
