@@ -2235,8 +2235,60 @@ module reorder_buffer_tb;
     return candidates[random_range(0, candidates.size() - 1)];
   endfunction
 
-  // Release is held by CTRL.RELEASE_ENABLE, or by egress_ready low
-  task automatic refill_round(string what, int bank, bit hold_by_ready);
+  // Bank of each stack's previous request
+  int stack_bank [STACKS];
+
+  function automatic int next_bank(int c);
+    return (ctx_issued[c] ^ c) % reorder_pkg::WINDOW_BANKS;
+  endfunction
+
+  // An open context below 16 outstanding whose next cseq is on the bank, at random, or -1
+  function automatic int random_context_on_bank(int bank);
+    int candidates [$];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ctx_state[c] == CTX_OPEN && outstanding(c) < WINDOW && next_bank(c) == bank)
+        candidates.push_back(c);
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_range(0, candidates.size() - 1)];
+  endfunction
+
+  // Context for a stack in stack_runs, or -1
+  // The stack stays on the bank of its previous request while a context is
+  // due there. Otherwise it takes the bank with the most cseqs outstanding
+  // among the banks that a context is due on, ties broken at random.
+  function automatic int stack_run_context(int s);
+    int bank_cells [reorder_pkg::WINDOW_BANKS];
+    int start = random_range(0, CONTEXTS - 1);
+    int best = -1;
+    int c = random_context_on_bank(stack_bank[s]);
+    if (c >= 0)
+      return c;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < reorder_pkg::WINDOW_BANKS; b++)
+      bank_cells[b] = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < CONTEXTS; k++) begin
+      /*verilator unroll_disable*/
+      for (int q = ctx_advanced[k]; q < ctx_issued[k]; q++)
+        bank_cells[(q ^ k) % reorder_pkg::WINDOW_BANKS]++;
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < CONTEXTS; k++) begin
+      int other = (start + k) % CONTEXTS;
+      if (ctx_state[other] == CTX_OPEN && outstanding(other) < WINDOW
+          && (best < 0 || bank_cells[next_bank(other)] > bank_cells[best]))
+        best = next_bank(other);
+    end
+    if (best < 0)
+      return -1;
+    return random_context_on_bank(best);
+  endfunction
+
+  // Release is held by CTRL.RELEASE_ENABLE, or by egress_ready low. With
+  // by_bank set the refills take the bank choice of stack_runs.
+  task automatic refill_round(string what, int bank, bit hold_by_ready, bit by_bank = 1'b0);
     int first_id;
     int overflow_total;
     int id;
@@ -2271,6 +2323,7 @@ module reorder_buffer_tb;
       /*verilator unroll_disable*/
       for (int c = 0; c < CONTEXTS; c++) begin
         @(posedge clk_core);
+        stack_bank[(c + round) % STACKS] = next_bank(c);
         issue_paced(c, (c + round) % STACKS, FAULT_NONE, id);
       end
     end
@@ -2289,9 +2342,16 @@ module reorder_buffer_tb;
       int c;
       @(posedge clk_core);
       s = random_stack_with_room();
-      c = random_context_with_room();
-      if (s >= 0 && c >= 0)
+      if (!by_bank)
+        c = random_context_with_room();
+      else if (s >= 0)
+        c = stack_run_context(s);
+      else
+        c = -1;
+      if (s >= 0 && c >= 0) begin
+        stack_bank[s] = next_bank(c);
         void'(issue_cell(c, s, FAULT_NONE));
+      end
     end
     $display("%s: bank %0d, release held by %s, %0d cells", what, bank,
              hold_by_ready ? "egress_ready" : "CTRL.RELEASE_ENABLE", next_cell_id - first_id);
@@ -2324,6 +2384,78 @@ module reorder_buffer_tb;
     for (int round = 0; round < 2 * REFILL_ROUNDS; round++)
       refill_round($sformatf("refill %0d", round), random_range(0, reorder_pkg::WINDOW_BANKS - 1),
                    round >= REFILL_ROUNDS);
+  endtask
+
+  // ==========================================================================
+  // test=stack_runs: refill rounds in which each stack keeps to one bank
+  // ==========================================================================
+  int stack_runs_worst_fill;
+
+  // Drops, worst fill and the gap timeout rule of one round
+  task automatic stack_runs_report(string what, int first_id);
+    logic [31:0] value;
+    int drops = 0;
+    int fill = 0;
+    int fill_stack = 0;
+    real worst_latency = 0.0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      read_register(stack_register(s, STK_OVERFLOW_DROP), value);
+      drops += int'(value);
+      read_register(stack_register(s, STK_HIGH_WATER), value);
+      if (int'(value) > fill) begin
+        fill = int'(value);
+        fill_stack = s;
+      end
+    end
+    stack_runs_worst_fill = fill > stack_runs_worst_fill ? fill : stack_runs_worst_fill;
+
+    // Every request of the round, the heads' ones included
+    foreach (cell_store[id])
+      if (id >= first_id && cell_store[id].sent
+          && cell_store[id].last_beat_time - cell_store[id].issue_time > worst_latency)
+        worst_latency = cell_store[id].last_beat_time - cell_store[id].issue_time;
+    $display("%s: OVERFLOW_DROP %0d in all, worst HIGH_WATER %0d (stack %0d), longest request to last beat %0.1f ns",
+             what, drops, fill, fill_stack, worst_latency);
+    if (1.475 * (worst_latency + 300.0) >= real'(gap_timeout))
+      fail($sformatf("%s: GAP_TIMEOUT %0d breaks the scheduler rule for %0.1f ns", what, gap_timeout,
+                     worst_latency));
+  endtask
+
+  task automatic test_stack_runs();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+
+    // The run goes on after a failing round, so that every round reports its figures
+    error_limit = 100;
+    stack_runs_worst_fill = 0;
+
+    // Queue and latency are set here and skew in each round, since hazards
+    // runs this case after cases that leave theirs behind
+    set_clocks(ppm);
+    stack_queue_limit = REFILL_QUEUE;
+    base_latency_ns = 5.0;
+    latency_spread_ns = 0.0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = 0.0;
+    start_up();
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < REFILL_ROUNDS; round++) begin
+      string what = $sformatf("stack_runs %0d", round);
+      int bank = random_range(0, reorder_pkg::WINDOW_BANKS - 1);
+      bit hold_by_ready = random_percent(50);
+      bit skewed = random_percent(50);
+      int first_id = next_cell_id;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < STACKS; s++)
+        stack_skew_ns[s] = skewed ? real'(random_range(0, 100)) : 0.0;
+      $display("%s: stack skews %0.0f, %0.0f, %0.0f and %0.0f ns", what, stack_skew_ns[0], stack_skew_ns[1],
+               stack_skew_ns[2], stack_skew_ns[3]);
+      refill_round(what, bank, hold_by_ready, 1'b1);
+      stack_runs_report(what, first_id);
+    end
+    $display("FIGURE high_water_max %0d", stack_runs_worst_fill);
   endtask
 
   // ==========================================================================
@@ -2720,7 +2852,7 @@ module reorder_buffer_tb;
   // Run
   // ==========================================================================
   // ==========================================================================
-  // test=hazards: the seven runs above in turn, each from its own start-up
+  // test=hazards: eight of the runs above in turn, each from its own start-up
   // ==========================================================================
   // The sign-off list holds at most twelve runs, so these share one. Each run's
   // start-up resets the design and the model, and the bench's own counts and
@@ -2730,7 +2862,7 @@ module reorder_buffer_tb;
     int timeout = gap_timeout;
     watchdog_ns = 400000.0;
     /*verilator unroll_disable*/
-    for (int part = 0; part < 7; part++) begin
+    for (int part = 0; part < 8; part++) begin
       gap_timeout = timeout;
       skip_total = 0;
       release_total = 0;
@@ -2744,7 +2876,8 @@ module reorder_buffer_tb;
           test_stop_go();
         end
         5: test_random_banks();
-        default: test_refill();
+        6: test_refill();
+        default: test_stack_runs();
       endcase
     end
   endtask
@@ -2783,6 +2916,7 @@ module reorder_buffer_tb;
       "stop_go":      test_stop_go();
       "random_banks": test_random_banks();
       "refill":       test_refill();
+      "stack_runs":   test_stack_runs();
       "uneven":       test_uneven();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
