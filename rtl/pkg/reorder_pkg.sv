@@ -21,7 +21,7 @@ package reorder_pkg;
   // the descriptor until the retire. Each has a pull credit of its own.
   localparam int DATA_SLOTS      = 16 / WINDOW_BANKS;
   localparam int SLOT_BITS       = $clog2(DATA_SLOTS);
-  localparam int LANDING_ENTRIES = 32 / WINDOW_BANKS;
+  localparam int LANDING_ENTRIES = 64 / WINDOW_BANKS;
   localparam int ENTRY_BITS      = $clog2(LANDING_ENTRIES);
 
   // Staging registers of a partition, one a bank, each taking a cell of any bank

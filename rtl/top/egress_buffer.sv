@@ -55,16 +55,27 @@ module egress_buffer
   logic                                fill_index;
   logic                                take;
   logic [EGRESS_BITS-1:0]              fill_data;
+  logic [EGRESS_BITS-1:0]              queue_data;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(QUEUE - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Queue read, defined for every pointer value
+  // The pointer never passes QUEUE - 1, but a read past the end of the array
+  // would leave the netlist free to differ from the RTL there.
+  always_comb begin
+    queue_data = entry[0];
+    for (int index = 1; index < QUEUE; index++)
+      if (read_pointer == POINTER_BITS'(index))
+        queue_data = entry[index];
+  end
+
   // Fill and take
   assign queue_empty = queue_count == '0;
   assign fill        = (out_count != 2'd2) && (!queue_empty || cell_valid);
   assign fill_index  = head ^ (out_count == 2'd1);
-  assign fill_data   = queue_empty ? cell_data : entry[read_pointer];
+  assign fill_data   = queue_empty ? cell_data : queue_data;
   assign queue_read  = fill && !queue_empty;
   assign queue_write = cell_valid && !(fill && queue_empty);
   assign take        = egress_valid && egress_ready;
