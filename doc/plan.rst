@@ -45,7 +45,7 @@ Arrival rate                   1.2 G cells/s at most, 0.814 per core cycle
 =============================  ==============================================
 
 At ``WINDOW_BANKS`` = 4 the window keeps its 16 macros, each bank two macros
-deep, and its 16 data slots and 32 landing entries, four slots and eight
+deep, and its 16 data slots and 64 landing entries, four slots and 16
 entries to a bank. Each partition has four
 staging registers, one a bank. The setting therefore saves the logic and
 read-data registers of four banks and half the staging registers. It is checked in simulation, and the flow
@@ -436,8 +436,8 @@ pending count of 16 bits, which sends one event a cycle to
 ----------------------------------------
 
 Each bank lands its cells in ``DATA_SLOTS`` = 16 / ``WINDOW_BANKS`` data
-slots and ``LANDING_ENTRIES`` = 32 / ``WINDOW_BANKS`` landing entries: 2 slots
-and 4 entries at 8 banks, 4 and 8 at 4 banks. A slot holds the cell's 512 data
+slots and ``LANDING_ENTRIES`` = 64 / ``WINDOW_BANKS`` landing entries: 2 slots
+and 8 entries at 8 banks, 4 and 16 at 4 banks. A slot holds the cell's 512 data
 bits until its bank write. An entry holds its descriptor until the retire,
 when the cell is made present. The scheduler keeps two credit counters per
 bank, one a slot and one an entry. A pull takes one of each. A slot credit
@@ -447,7 +447,10 @@ check on its second transfer returns both at once. It is the newest cell in
 both rings, so the tails step back over its slot and entry, and the next
 cell takes them again. Each
 cycle the scheduler pulls at most one cell per partition and one per bank,
-round-robin, and only where the bank has both credits. A partition, and
+round-robin, and only where the bank has both credits. Each bank offers its pull to
+one partition, and a partition that accepts another bank's offer leaves the
+first bank unpulled for that cycle, so the intake figures below are upper
+bounds. A partition, and
 likewise a bank, is pulled at most once every two cycles.
 
 Per bank a 4:1 multiplexer takes the four cell buses into the data slots,
@@ -508,7 +511,7 @@ banks. Its write queue is formed by the landing entries of those banks. Each
 bank offers the header at its header pointer, from a register that holds that
 entry's descriptor and drives the 32 wires to the macro. The late write done
 only selects between the entry at the pointer and the next one. That is 4
-banks of 4 entries at 8 banks and 2 banks of 8 at 4 banks, 16 entries in
+banks of 8 entries at 8 banks and 2 banks of 16 at 4 banks, 32 entries in
 both, which is all the entry credits of those banks, so the queue never
 overflows. It takes the banks round-robin and the headers of each bank in
 arrival order.
@@ -684,9 +687,10 @@ is at least two and a half times the bank's average need, and three banks at
 The headers are the tightest resource, at 81% in steady state and 91% in a
 full-rate drain. Because a context's header macro alternates with its
 ``cseq``, a drain in which every context's head sits on one header macro
-reads that macro for 32 cycles and then the other for 32. The header write
-queue of 16 and the entry credits absorb the writes that wait meanwhile, and
-the aligned testbench run drives exactly this case.
+reads that macro for 32 cycles and then the other for 32. The 32 landing
+entries of the macro's banks hold the header writes that wait meanwhile when
+the cells are spread over those banks. Section 6.3 gives what one bank at
+full intake loses in such a run.
 
 The crossbar band carries four cell buses of 290 wires (288 payload,
 ``cell_valid`` and ``cell_last``), which a cut across the die east of the
@@ -697,58 +701,114 @@ Buses of 545 wires would need 2,430, which is 144% of it.
 6.3 Elastic buffer depth against the worst stall
 ------------------------------------------------
 
-At +300 ppm a stack writes 0.8138 beats per core cycle, and the core side
-reads one beat per cycle, so the buffer drains at 0.186 beats per cycle
-between stalls. Of the 64 entries about four are hidden by the lag of the
+At +300 ppm a stack writes 0.8138 beats per core cycle and the core side reads
+one beat per cycle, so the buffer drains at 0.186 beats per cycle while its
+partition runs. Of the 64 entries about four are hidden by the lag of the
 synchronized read pointer, and up to three stay unused because a cell needs
-four free entries at its beat 0. About 57 beats are left. From empty, the
+four free entries at its beat 0. About 57 beats are left. From empty the
 buffer therefore absorbs a full stall of 57 / 0.8138 = 70 core cycles.
 
-A checked cell waits for its bank in a staging register, not in the check
-stage. A partition therefore stalls, and its buffer fills, only while all
-of its staging registers wait.
+The fill follows from the partition's backlog, which is the number of cells
+that its stack has delivered and the top has not yet pulled. A checked cell
+waits in a staging register. The partition stalls only while all of its
+``WINDOW_BANKS`` staging registers are busy and a complete cell waits in the
+check stage, whatever the bank of that cell. The read-data register and the
+SEC-DED stage then hold two more beats. With a backlog of Q cells at a stall
+the buffer holds 4 x (Q - ``WINDOW_BANKS`` - 1) - 2 beats. This passes the
+usable 57 beats at a backlog of 24 cells at 8 banks and 20 cells at 4 banks.
+
+The backlog grows by the stack's 0.2034 cells a cycle less the partition's
+pulls, and the pulls come from the banks of its waiting cells. Each bank pulls
+in turn among the partitions that have a cell for it. A partition whose
+waiting cells are all for one bank therefore gets one in four of that bank's
+pulls while the three other partitions keep a cell for it waiting, and every
+pull once they have none. The other partitions need not stall to keep their
+turn, because each of them holds up to ``WINDOW_BANKS`` cells in staging and
+one in the check stage with its own buffer empty. Cells for a second bank give
+the partition a second source of pulls. Its backlog grows fastest when all of
+its cells are for one bank, at 0.2034 - 2/7 / 4 = 0.13 cells a cycle at 8
+banks and 0.2034 - 1/2 / 4 = 0.08 at 4 banks.
+
+A bank takes up to 2/7 cells a cycle at 8 banks and 1/2 at 4 banks (section
+5.2). Three things stop it:
+
+* A release read of the bank blocks its data write. A context reads a bank
+  once in ``WINDOW_BANKS`` releases, so up to 32 reads of one bank come in a
+  row, one for each context. The bank fills its data slots and then takes
+  nothing until 5 cycles after the run, about 37 cycles in all. At 4 banks a
+  second run follows after 3 x 32 more releases, when the contexts reach
+  ``cseq`` + 4 on the same bank.
+* A retire waits for its header write, and a release read of the header macro
+  blocks that write. A context's header macro alternates with its ``cseq``, so
+  over any interval of L cycles a macro is read at most L / 2 + 32 times, in
+  runs of up to 32. During a run a bank takes only the landing entries that
+  it has free. At full intake it has 9 x 2/7 = 2.6 of its 8 entries in use at
+  8 banks and 9 x 1/2 = 4.5 of its 16 at 4 banks. It takes about 5 or 11 more
+  cells and then waits about 14 or 9 cycles of the run. After the run the
+  macro writes the waiting headers one a cycle, its banks in turn.
+* A bank offers its pull to one partition a cycle. When that partition takes
+  another bank's cell in the same cycle, the offering bank is not pulled.
 
 The scheduler rules of the Reorder Buffer Integration Notes, section 6, bound
-the cells that can wait for one bank. A context has at most 16 ``cseq``
-outstanding and issues them in order, so at most 16 / ``WINDOW_BANKS`` of them
-map to any one bank, and at most 64 cells (8 banks) or 128 cells (4 banks) can
-be in flight for one bank over the 32 contexts. The bank takes them at its
-intake of 0.29 or 0.5 cells a cycle (section 6.2), so the largest burst drains
-in 224 cycles at 8 banks and 256 at 4 banks. Release reads, which always win
-the bank, can hold it for up to 32 cycles more, when all 32 heads sit on it.
+the cells outstanding for one bank. A context has at most 16 /
+``WINDOW_BANKS`` outstanding ``cseq`` on any one bank, 64 cells at 8 banks and
+128 at 4 banks over the 32 contexts. The count includes cells present in the
+window. When the 32 heads sit present on one bank, 32 more cells for that bank
+can wait at the stacks at 8 banks and 96 at 4 banks. Each head that leaves
+frees ``cseq`` + 16, which maps to the same bank, so 32 more can be issued
+while the burst arrives. Up to 64 cells (8 banks) or 128 cells (4 banks) then
+arrive for a bank that starts with a run of 32 reads, and the heads that
+follow (``cseq`` + 1, + 2 and so on) read its header macro in runs of 32.
 
-The burst arrives at no more than 0.814 cells a cycle. At 8 banks the bank
-takes about 22 of the 64 cells meanwhile, so at most about 42 wait at once. Of
-these, 2 wait in the bank's data slots and 32 in the staging registers of the
-four partitions. The other 8 cells, and 9 more for 32 cycles of release
-reads, wait in the elastic buffers, 68 beats or about 17 beats a buffer when
-the burst is spread over the stacks. At 4 banks the bank takes about 79 of
-the 128 cells while they arrive. Of the 49 left, 4 wait in the data slots and
-16 in the staging registers, and 29 cells and 16 more for release reads wait
-in the buffers, about 45 beats a buffer. Both leave the usable 57 beats in
-hand.
+The rules place no limit on how those cells are split over the stacks. The
+worst split found puts most of them on stack 0 and gives each other stack just
+enough to keep its turn at the bank. Release runs at one cell a cycle from the
+first cycle of the burst. The fill of stack 0's buffer is derived step by step
+in the following table.
 
-Arrivals can also stay on a few banks for hundreds of cycles, as when every
-head starts on one bank and each context is refilled as its head leaves. A
-released ``cseq`` frees the slot of ``cseq`` + 16, which maps to the same
-bank, so the refill follows the order of the releases, a group of 32 cells at
-a time on one to three banks. The cells waiting for several banks then add up,
-and no single bank bounds them. Three banks at 8 banks, or two at 4 banks,
-take at least 1.0 cells a cycle, more than the 0.814 that arrive, so while
-cells wait for that many banks the number waiting falls. It can grow while
-every waiting cell is for one or two banks (8 banks) or one bank (4 banks).
-Two banks at 8 banks have at most 128 cells in flight, which arrive over at
-least 157 cycles while the banks take 0.57 cells a cycle, so at most about 38
-wait, fewer than for one bank. It can also grow while the header macro of
-the group is read. The banks of a group share one header macro, because a
-group's banks all have the same lowest bit, and a run of 32 release reads of
-that macro stops their retires. Three banks then take only their 12 entries,
-and about 14 more cells wait, a little more than the 9 that the one-bank
-figures allow for 32 cycles of release reads. This is an estimate, not a
-bound over every mix of banks and stacks, and it also assumes that a burst is
-spread evenly over the stacks. The runs below measure both cases, and the
-worst fill they reach is 22 beats at 8 banks and 47 at 4 banks, within the
-57 usable beats.
+===============================================  ======================  ======================
+Step                                             8 banks                 4 banks
+===============================================  ======================  ======================
+Cells for the bank waiting at the stacks         32, one per context     96, three per context
+Cells issued as the 32 heads leave               32                      32
+Cells on stack 0                                 28 + 8 = 36             24 + 32 = 56
+Cells on each other stack                        9 or 10                 24
+Bank stopped by the first read run               37 cycles, 2 taken      37 cycles, 4 taken
+Cycles lost later                                14 a macro run          9 a macro run, 22 in
+                                                                         the second read run
+Cycle of the worst fill                          170                     265
+Cells delivered by stack 0, 0.2034 a cycle       34                      53
+Cells taken by the bank                          32                      98
+Pulls of stack 0, about one in four              9                       23
+Backlog Q of stack 0                             25                      30
+Fill, 4 x (Q - ``WINDOW_BANKS`` - 1) - 2         62 beats                98 beats
+===============================================  ======================  ======================
+
+Both figures exceed the usable 57 beats, and both exceed the 60 beats at which
+the write side refuses a cell, so ``OVERFLOW_DROP`` counts dropped cells. With
+release held neither the read runs nor the 32 further cells occur, and the
+same split stays well within the depth.
+
+An even split is within the depth at 8 banks. The 64 cells arrive in 64 /
+0.814 = 79 cycles. The bank takes 2 of them during the first read run and 2/7
+x (79 - 37) = 12 afterwards. Of the other 50, 32 wait in staging registers and
+4 in check stages, which leaves 14 in the buffers, 3 or 4 a buffer and about
+12 beats. At 4 banks an even split leaves almost no margin. With 32 cells a
+stack the 128 cells arrive in 157 cycles. The bank takes 4 of them during the
+first read run and 0.5 x (157 - 37 - 9 - 12) = 50 afterwards, 54 in all. Of
+the other 74, 16 wait in staging registers and 4 in check stages, which
+leaves 54 cells in the buffers, 13 or 14 a buffer. That is 4 x 13.5 - 2 = 52
+beats, only 5 under the usable depth, before any offer is lost.
+
+The fill of one elastic buffer is therefore bounded by the cells outstanding
+for the banks that its stack carries, less the pulls that round-robin gives
+its partition against the other partitions' waiting cells. With 64 /
+``WINDOW_BANKS`` landing entries this bound holds within the usable depth when
+each bank's cells are spread evenly over the stacks, at 8 banks with a wide
+margin and at 4 banks with no practical margin. For a scheduler that keeps only the
+rules of the Reorder Buffer Integration Notes, section 6, it does not, at
+either setting. The requirement of no overflow at any split needs a further
+rule on the scheduler or a pull order that favours the fullest buffer.
 
 The testbench measures the worst fill level of each buffer in the runs listed
 in the following table. ``bank_burst`` brings every head to one bank, with
@@ -758,30 +818,36 @@ times under random opens and closes, and ``random_banks`` runs the same opens
 and closes at the full stack rate. ``refill`` brings every head to one bank,
 fills all 32 windows with release held, and then refills each context as its
 head leaves, at the full stack rate for 1,500 cycles, three times with
-``CTRL.RELEASE_ENABLE`` and three times with ``egress_ready``. ``uneven`` sends
-every context's 16 outstanding with 38% of the bank's cells on one stack, and
-lets the 32 heads be read from the bank while the burst arrives. Each figure is
-the largest ``HIGH_WATER`` of the four stacks, and ``OVERFLOW_DROP`` is the sum
-over the four stacks.
+``CTRL.RELEASE_ENABLE`` and three times with ``egress_ready``. ``stack_runs``
+runs the rounds of ``refill`` with each stack kept on the bank of its previous
+request. ``uneven`` sends every context's 16 outstanding with 38% of the
+bank's cells on one stack, and lets the 32 heads be read from the bank while
+the burst arrives. Each figure is the largest ``HIGH_WATER`` of the four
+stacks, and ``OVERFLOW_DROP`` is the sum over the four stacks.
 
-=========================================================================  ==========  =================
-Run                                                                        Worst fill  ``OVERFLOW_DROP``
-                                                                           (beats)
-=========================================================================  ==========  =================
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848      3           0
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848      5           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848         1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848         1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit a7a0848    1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit a7a0848    1           0
-bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit a7a0848    22          0
-bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit a7a0848    34          0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit a7a0848    22          0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit a7a0848    47          0
-=========================================================================  ==========  =================
+===========================================================================  ==========  =================
+Run                                                                          Worst fill  ``OVERFLOW_DROP``
+                                                                             (beats)
+===========================================================================  ==========  =================
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a        1           0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a        5           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a           1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a           1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a      1           0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a      9           0
+bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a  21          0
+bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a  40          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a      23          0
+===========================================================================  ==========  =================
 
-No run drops a cell for overflow. Overflow is not fatal. Where it happens
-outside the protocol, it drops whole cells, counts them and keeps the framing.
+None of these runs reaches the split of the derivation above. ``uneven``
+starts from empty windows, so each context's cells for the bank come between
+its cells for the other banks and reach the bank in layers. No run drops a
+cell for overflow. Overflow is not fatal. Where it happens, it drops whole
+cells, counts them and keeps the framing.
 
 6.4 Sizes
 ---------
@@ -795,13 +861,13 @@ Level           Flops named above   Estimate     Limit        First synthesis
                                     (cells)      (cells)      (cells)
 ==============  ==================  ===========  ===========  ================
 Partition       about 6,700         58,000       116,000      pending
-Top             about 22,500        38,000       76,000       pending
+Top             about 23,500        38,000       76,000       pending
 ==============  ==================  ===========  ===========  ================
 
 In the partition the staging registers take 8 x 544 = 4,352 flops and their
 bank tags, age order and state about 100 more (half at 4 banks). At
 the top the data slots take 16 x 521 = 8,336 at both bank counts, the landing
-entries and the pending headers 32 x 32 + 8 x 32 = 1,280, the
+entries and the pending headers 64 x 32 + 8 x 32 = 2,304, the
 bank read-data registers 4,128 and the egress registers and their queue 9 x 576 + 23 = 5,207.
 The flop counts suggest that the partition will come in under its estimate and
 the top over it. The limits are twice the estimates because synthesis settings
@@ -1104,7 +1170,7 @@ table. The times are for two threads.
        a whole cell until its retire, where the design lets any staging
        register take a cell of any bank, pulls the oldest cell of a bank
        first, and keeps the data in 16 / ``WINDOW_BANKS`` data slots a bank,
-       freed at the bank write, and the descriptors in 32 / ``WINDOW_BANKS``
+       freed at the bank write, and the descriptors in 64 / ``WINDOW_BANKS``
        landing entries, freed at the retire.
 
 The write and release model finds no checked write that waits more than 3
