@@ -337,13 +337,22 @@ module window_bank
   end
 
   // Its context is also decoded a cycle ahead, for the state lookups of the check
-  descriptor_t retire_next;
+  // Both candidates, the oldest entry and the one after it, are taken and decoded
+  // from the pointer before the edge, so the retire only selects between them.
+  // Either is the bus when its first transfer lands in that entry.
+  logic [ENTRY_BITS-1:0] oldest_following;
+  descriptor_t           retire_here;
+  descriptor_t           retire_after;
 
-  assign retire_next = (first_transfer && oldest_next == tail) ? bus_descriptor : entry_descriptor[oldest_next];
+  assign oldest_following = oldest + 1'b1;
+  assign retire_here      = (first_transfer && oldest == tail) ? bus_descriptor : entry_descriptor[oldest];
+  assign retire_after     = (first_transfer && oldest_following == tail) ? bus_descriptor
+                                                                         : entry_descriptor[oldest_following];
 
   always_ff @(posedge clk) begin
-    retire_descriptor <= retire_next;
-    retire_hit        <= CONTEXTS'(1) << retire_next.context_id;
+    retire_descriptor <= retire_ready ? retire_after : retire_here;
+    retire_hit        <= retire_ready ? CONTEXTS'(1) << retire_after.context_id
+                                      : CONTEXTS'(1) << retire_here.context_id;
   end
 
   // Headers also go in arrival order, and the next one is chosen a cycle ahead. The
@@ -353,11 +362,18 @@ module window_bank
   logic                  header_after;
   logic [ENTRY_BITS-1:0] header_following;
 
+  // An entry's header is ready from the registered state, or from the second transfer
+  // of this cycle, which completes the newest entry. That keeps the bus check out of
+  // the entry multiplexers. A first transfer only loads an entry that is free, and a
+  // retire only frees one whose header is written, so neither changes a ready bit.
+  entries_t header_ready;
+
   assign header_following = header_pointer + 1'b1;
-  assign header_here      = valid_next[header_pointer] && complete_next[header_pointer]
-                         && !entry_header_done[header_pointer];
-  assign header_after     = valid_next[header_following] && complete_next[header_following]
-                         && !entry_header_done[header_following];
+  assign header_ready     = entry_valid & entry_complete & ~entry_header_done;
+  assign header_here      = header_ready[header_pointer]
+                         || (second_transfer && bus_pass && newest == header_pointer);
+  assign header_after     = header_ready[header_following]
+                         || (second_transfer && bus_pass && newest == header_following);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
