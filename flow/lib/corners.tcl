@@ -14,13 +14,25 @@ proc read_corners {corners} {
 }
 
 # A stage's design behind a built clock tree. The constraints are read with
-# the tree marked as built, so that port delays count from the mean arrival
-# at the registers.
+# the tree marked as built, so that port delays count from the register
+# nearest the mean arrival. That register is chosen when the constraints
+# are read, so the stage's extracted wires, or else estimated ones, are
+# loaded first. Chosen on bare cells, it read 13 ps early at SS once routed,
+# and every core input was timed 13 ps better than sign-off timed it (run
+# top-58).
 proc load_tree_stage {stage corners} {
   read_corners $corners
   read_db $::env(DESIGN_DIR)/$stage/$::env(DESIGN).odb
-  read_tree_sdc
   platform_settings
+  set spef $::env(DESIGN_DIR)/$stage/$::env(DESIGN).spef
+  if {[file exists $spef]} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+  read_tree_sdc
 }
 
 proc read_tree_sdc {} {

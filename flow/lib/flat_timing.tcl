@@ -87,8 +87,8 @@ proc read_routed_level {check corner} {
   require_files $check $base.odb $base.spef $::env(SDC_FILE)
   read_corner $corner
   read_db $base.odb
-  read_tree_sdc
   read_spef $base.spef
+  read_tree_sdc
   check_annotation $check
 }
 

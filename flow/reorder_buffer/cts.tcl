@@ -60,8 +60,8 @@ report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 # leaf, and run top-16 on a buffer beside the nearest leaf's driver: the
 # tree's nets arrive anywhere from 160 to 400 ps, so the nearest one placed
 # the memories from 258 to 519 ps against 355 to 444 ps at the registers.
-read_tree_sdc
 estimate_parasitics -placement
+read_tree_sdc
 
 # A tree net qualifies when only buffers lie between it and the clk_core
 # port, so that no memory lands behind a clock gate.

@@ -66,8 +66,8 @@ report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 # Constraints behind the tree
 # ---------------------------------------------------------------------------
 # Port delays now count from the registers' mean clock arrival.
-read_tree_sdc
 estimate_parasitics -placement
+read_tree_sdc
 foreach corner $corners {
   report_clock_latency -corner $corner -digits 1 >> $::env(STAGE_DIR)/clock_latency_tree.rpt
 }
