@@ -2660,6 +2660,205 @@ module reorder_buffer_tb;
   endtask
 
   // ==========================================================================
+  // test=split: one bank's cells split unevenly over the stacks under release
+  // ==========================================================================
+  localparam int SPLIT_ROUNDS = 4;
+  localparam int SPLIT_QUEUE = 4;
+  localparam int SPLIT_LAND_CYCLES = 300;
+  localparam int SPLIT_GAP_TIMEOUT = 4096;
+
+  int split_head [CONTEXTS];
+  bit [STACKS-1:0] split_held_on [CONTEXTS];
+
+  // Stack of the n-th held cell for the bank, in request order
+  function automatic int split_held_stack(int n);
+    int on_stack0 = reorder_pkg::WINDOW_BANKS == 8 ? 28 : 24;
+    if (n < on_stack0)
+      return 0;
+    return 1 + (n - on_stack0) % (STACKS - 1);
+  endfunction
+
+  function automatic int split_waiting(int s);
+    int count = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < stack_queue[s].size(); k++)
+      if (!cell_store[stack_queue[s][k]].held)
+        count++;
+    return count;
+  endfunction
+
+  // Least loaded stack with room that holds no cell of the context, or -1
+  function automatic int split_filler_stack(int c);
+    int best = -1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STACKS; k++) begin
+      int s = (c + k) % STACKS;
+      if (!split_held_on[c][s] && split_waiting(s) < SPLIT_QUEUE
+          && (best < 0 || split_waiting(s) < split_waiting(best)))
+        best = s;
+    end
+    return best;
+  endfunction
+
+  task automatic split_round(string what, int bank, bit hold_by_ready);
+    int first_id;
+    int overflow_total;
+    int held = 0;
+    int refills = 0;
+    int early_heads = 0;
+    int held_cells [STACKS] = '{0, 0, 0, 0};
+    int refill_cells [STACKS] = '{0, 0, 0, 0};
+    bit refilled [CONTEXTS];
+    int id;
+    realtime deadline;
+
+    // Every head on the bank and every window empty
+    loss_check_deferred = 1'b0;
+    open_contexts('1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      while (!next_on_bank(c, bank)) begin
+        @(posedge clk_core);
+        issue_paced(c, random_range(0, STACKS - 1), FAULT_NONE, id);
+      end
+    wait_stacks_idle(2000.0);
+    deadline = $realtime + 1000.0;
+    while (!windows_empty() && $realtime < deadline)
+      @(posedge clk_core);
+    if (!windows_empty())
+      fail({what, ": a window still holds cells before the fill"});
+    clear_counters();
+
+    // Fill with release held
+    // Every cseq on the bank is held at its stack until release starts, and
+    // the other cseqs of the window pass it on the other stacks
+    loss_check_deferred = 1'b1;
+    first_id = next_cell_id;
+    if (hold_by_ready)
+      ready_mode = READY_NEVER;
+    else
+      write_register(REG_CTRL, 32'h2);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++) begin
+      split_head[c] = ctx_issued[c];
+      split_held_on[c] = '0;
+      refilled[c] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int s;
+        @(posedge clk_core);
+        if (offset != 0 && offset % reorder_pkg::WINDOW_BANKS == 0) begin
+          s = split_held_stack(held);
+          held++;
+          id = issue_cell(c, s, FAULT_NONE);
+          cell_store[id].held = 1'b1;
+          split_held_on[c][s] = 1'b1;
+          held_cells[s]++;
+        end else begin
+          s = split_filler_stack(c);
+          while (s < 0) begin
+            @(posedge clk_core);
+            s = split_filler_stack(c);
+          end
+          void'(issue_cell(c, s, FAULT_NONE));
+        end
+      end
+    end
+    deadline = $realtime + 2000.0;
+    while (split_waiting(0) + split_waiting(1) + split_waiting(2) + split_waiting(3) != 0
+           && $realtime < deadline)
+      @(posedge clk_core);
+    core_cycles(SPLIT_LAND_CYCLES);
+    foreach (cell_store[key])
+      if (key >= first_id && cell_store[key].sent == cell_store[key].held)
+        fail($sformatf("%s: context %0d cseq %0d %s before release", what, cell_store[key].context_id,
+                       cell_store[key].sequence_number, cell_store[key].held ? "sent" : "not sent"));
+
+    // Release and the held cells start together
+    // A register write lands some cycles after it is issued, so the cells
+    // are let go at the first advance that it allows.
+    if (hold_by_ready)
+      ready_mode = READY_ALWAYS;
+    else begin
+      int advances = advance_total;
+      fork
+        write_register(REG_CTRL, 32'h3);
+      join_none
+      deadline = $realtime + 500.0;
+      while (advance_total == advances && $realtime < deadline)
+        @(posedge clk_core);
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      /*verilator unroll_disable*/
+      for (int k = 0; k < stack_queue[s].size(); k++)
+        cell_store[stack_queue[s][k]].held = 1'b0;
+
+    // Each head that leaves is answered by cseq h + 16 on the bank
+    // Under egress_ready a few heads left into the egress queue during the
+    // fill, and they are answered in the first cycle.
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ctx_advanced[c] > split_head[c])
+        early_heads++;
+    deadline = $realtime + 5000.0;
+    while (refills < CONTEXTS && $realtime < deadline) begin
+      @(posedge clk_core);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CONTEXTS; c++)
+        if (!refilled[c] && ctx_advanced[c] > split_head[c] && outstanding(c) < WINDOW) begin
+          int s = reorder_pkg::WINDOW_BANKS == 8 ? refills % STACKS : 0;
+          void'(issue_cell(c, s, FAULT_NONE));
+          refilled[c] = 1'b1;
+          refill_cells[s]++;
+          refills++;
+        end
+    end
+    if (refills < CONTEXTS)
+      fail($sformatf("%s: %0d of %0d heads left", what, refills, CONTEXTS));
+    $display("%s: bank %0d, release held by %s, %0d cells, held cells for the bank by stack %0d, %0d, %0d and %0d, refills by stack %0d, %0d, %0d and %0d, %0d of the heads gone before release",
+             what, bank, hold_by_ready ? "egress_ready" : "CTRL.RELEASE_ENABLE", next_cell_id - first_id,
+             held_cells[0], held_cells[1], held_cells[2], held_cells[3],
+             refill_cells[0], refill_cells[1], refill_cells[2], refill_cells[3], early_heads);
+
+    // Drain and account
+    quiesce(what);
+    check_no_loss(what, first_id, overflow_total);
+    expect_register(REG_LOSS, 0, {what, ": LOSS_COUNT"});
+    check_stack_counters(what, overflow_total == 0, 1'b1);
+    check_top_counters(what, 0, 0);
+    stack_runs_report(what, first_id);
+  endtask
+
+  task automatic test_split();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+
+    // The run goes on after a failing round, so that every round reports its figures
+    error_limit = 100;
+    stack_runs_worst_fill = 0;
+
+    // The held cells wait through the fill, over 500 ns, so the gap timeout
+    // is the reset value, which covers every latency within the rules
+    gap_timeout = SPLIT_GAP_TIMEOUT;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = 0.0;
+    set_clocks(ppm);
+    stack_queue_limit = SPLIT_QUEUE;
+    base_latency_ns = 5.0;
+    latency_spread_ns = 0.0;
+    start_up();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < SPLIT_ROUNDS; round++)
+      split_round($sformatf("split %0d", round),
+                  round < 2 ? 0 : random_range(0, reorder_pkg::WINDOW_BANKS - 1), round % 2 == 1);
+    $display("FIGURE high_water_max %0d", stack_runs_worst_fill);
+  endtask
+
+  // ==========================================================================
   // test=open_errors: rising bits on draining contexts in nearby samples
   // ==========================================================================
   // Each pattern is set at a falling edge, so it is sampled at exactly one
@@ -2918,6 +3117,7 @@ module reorder_buffer_tb;
       "refill":       test_refill();
       "stack_runs":   test_stack_runs();
       "uneven":       test_uneven();
+      "split":        test_split();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
       "hazards":      test_hazards();

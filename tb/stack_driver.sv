@@ -107,13 +107,33 @@ module stack_driver
     return 0;
   endfunction
 
+  // Next queued cell that may go, or -1
+  // A held cell is passed by the cells of other contexts but not by those of
+  // its own context, so every context keeps its sseq order on the stack.
+  function automatic int next_queued();
+    logic [CONTEXTS-1:0] blocked = '0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < stack_queue[s].size(); k++) begin
+      int id = stack_queue[s][k];
+      int c = cell_store[id].context_id;
+      if (!cell_store[id].held && !blocked[c])
+        return k;
+      blocked[c] = 1'b1;
+    end
+    return -1;
+  endfunction
+
   function automatic bit cell_can_start();
     int id;
+    int k;
     if (stack_queue[s].size() == 0 || armed_after_cell)
+      return 1'b0;
+    k = next_queued();
+    if (k < 0)
       return 1'b0;
     if (force_next)
       return 1'b1;
-    id = stack_queue[s][0];
+    id = stack_queue[s][k];
     if (cell_store[id].start_edge > 0)
       return next_edge_after_running() >= cell_store[id].start_edge;
     return cell_store[id].ready_time <= $realtime && $realtime >= stack_hold_until[s];
@@ -206,7 +226,9 @@ module stack_driver
       if (armed_after_cell && idle_left > 0)
         idle_left--;
       if (current_id < 0 && cell_can_start()) begin
-        current_id = stack_queue[s].pop_front();
+        automatic int k = next_queued();
+        current_id = stack_queue[s][k];
+        stack_queue[s].delete(k);
         current_beat = 0;
         if (force_next)
           forced_cells++;
