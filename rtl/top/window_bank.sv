@@ -339,15 +339,16 @@ module window_bank
   // Its context is also decoded a cycle ahead, for the state lookups of the check
   // Both candidates, the oldest entry and the one after it, are taken and decoded
   // from the pointer before the edge, so the retire only selects between them.
-  // Either is the bus when its first transfer lands in that entry.
+  // An entry loaded at this edge is read from its register at the next one. Its
+  // cell retires at least three edges after its first transfer, and the register
+  // is only used with retire_ready, so no bypass from the bus is needed.
   logic [ENTRY_BITS-1:0] oldest_following;
   descriptor_t           retire_here;
   descriptor_t           retire_after;
 
   assign oldest_following = oldest + 1'b1;
-  assign retire_here      = (first_transfer && oldest == tail) ? bus_descriptor : entry_descriptor[oldest];
-  assign retire_after     = (first_transfer && oldest_following == tail) ? bus_descriptor
-                                                                         : entry_descriptor[oldest_following];
+  assign retire_here      = entry_descriptor[oldest];
+  assign retire_after     = entry_descriptor[oldest_following];
 
   always_ff @(posedge clk) begin
     retire_descriptor <= retire_ready ? retire_after : retire_here;
