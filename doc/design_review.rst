@@ -22,7 +22,12 @@ to Bench 3 are faults of release 1.1 that later testbench runs found, and
 release 1.2 fixes them in the RTL. Item Bench 4 is a fault of release 1.2,
 which release 1.3 fixes in the RTL. Items L1 to L5 come from a check of
 release 1.3's landing change, worked through concrete cases against the
-requirements and the three specifications alone.
+requirements and the three specifications alone. Item Bench 5 is a fault of
+release 1.3, which release 1.4 fixes in the RTL. Items D1 to D3 come from the
+derivation of the buffer fill in the Reorder Buffer Specification, section
+6.3, which was worked from the RTL and checked on a cycle model of the pull
+scheduler, the landing and one partition. Item Equivalence 1 is a finding of
+the equivalence proof of release 1.3's top.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +283,10 @@ requirements and the three specifications alone.
        stack, and a model of the specification fills its buffer to 76 beats
        with 32 cycles of release reads.
      - high
-     - Not reproduced. Because each context issues its cseqs in order, the
-       bank's cells arrive in layers of at most 32, not at the full stack
-       rate. The specification's figures are marked as an estimate for an
-       even spread.
+     - Not reproduced from empty windows. Because each context issues its
+       cseqs in order, the bank's cells arrive in layers of at most 32, not
+       at the full stack rate. With the windows full and release running,
+       the same split passes the usable depth (item D1).
      - test=uneven, which passes at ``WINDOW_BANKS`` = 8 and 4 with a worst
        fill of 22 and 47 beats (seeds 1 to 4, commit a7a0848)
    * - L3
@@ -298,8 +303,8 @@ requirements and the three specifications alone.
        group's banks share one header macro, whose 32-cycle runs of release
        reads stop their retires, so about 14 more cells can wait.
      - medium
-     - Section 6.3 adds that term and gives the step as an estimate; the
-       runs measure the fill.
+     - Section 6.3 counts the stop of each macro run in the fill, and
+       release 1.4 doubles the landing entries (item Bench 5).
      - test=refill and test=uneven (seeds 1 to 4, commit a7a0848)
    * - L5
      - The gap timeout rule counted a cell's wait in staging only, but a cell
@@ -307,10 +312,63 @@ requirements and the three specifications alone.
        partition waits.
      - low
      - The Reorder Buffer Integration Notes, section 6, state both waits and
-       the measured worst latency from the pin to the window write, 142 ns,
-       against the rule's 300 ns.
-     - write latency probe in test=uneven, seed 2, at 8 banks (commit
-       a7a0848)
+       the measured worst latency from the pin to the window write against
+       the rule's 300 ns.
+     - write latency probe in test=stack_runs, seed 2, at 8 banks, 101 ns
+       (commit 998580a)
+   * - Bench 5
+     - Every head is brought to one bank, all 32 windows fill with release
+       held, and each stack is then refilled from contexts due on the bank
+       of its previous request. A drain with every head on one header macro
+       reads it for 32 cycles, the header writes of its banks wait, and a
+       bank whose four entries all wait takes no cell. Bench run
+       stack_runs, seeds 1 to 4, commit 701f5c4, drops 2 to 10 cells a
+       round at 8 banks and at 4.
+     - high
+     - Each bank keeps 64 / ``WINDOW_BANKS`` landing entries, so the 32
+       entries of a header macro's banks hold the writes that wait through
+       a run of 32 reads (Reorder Buffer Specification, section 5.2).
+     - test=stack_runs in test=hazards, which passes at ``WINDOW_BANKS`` =
+       8 and 4 (seeds 1 to 4, commit 998580a)
+   * - D1
+     - One bank's cells split unevenly over the stacks while release runs:
+       with every head on bank 0 and the windows full, the cells for bank 0
+       behind the heads wait mostly on stack 0, and each head that leaves is
+       refilled with ``cseq`` + 16. The three other partitions keep a cell
+       for the bank waiting and take three of every four of its pulls, so
+       stack 0's backlog grows. The specification derives 62 beats at 8
+       banks and 98 at 4, and the cycle model drops 2 and 11 cells.
+     - high
+     - Open. The derivation bounds the fill within the usable depth only
+       for an even split at 8 banks, and at 4 banks an even split leaves
+       about 5 beats. A pull order that favours the fullest buffer, and at 4
+       banks a scheduler rule, were not made.
+     - Reorder Buffer Specification, section 6.3, and bench run split
+       (tb/README.rst)
+   * - D2
+     - Each bank offers its pull to one partition, and a partition that
+       accepts another bank's offer leaves the first bank unpulled for the
+       cycle. The bank intake figures assumed no lost offer.
+     - low
+     - Section 5.2 says so, and section 6.3 gives the intake figures as
+       upper bounds.
+     - Reorder Buffer Specification, sections 5.2 and 6.3
+   * - D3
+     - At full intake a bank has 2.6 of its 8 entries in use at 8 banks, and
+       4.5 of 16 at 4 banks, so one bank still stops for about 14 or 9
+       cycles of a run of 32 reads of its header macro. The 32 entries cover
+       a run only when its cells are spread over the macro's banks.
+     - low
+     - Section 6.3 counts the stop in the fill.
+     - Reorder Buffer Specification, section 6.3
+   * - Equivalence 1
+     - The egress queue read its seven entries with a 3-bit pointer, so the
+       RTL gave an unknown value at pointer 7, which the pointer never
+       reaches. The proof then had to hold for every value there, and it
+       ended without an answer on the top of release 1.3.
+     - low
+     - The queue read is defined for every pointer value (commit 998580a).
+     - the equivalence proof of the top's final netlist (runs/README.rst)
 
 2 Surviving mutants and known weaknesses
 ========================================
