@@ -97,60 +97,6 @@ foreach item [lsort -integer -index 0 $port_buffers] {
 puts "port buffers: [llength $port_buffers] egress buffers under their pins"
 
 # ---------------------------------------------------------------------------
-# Regions of the egress buffer
-# ---------------------------------------------------------------------------
-# Run top-58 placed the egress registers and their queue under the egress
-# pins, 5% to 95% of them within 145 to 231 um across and 102 to 230 um up.
-# The next release's netlist had the placer spread them to 461 um across
-# and down to 48 um, 231 ps over the output budget. Inclusive regions hold
-# them where the good run had them, the registers that drive the pins in a
-# shallow band under them.
-proc place_region {name patterns x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts [format "region %s: %d cells in %.1f to %.1f um across, %.1f to %.1f um up" $name $members \
-    [dbu_to_um $x0] [dbu_to_um $x1] [dbu_to_um $y0] [dbu_to_um $y1]]
-}
-
-# The egress buffer under the egress pins
-set pin_x0 ""
-set pin_x1 ""
-foreach bterm [$block getBTerms] {
-  if {[string match $egress_buffer_ports [$bterm getName]]} {
-    set box [$bterm getBBox]
-    if {$pin_x0 eq "" || [$box xMin] < $pin_x0} {
-      set pin_x0 [$box xMin]
-    }
-    if {$pin_x1 eq "" || [$box xMax] > $pin_x1} {
-      set pin_x1 [$box xMax]
-    }
-  }
-}
-set core [$block getCoreArea]
-set margin [um_to_dbu $egress_region_margin]
-set output_y0 [expr {[$core yMax] - [um_to_dbu $egress_output_depth]}]
-place_region egress_outputs $egress_output_cells [expr {$pin_x0 - $margin}] $output_y0 \
-  [expr {$pin_x1 + $margin}] [$core yMax]
-place_region egress_buffer $egress_region_cells [expr {$pin_x0 - $margin}] \
-  [expr {[$core yMax] - [um_to_dbu $egress_region_depth]}] [expr {$pin_x1 + $margin}] $output_y0
-
-# ---------------------------------------------------------------------------
 # Scan chains from a first placement
 # ---------------------------------------------------------------------------
 # Each chain follows the clock gates, because every step of a chain between

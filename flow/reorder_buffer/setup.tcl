@@ -132,15 +132,6 @@ set port_buffer   BUFx3_ASAP7_75t_R
 # Egress port buffers stand in this many rows under their pins
 set egress_buffer_ports egress_*
 set egress_buffer_rows  6
-# The egress buffer's registers stay in a region under the egress pins,
-# this far beyond the pins' span on each side and this deep
-set egress_region_cells  u_egress_buffer.*
-set egress_region_margin 10.0
-set egress_region_depth  140.0
-# The two egress registers and their head select drive the pins through one
-# multiplexer and the port buffer, so they stand in a shallower band
-set egress_output_cells  {u_egress_buffer.g_out* u_egress_buffer.head*}
-set egress_output_depth  24.0
 
 # ---------------------------------------------------------------------------
 # Clock trees
