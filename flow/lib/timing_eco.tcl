@@ -205,6 +205,9 @@ if {[llength [info procs hold_constraints]]} {
 hold_scan_enable_tree $scan_enable_port 0
 unset_case_analysis [get_ports $scan_enable_port]
 set route_repair_all_gains 1
+if {[info exists eco_setup_margin]} {
+  set route_repair_setup_margin $eco_setup_margin
+}
 run_hook route_repair
 set_case_analysis 0 [get_ports $scan_enable_port]
 hold_scan_enable_tree $scan_enable_port 1

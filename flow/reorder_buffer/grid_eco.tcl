@@ -311,6 +311,7 @@ close $out
 # Each cell on a failing path at SS takes its SLVT twin of the same size,
 # which changes no route. Run top-55's final database went from -13.4 to
 # +0.3 ps in three rounds of this, with 69 cells swapped and hold unchanged.
+# Paths under a margin are taken too (setup.tcl gives the reason).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/$::env(DESIGN).spef
 foreach corner $corners {
@@ -319,7 +320,7 @@ foreach corner $corners {
 set swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set names {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $slvt_eco_margin -sort_by_slack] {
     foreach point [get_property $path points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
       if {$inst ne ""} {
@@ -329,7 +330,8 @@ for {set round 0} {$round < 3} {incr round} {
   }
   foreach name [lsort -unique $names] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+    if {$inst eq "NULL" || [$inst isDoNotTouch]
+        || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
       continue
     }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]

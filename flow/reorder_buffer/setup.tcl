@@ -152,6 +152,12 @@ set memory_clock_buffer BUFx4_ASAP7_75t_L
 set slvt_share_aim   24.0
 set slvt_swap_margin 40.0
 set slvt_swap_floor  10.0
+# Setup margins of the routed ECO's repair and of the grid ECO's swap to
+# SLVT, in ps. Sign-off's timer read run top-68's worst path 6.3 ps below
+# the flow's (-4.2 ps against +2.1 ps), a partition flag into the pull
+# scheduler.
+set eco_setup_margin  8.0
+set slvt_eco_margin   10.0
 
 # Hold is padded past the limit, as in the partition, for flat timing
 set hold_margin         8.0
