@@ -37,13 +37,7 @@ def failed(result):
     return {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL ")}
 
 
-# The top's scan enable tree has a net wider than the check allows, a listed
-# miss (signoff/pending, layout_check_top). The mark is strict, so the test
-# fails again once the top passes.
-TOP_MISS = pytest.mark.xfail(strict=True, reason="scan enable net of 82 pins, listed in signoff/pending")
-
-
-@pytest.mark.parametrize("level", ["stack_channel", pytest.param("reorder_buffer", marks=TOP_MISS)])
+@pytest.mark.parametrize("level", ["stack_channel", "reorder_buffer"])
 def test_level_passes(level):
     result = run(level, ROOT / "build" / level / "place")
     assert result.returncode == 0
