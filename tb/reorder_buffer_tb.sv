@@ -2792,10 +2792,11 @@ module reorder_buffer_tb;
         @(posedge clk_core);
     end
     /*verilator unroll_disable*/
-    for (int s = 0; s < STACKS; s++)
+    for (int s = 0; s < STACKS; s++) begin
       /*verilator unroll_disable*/
       for (int k = 0; k < stack_queue[s].size(); k++)
         cell_store[stack_queue[s][k]].held = 1'b0;
+    end
 
     // Each head that leaves is answered by cseq h + 16 on the bank
     // Under egress_ready a few heads left into the egress queue during the
