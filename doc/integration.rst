@@ -207,7 +207,7 @@ with the 100 ns of skew between stacks included. That is the latency that the
 core reset rule bounds below 1.9 us. The block's own worst latency from the
 pin to the window write is under 300 ns. A cell waits in staging for the other
 cells in flight for its bank, which the Reorder Buffer Specification, section
-6.3, estimates at about 290 core cycles (197 ns), and the elastic buffer and
+6.3, bounds at about 300 core cycles (203 ns), and the elastic buffer and
 the pipeline add under 100 cycles (68 ns) while the partition does not stall.
 While every staging register of its partition waits, a cell also waits in its
 elastic buffer. The worst latency from the last beat to the window write that

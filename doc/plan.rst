@@ -469,7 +469,7 @@ and compared during the second. The check is made again against the current
 state when both writes of the cell are done, and a cell that fails then is not
 made present and counts as a window drop. A checked cell waits in staging at
 most for the other cells in flight for its bank, which section 6.3 bounds at
-about 290 cycles. That is far less than the gap timeout, which restarted when
+about 300 cycles. That is far less than the gap timeout, which restarted when
 the partition accepted the cell, so with a correct timeout its slot is not
 skipped, nor its context made idle, while it waits.
 
@@ -759,6 +759,10 @@ frees ``cseq`` + 16, which maps to the same bank, so 32 more can be issued
 while the burst arrives. Up to 64 cells (8 banks) or 128 cells (4 banks) then
 arrive for a bank that starts with a run of 32 reads, and the heads that
 follow (``cseq`` + 1, + 2 and so on) read its header macro in runs of 32.
+A cell that waits in staging for its bank waits at most for these cells. At
+the bank's intake they take 64 / (2/7) = 224 cycles at 8 banks and 128 / (1/2)
+= 256 cycles at 4 banks, and the bank's read runs and its macro's runs stop
+it for up to about 37 cycles more, so the wait stays under about 300 cycles.
 
 The rules place no limit on how those cells are split over the stacks. The
 worst split found puts most of them on stack 0 and gives each other stack just
