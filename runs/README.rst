@@ -82,6 +82,20 @@ top-57  reorder_buffer  routed      -50.8      -20,472   +8.1 (FF)  120        0
 sc-14   stack_channel   sign-off    +12.4      0         +7.5 (FF)  0          0    4,119            18,184    c403361
 top-58  reorder_buffer  routed      +0.55      0         +10 (FF)   683        0    -                115,567   9b63342
 top-58  reorder_buffer  sign-off    -10.9      -94       +8.1       683        0    19,190           115,567   9b63342
+sc-15   stack_channel   routed      +18.2      0         +8.0 (FF)  0          0    -                not read  a50fbb4
+top-59  reorder_buffer  global rte  -174.0     -         not read   304 edges  -    -                not read  701f5c4+
+top-60  reorder_buffer  global rte  -137.0     -         not read   1,119      -    -                not read  701f5c4+
+top-61  reorder_buffer  global rte  -484.7     -140,840  -35.9      425        -    -                not read  998580a+
+top-62  reorder_buffer  global rte  -308.6     -206,034  +0.8       63         -    -                not read  a50fbb4
+top-64  reorder_buffer  global rte  -766.3     -2.07e6   -165.6     14,347     -    -                not read  a50fbb4+
+top-66  reorder_buffer  global rte  -555.2     -1.19e6   -55.8      13,224     -    -                not read  a50fbb4+
+top-68  reorder_buffer  routed      +2.1       0         +8.1 (FF)  106        0    -                not read  0df10e0+
+top-68  reorder_buffer  sign-off    -4.2       not read  not read   106        -    -                not read  0df10e0+
+top-69  reorder_buffer  global rte  -137.4     -72,084   -17.9      726        -    -                not read  0df10e0+
+top-70  reorder_buffer  routed      +5.4       0         +8.1 (FF)  106        0    -                116,871   2cd1f92
+sc-16   stack_channel   sign-off    +17.7      0         +7.3 (FF)  0          0    4,095            18,188    7b8abd2
+top-71  reorder_buffer  routed      +5.4       0         +8.1 (FF)  106        0    -                116,871   7b8abd2
+top-71  reorder_buffer  sign-off    -1.8       -1.8      +7.3 (FF)  106        0    -                116,871   7b8abd2
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -157,6 +171,19 @@ dropped. Runs sc-14 and top-56 are the whole ``make signoff`` in a clean
 clone of commit c403361 with 8 threads; top-56's layout is top-55's, byte for
 byte. Run top-58 is the top's part run again in that clone at 9b63342, with
 the grid ECO's swap of 70 cells to SLVT; it is release 1.3's top. A plus after a commit marks a working tree with changes of that run.
+
+Runs sc-15, sc-16 and top-59 to top-71 are release 1.4
+(``top_59_release_1_4.rst``): 64 / ``WINDOW_BANKS`` landing entries, and
+both levels laid out again. The record's own table gives every top run at
+placement, after the tree and at global routing; this table keeps the global
+route or routed figures. Runs top-63, top-65 and top-67 were stopped at
+placement or after the tree and have no row here. Run top-68's sign-off row
+is the sign-off command's slack check alone (``--only slack``), stopped
+after its SS corner. Run top-70 is the timing ECO, grid ECO
+and final stages of commit 2cd1f92 on top-68's routed database, run by hand
+in top-68's build; CI's build of commit 7b8abd2 gave the same figures.
+Runs sc-16 and top-71 are one whole ``make signoff`` in a clean clone of
+commit 7b8abd2 with 8 threads and 10 sign-off jobs.
 
 Run top-33 is release 1.1 (``top_33_eco.rst``): the count of late heads
 lost to a skip, added by a functional ECO on top-28's routed database

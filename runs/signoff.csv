@@ -65,6 +65,7 @@ reorder_buffer_eco,synth_cells,75288
 reorder_buffer_eco,timed_endpoints,113180
 reorder_buffer_eco,wire_length_um,2.50724e+06
 stack_channel,bench_cycles,6299
+stack_channel,bench_high_water_max,20
 stack_channel,bench_high_water_stk0,1
 stack_channel,bench_high_water_stk1,1
 stack_channel,bench_high_water_stk2,1
@@ -84,16 +85,16 @@ stack_channel,bench_release_burst_cycles,512
 stack_channel,bench_release_gbps,755.3
 stack_channel,bench_skew_episodes,7
 stack_channel,bench_sustained_gbps,573.9
-stack_channel,cell_area_um2,4119.3
+stack_channel,cell_area_um2,4095.13
 stack_channel,core_area_um2,6349.07
 stack_channel,die_area_um2,6540.27
 stack_channel,excepted_endpoints,104
 stack_channel,exceptions,8
-stack_channel,hold_slack_ns,0.007543
+stack_channel,hold_slack_ns,0.00727
 stack_channel,max_delays_ns,0.6
 stack_channel,period_ns,0.6779
-stack_channel,power_mw,32.7097
-stack_channel,setup_slack_ns,0.012364
+stack_channel,power_mw,32.7329
+stack_channel,setup_slack_ns,0.017694
 stack_channel,synth_cells,18188
 stack_channel,timed_endpoints,28938
-stack_channel,wire_length_um,149504
+stack_channel,wire_length_um,154902
