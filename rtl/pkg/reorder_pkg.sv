@@ -28,6 +28,9 @@ package reorder_pkg;
   localparam int STAGING_REGISTERS = WINDOW_BANKS;
   localparam int STAGING_BITS      = $clog2(STAGING_REGISTERS);
 
+  // Elastic buffer fill, in beats, from which a bank pulls a partition's cells first
+  localparam int FIRST_PULL_FILL = 32;
+
   // Stack port beat
   localparam int BEAT_DATA_BITS   = 128;
   localparam int BEAT_CHECK_BITS  = 16;

@@ -9,6 +9,7 @@ module pull_scheduler
 
   // Partitions
   input  logic [STACKS-1:0][WINDOW_BANKS-1:0]   stage_full,
+  input  logic [STACKS-1:0][6:0]                fill_level,
   output logic [STACKS-1:0]                     pull_valid,
   output logic [STACKS-1:0][BANK_BITS-1:0]      pull_bank,
 
@@ -29,6 +30,7 @@ module pull_scheduler
   logic [WINDOW_BANKS-1:0]             credit_ok;
   logic [WINDOW_BANKS-1:0]             bank_recent;
   logic [STACKS-1:0]                   stack_recent;
+  logic [STACKS-1:0]                   fill_high;
   logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_mask;
   logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_mask;
 
@@ -40,6 +42,20 @@ module pull_scheduler
   logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_next_mask;
   logic [STACKS-1:0]                   stack_pulled;
   logic [WINDOW_BANKS-1:0]             bank_pulled;
+
+  // A bank pulls first from the partitions whose elastic buffer holds FIRST_PULL_FILL
+  // beats or more, and round-robin within each class. With round-robin alone, a
+  // partition whose cells are all for one bank gets one pull in four of that bank
+  // while the others keep a cell for it waiting, and its buffer overflows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_high <= '0;
+    end else begin
+      for (int stack = 0; stack < STACKS; stack++) begin
+        fill_high[stack] <= fill_level[stack] >= 7'(FIRST_PULL_FILL);
+      end
+    end
+  end
 
   // A partition is pulled at most every second cycle, and so is a bank, so that the
   // two transfers of one cell never meet another cell at a landing buffer.
@@ -55,6 +71,7 @@ module pull_scheduler
       .WIDTH (STACKS)
     ) u_bank_pick (
       .request       (bank_request[bank]),
+      .first_class   (fill_high),
       .priority_mask (bank_mask[bank]),
       .grant         (bank_offer[bank]),
       .any_request   (),
@@ -72,6 +89,7 @@ module pull_scheduler
       .WIDTH (WINDOW_BANKS)
     ) u_stack_pick (
       .request       (stack_request[stack]),
+      .first_class   ('0),
       .priority_mask (stack_mask[stack]),
       .grant         (stack_grant[stack]),
       .any_request   (stack_pulled[stack]),

@@ -286,6 +286,7 @@ module reorder_buffer
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .stage_full       (stage_full),
+    .fill_level       (evt_fill_level),
     .pull_valid       (pull_valid),
     .pull_bank        (pull_bank),
     .slot_return      (slot_return),
