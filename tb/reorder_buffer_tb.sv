@@ -2211,12 +2211,19 @@ module reorder_buffer_tb;
   localparam int REFILL_LAND_CYCLES = 300;
   localparam int REFILL_CYCLES = 1500;
 
+  // Requests a stack may hold beyond the queue limit
+  int stack_extra_room [STACKS];
+
+  function automatic bit stack_has_room(int s);
+    return stack_queue[s].size() < stack_queue_limit + stack_extra_room[s];
+  endfunction
+
   // A stack with room for one more request, at random, or -1
   function automatic int random_stack_with_room();
     int candidates [$];
     /*verilator unroll_disable*/
     for (int s = 0; s < STACKS; s++)
-      if (stack_queue[s].size() < stack_queue_limit)
+      if (stack_has_room(s))
         candidates.push_back(s);
     if (candidates.size() == 0)
       return -1;
@@ -2286,12 +2293,35 @@ module reorder_buffer_tb;
     return random_context_on_bank(best);
   endfunction
 
+  // The bank of which one stack carries its largest share of the refills
+  task automatic refill_share_report(string what, int s, int refill_cells [STACKS][reorder_pkg::WINDOW_BANKS]);
+    int best_bank = 0;
+    int best_total = 0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < reorder_pkg::WINDOW_BANKS; b++) begin
+      int total = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < STACKS; k++)
+        total += refill_cells[k][b];
+      if (total > 0 && (best_total == 0 || refill_cells[s][b] * best_total > refill_cells[s][best_bank] * total)) begin
+        best_bank = b;
+        best_total = total;
+      end
+    end
+    $display("%s: refills by stack %0d, %0d, %0d and %0d, stack %0d carries %0d of the %0d for bank %0d",
+             what, refill_cells[0].sum(), refill_cells[1].sum(), refill_cells[2].sum(), refill_cells[3].sum(),
+             s, refill_cells[s][best_bank], best_total, best_bank);
+  endtask
+
   // Release is held by CTRL.RELEASE_ENABLE, or by egress_ready low. With
-  // by_bank set the refills take the bank choice of stack_runs.
-  task automatic refill_round(string what, int bank, bit hold_by_ready, bit by_bank = 1'b0);
+  // by_bank set the refills take the bank choice of stack_runs, and with
+  // first_stack set each refill goes to that stack while it has room.
+  task automatic refill_round(string what, int bank, bit hold_by_ready, bit by_bank = 1'b0,
+                              int first_stack = -1);
     int first_id;
     int overflow_total;
     int id;
+    int refill_cells [STACKS][reorder_pkg::WINDOW_BANKS];
     realtime deadline;
 
     // Every head on the bank and every window empty
@@ -2337,11 +2367,19 @@ module reorder_buffer_tb;
       ready_mode = READY_ALWAYS;
     else
       write_register(REG_CTRL, 32'h3);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < reorder_pkg::WINDOW_BANKS; b++)
+        refill_cells[s][b] = 0;
+    end
     repeat (REFILL_CYCLES) begin
       int s;
       int c;
       @(posedge clk_core);
       s = random_stack_with_room();
+      if (first_stack >= 0 && stack_has_room(first_stack))
+        s = first_stack;
       if (!by_bank)
         c = random_context_with_room();
       else if (s >= 0)
@@ -2350,11 +2388,14 @@ module reorder_buffer_tb;
         c = -1;
       if (s >= 0 && c >= 0) begin
         stack_bank[s] = next_bank(c);
+        refill_cells[s][next_bank(c)]++;
         void'(issue_cell(c, s, FAULT_NONE));
       end
     end
     $display("%s: bank %0d, release held by %s, %0d cells", what, bank,
              hold_by_ready ? "egress_ready" : "CTRL.RELEASE_ENABLE", next_cell_id - first_id);
+    if (first_stack >= 0)
+      refill_share_report(what, first_stack, refill_cells);
 
     // Drain and account
     quiesce(what);
@@ -2454,6 +2495,54 @@ module reorder_buffer_tb;
                stack_skew_ns[2], stack_skew_ns[3]);
       refill_round(what, bank, hold_by_ready, 1'b1);
       stack_runs_report(what, first_id);
+    end
+    $display("FIGURE high_water_max %0d", stack_runs_worst_fill);
+  endtask
+
+  // ==========================================================================
+  // test=skew_refill: stack_runs rounds with one stack late
+  // ==========================================================================
+  localparam int SKEW_ROUNDS = 6;
+  localparam real SKEW_CELL_NS = 4.0 / 1.2;
+
+  task automatic test_skew_refill();
+    int ppm [STACKS] = '{300, 300, 300, 300};
+
+    // The run goes on after a failing round, so that every round reports its figures
+    error_limit = 100;
+    stack_runs_worst_fill = 0;
+    set_clocks(ppm);
+    stack_queue_limit = REFILL_QUEUE;
+    base_latency_ns = 5.0;
+    latency_spread_ns = 0.0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++)
+      stack_skew_ns[s] = 0.0;
+    start_up();
+
+    // The late stack may hold one more request for each cell time of its
+    // skew, so that it still sends at the full rate
+    /*verilator unroll_disable*/
+    for (int round = 0; round < SKEW_ROUNDS; round++) begin
+      string what = $sformatf("skew_refill %0d", round);
+      int bank = random_range(0, reorder_pkg::WINDOW_BANKS - 1);
+      int late_stack = random_range(0, STACKS - 1);
+      real late_ns = real'(random_range(85, 100));
+      int first_id = next_cell_id;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < STACKS; s++) begin
+        stack_skew_ns[s] = s == late_stack ? late_ns : 0.0;
+        stack_extra_room[s] = s == late_stack ? int'($ceil(late_ns / SKEW_CELL_NS)) : 0;
+      end
+      $display("%s: stack %0d late by %0.0f ns with %0d requests queued at most", what, late_stack, late_ns,
+               REFILL_QUEUE + stack_extra_room[late_stack]);
+      refill_round(what, bank, round % 2 == 1, 1'b1, late_stack);
+      stack_runs_report(what, first_id);
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STACKS; s++) begin
+      stack_skew_ns[s] = 0.0;
+      stack_extra_room[s] = 0;
     end
     $display("FIGURE high_water_max %0d", stack_runs_worst_fill);
   endtask
@@ -3052,17 +3141,17 @@ module reorder_buffer_tb;
   // Run
   // ==========================================================================
   // ==========================================================================
-  // test=hazards: eight of the runs above in turn, each from its own start-up
+  // test=hazards: ten of the runs above in turn, each from its own start-up
   // ==========================================================================
   // The sign-off list holds at most twelve runs, so these share one. Each run's
   // start-up resets the design and the model, and the bench's own counts and
-  // the gap timeout that a run lowered are set back. stop_go stops
+  // the gap timeout that a run changed are set back. stop_go stops
   // egress_ready 25 times here.
   task automatic test_hazards();
     int timeout = gap_timeout;
     watchdog_ns = 400000.0;
     /*verilator unroll_disable*/
-    for (int part = 0; part < 8; part++) begin
+    for (int part = 0; part < 10; part++) begin
       gap_timeout = timeout;
       skip_total = 0;
       release_total = 0;
@@ -3077,7 +3166,9 @@ module reorder_buffer_tb;
         end
         5: test_random_banks();
         6: test_refill();
-        default: test_stack_runs();
+        7: test_stack_runs();
+        8: test_split();
+        default: test_skew_refill();
       endcase
     end
   endtask
@@ -3119,6 +3210,7 @@ module reorder_buffer_tb;
       "stack_runs":   test_stack_runs();
       "uneven":       test_uneven();
       "split":        test_split();
+      "skew_refill":  test_skew_refill();
       "open_errors":  test_open_errors();
       "drain_race":   test_drain_race();
       "hazards":      test_hazards();

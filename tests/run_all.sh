@@ -25,7 +25,7 @@ SIDE_THREADS=2
 ROUTE_CHECK_THREADS=2
 
 # Bench runs at four window banks, each at seed 1
-BANKS4_TESTS="bank_burst stop_go random_banks open_errors drain_race refill stack_runs uneven"
+BANKS4_TESTS="bank_burst stop_go random_banks open_errors drain_race refill stack_runs uneven split skew_refill"
 
 # Steps on the longest path run at normal priority, the others lower
 SIDE_PRIORITY=10
