@@ -28,8 +28,8 @@ package reorder_pkg;
   localparam int STAGING_REGISTERS = WINDOW_BANKS;
   localparam int STAGING_BITS      = $clog2(STAGING_REGISTERS);
 
-  // Elastic buffer fill, in beats, from which a bank pulls a partition's cells first
-  localparam int FIRST_PULL_FILL = 32;
+  // Steps of elastic buffer fill, in beats, by which a bank ranks the partitions
+  localparam int PULL_FILL_STEP = 16;
 
   // Stack port beat
   localparam int BEAT_DATA_BITS   = 128;

@@ -20,6 +20,7 @@ module pull_scheduler
   output logic [WINDOW_BANKS-1:0][1:0]          bank_pull_source
 );
 
+  localparam int RANK_BITS         = $clog2(64 / PULL_FILL_STEP + 1);
   localparam int SLOT_CREDIT_BITS  = $clog2(DATA_SLOTS + 1);
   localparam int ENTRY_CREDIT_BITS = $clog2(LANDING_ENTRIES + 1);
 
@@ -30,7 +31,7 @@ module pull_scheduler
   logic [WINDOW_BANKS-1:0]             credit_ok;
   logic [WINDOW_BANKS-1:0]             bank_recent;
   logic [STACKS-1:0]                   stack_recent;
-  logic [STACKS-1:0]                   fill_high;
+  logic [STACKS-1:0][RANK_BITS-1:0]   fill_rank;
   logic [WINDOW_BANKS-1:0][STACKS-1:0] bank_mask;
   logic [STACKS-1:0][WINDOW_BANKS-1:0] stack_mask;
 
@@ -43,16 +44,16 @@ module pull_scheduler
   logic [STACKS-1:0]                   stack_pulled;
   logic [WINDOW_BANKS-1:0]             bank_pulled;
 
-  // A bank pulls first from the partitions whose elastic buffer holds FIRST_PULL_FILL
-  // beats or more, and round-robin within each class. With round-robin alone, a
+  // A bank pulls first from the partition whose elastic buffer is fullest, in steps
+  // of PULL_FILL_STEP beats, and round-robin among equals. With round-robin alone, a
   // partition whose cells are all for one bank gets one pull in four of that bank
   // while the others keep a cell for it waiting, and its buffer overflows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_high <= '0;
+      fill_rank <= '0;
     end else begin
       for (int stack = 0; stack < STACKS; stack++) begin
-        fill_high[stack] <= fill_level[stack] >= 7'(FIRST_PULL_FILL);
+        fill_rank[stack] <= RANK_BITS'(fill_level[stack] / 7'(PULL_FILL_STEP));
       end
     end
   end
@@ -68,10 +69,11 @@ module pull_scheduler
     end
 
     decoded_pick #(
-      .WIDTH (STACKS)
+      .WIDTH     (STACKS),
+      .RANK_BITS (RANK_BITS)
     ) u_bank_pick (
       .request       (bank_request[bank]),
-      .first_class   (fill_high),
+      .rank          (fill_rank),
       .priority_mask (bank_mask[bank]),
       .grant         (bank_offer[bank]),
       .any_request   (),
@@ -89,7 +91,7 @@ module pull_scheduler
       .WIDTH (WINDOW_BANKS)
     ) u_stack_pick (
       .request       (stack_request[stack]),
-      .first_class   ('0),
+      .rank          ('0),
       .priority_mask (stack_mask[stack]),
       .grant         (stack_grant[stack]),
       .any_request   (stack_pulled[stack]),
