@@ -23,7 +23,7 @@ release 1.2 fixes them in the RTL. Item Bench 4 is a fault of release 1.2,
 which release 1.3 fixes in the RTL. Items L1 to L5 come from a check of
 release 1.3's landing change, worked through concrete cases against the
 requirements and the three specifications alone. Item Bench 5 is a fault of
-release 1.3, which release 1.4 fixes in the RTL. Items D1 to D3 come from the
+release 1.3, which release 1.4 fixes in the RTL. Items D1 to D4 come from the
 derivation of the buffer fill in the Reorder Buffer Specification, section
 6.3, which was worked from the RTL and checked on a cycle model of the pull
 scheduler, the landing and one partition. Item Equivalence 1 is a finding of
@@ -336,15 +336,18 @@ the equivalence proof of release 1.3's top.
        behind the heads wait mostly on stack 0, and each head that leaves is
        refilled with ``cseq`` + 16. The three other partitions keep a cell
        for the bank waiting and take three of every four of its pulls, so
-       stack 0's backlog grows. The specification derives 62 beats at 8
-       banks and 98 at 4, and the cycle model drops 2 and 11 cells.
+       stack 0's backlog grows, to 62 beats at 8 banks and 98 at 4 with
+       round-robin pulls, and test=split drops 1 to 3 cells a round at 8
+       banks and 8 to 11 at 4 (seeds 1 to 4, commit 7b8abd2).
      - high
-     - Open. The derivation bounds the fill within the usable depth only
-       for an even split at 8 banks, and at 4 banks an even split leaves
-       about 5 beats. A pull order that favours the fullest buffer, and at 4
-       banks a scheduler rule, were not made.
-     - Reorder Buffer Specification, section 6.3, and bench run split
-       (tb/README.rst)
+     - A bank pulls first from the partition whose elastic buffer is
+       fullest, in steps of 16 beats (``PULL_FILL_STEP``), and round-robin
+       among equals (Reorder Buffer Specification, sections 5.2 and 6.3,
+       which derives 31 beats at 8 banks and 54 at 4 for this split).
+     - test=split and test=skew_refill in test=hazards and in CI's 4-bank
+       list. Both fail on commit 7b8abd2 (split at seeds 1 to 4 at both
+       bank counts, skew_refill at seed 3 at 4 banks) and pass from commit
+       82323af (tb/README.rst)
    * - D2
      - Each bank offers its pull to one partition, and a partition that
        accepts another bank's offer leaves the first bank unpulled for the
@@ -361,6 +364,19 @@ the equivalence proof of release 1.3's top.
      - low
      - Section 6.3 counts the stop in the fill.
      - Reorder Buffer Specification, section 6.3
+   * - D4
+     - The derivation of section 6.3 counts a full read run of a bank only
+       at the start of a burst, with the buffers drained. A read run of 37
+       cycles that began with the fullest buffer near 32 beats, its cells
+       all for that bank, would take it past 60 beats and drop a cell.
+       This needs the partition's backlog for the bank to grow to about 17
+       cells while the bank runs without reads and other partitions share
+       its step, before all 32 heads reach the bank.
+     - medium
+     - Open. No scheduler that keeps the rules of the Reorder Buffer
+       Integration Notes, section 6, was found to reach it, and the
+       derivation does not rule it out.
+     - Not covered. No testbench run reaches it.
    * - Equivalence 1
      - The egress queue read its seven entries with a 3-bit pointer, so the
        RTL gave an unknown value at pointer 7, which the pointer never

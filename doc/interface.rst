@@ -566,9 +566,10 @@ Release read and header write, one header       The read goes first. The header 
 macro, one edge                                 whose order is kept.
 Landing or header write on the bank and row     The write waits until the read has been made, two edges
 of a release granted but not yet read           after the grant.
-Two partitions with a cell for one bank         At most one pull of a bank every second cycle,
-                                                round-robin over the partitions. The order of the
-                                                writes is free.
+Two partitions with a cell for one bank         At most one pull of a bank every second cycle. The
+                                                partition whose elastic buffer is fuller, in steps
+                                                of 16 beats, goes first, and round-robin decides
+                                                between equals. The order of the writes is free.
 Two staged cells for one bank in one            The pull takes the older cell. ``stage_full[b]``
 partition                                       stays high until the second is pulled.
 Staged cell whose bank is not pulled            The cell waits in its staging register, and later

@@ -447,7 +447,10 @@ check on its second transfer returns both at once. It is the newest cell in
 both rings, so the tails step back over its slot and entry, and the next
 cell takes them again. Each
 cycle the scheduler pulls at most one cell per partition and one per bank,
-round-robin, and only where the bank has both credits. Each bank offers its pull to
+and only where the bank has both credits. A bank pulls first from the
+partition whose elastic buffer is fullest, counted in steps of
+``PULL_FILL_STEP`` = 16 beats, and round-robin among partitions in the same
+step. Each bank offers its pull to
 one partition, and a partition that accepts another bank's offer leaves the
 first bank unpulled for that cycle, so the intake figures below are upper
 bounds. A partition, and
@@ -764,11 +767,27 @@ the bank's intake they take 64 / (2/7) = 224 cycles at 8 banks and 128 / (1/2)
 = 256 cycles at 4 banks, and the bank's read runs and its macro's runs stop
 it for up to about 37 cycles more, so the wait stays under about 300 cycles.
 
-The rules place no limit on how those cells are split over the stacks. The
-worst split found puts most of them on stack 0 and gives each other stack just
-enough to keep its turn at the bank. Release runs at one cell a cycle from the
-first cycle of the burst. The fill of stack 0's buffer is derived step by step
-in the following table.
+The rules place no limit on how those cells are split over the stacks, so the
+pull order bounds the fill. A bank pulls first from the partition whose
+elastic buffer is fullest, counted in steps of ``PULL_FILL_STEP`` = 16 beats,
+and round-robin among partitions in the same step (section 5.2). The step is
+registered at the pull scheduler from the fill level that each partition
+sends for ``HIGH_WATER``, about 5 core cycles after the buffer, in which it
+can gain 4 beats.
+
+A partition whose buffer is a step fuller than that of every other partition
+with a cell for a bank takes all of that bank's pulls. A bank takes up to 2/7
+cells a cycle at 8 banks and 1/2 at 4 banks, more than the 0.2034 that the
+stack delivers, so that buffer drains while the bank runs. It fills only
+while the bank is stopped, or once the others have risen into its step and
+share the bank round-robin. The fullest buffer therefore ends at most one
+step above the next fullest holder of the bank's cells, plus the 4 beats of
+the lag and what its stack delivers during one stop of the bank. Buffers in
+one step rise together, as in an even split of the same cells. The worst
+split found puts most of one bank's cells on stack 0 and gives each other
+stack just enough to keep its turn at the bank, with release running from
+the first cycle of the burst. The fill of stack 0's buffer is derived step by
+step in the following table.
 
 ===============================================  ======================  ======================
 Step                                             8 banks                 4 banks
@@ -778,41 +797,48 @@ Cells issued as the 32 heads leave               32                      32
 Cells on stack 0                                 28 + 8 = 36             24 + 32 = 56
 Cells on each other stack                        9 or 10                 24
 Bank stopped by the first read run               37 cycles, 2 taken      37 cycles, 4 taken
-Cycles lost later                                14 a macro run          9 a macro run, 22 in
-                                                                         the second read run
-Cycle of the worst fill                          170                     265
-Cells delivered by stack 0, 0.2034 a cycle       34                      53
-Cells taken by the bank                          32                      98
-Pulls of stack 0, about one in four              9                       23
-Backlog Q of stack 0                             25                      30
-Fill, 4 x (Q - ``WINDOW_BANKS`` - 1) - 2         62 beats                98 beats
+Stack 0's backlog at the end of the run          7.5 cells, in staging   7.5 cells, 2.5 in the
+                                                                         buffer
+Growth while stack 0 shares the bank             0.13 cells a cycle      0.08 cells a cycle
+Fill of the other stacks' buffers                none, 9 or 10 cells     mostly under 32 beats
+                                                 fit in staging          (34 at most in the
+                                                                         run split)
+Step from which stack 0 is pulled first          16 beats                32 beats
+Longest later stop                               14 cycles, macro run    22 cycles, second
+                                                                         read run
+Worst fill, step + 16 + 4 + 0.8138 x stop        0 + 16 + 4 + 11 = 31    16 + 16 + 4 + 18 = 54
+                                                 beats                   beats
 ===============================================  ======================  ======================
 
-Both figures exceed the usable 57 beats, and both exceed the 60 beats at which
-the write side refuses a cell, so ``OVERFLOW_DROP`` counts dropped cells. With
-release held neither the read runs nor the 32 further cells occur, and the
-same split stays well within the depth.
+Both figures are within the usable 57 beats. With round-robin alone the same
+split took stack 0's buffer to 62 beats at 8 banks and 98 at 4, because
+stack 0 kept one pull in four throughout.
 
-An even split is within the depth at 8 banks. The 64 cells arrive in 64 /
-0.814 = 79 cycles. The bank takes 2 of them during the first read run and 2/7
-x (79 - 37) = 12 afterwards. Of the other 50, 32 wait in staging registers and
-4 in check stages, which leaves 14 in the buffers, 3 or 4 a buffer and about
-12 beats. At 4 banks an even split leaves almost no margin. With 32 cells a
-stack the 128 cells arrive in 157 cycles. The bank takes 4 of them during the
-first read run and 0.5 x (157 - 37 - 9 - 12) = 50 afterwards, 54 in all. Of
-the other 74, 16 wait in staging registers and 4 in check stages, which
-leaves 54 cells in the buffers, 13 or 14 a buffer. That is 4 x 13.5 - 2 = 52
-beats, only 5 under the usable depth, before any offer is lost.
+Where the bank's cells are spread so that several buffers share the top
+step, they share the bank round-robin and rise together, and the even split
+bounds them. An even split is within the depth at 8 banks. The 64 cells
+arrive in 64 / 0.814 = 79 cycles. The bank takes 2 of them during the first
+read run and 2/7 x (79 - 37) = 12 afterwards. Of the other 50, 32 wait in
+staging registers and 4 in check stages, which leaves 14 in the buffers, 3
+or 4 a buffer and about 12 beats. At 4 banks an even split leaves little
+margin. With 32 cells a stack the 128 cells arrive in 157 cycles. The bank
+takes 4 of them during the first read run and 0.5 x (157 - 37 - 9 - 12) = 50
+afterwards, 54 in all. Of the other 74, 16 wait in staging registers and 4
+in check stages, which leaves 54 cells in the buffers, 13 or 14 a buffer.
+That is 4 x 13.5 - 2 = 52 beats, 5 under the usable depth.
 
-The fill of one elastic buffer is therefore bounded by the cells outstanding
-for the banks that its stack carries, less the pulls that round-robin gives
-its partition against the other partitions' waiting cells. With 64 /
-``WINDOW_BANKS`` landing entries this bound holds within the usable depth when
-each bank's cells are spread evenly over the stacks, at 8 banks with a wide
-margin and at 4 banks with no practical margin. For a scheduler that keeps only the
-rules of the Reorder Buffer Integration Notes, section 6, it does not, at
-either setting. The requirement of no overflow at any split needs a further
-rule on the scheduler or a pull order that favours the fullest buffer.
+The fill of one elastic buffer is therefore bounded by the step of the next
+fullest holder of its bank's cells, one step more, the lag and one stop, 31
+beats at 8 banks and 54 at 4 for the worst split found, and by the even split
+where the buffers share a step, 12 and 52 beats. The derivation counts a full
+read run only at the start of a burst, when release has been held and the
+banks have taken every outstanding cell. A read run of 37 cycles that began
+with the fullest buffer near 32 beats, its cells all for that bank, would
+take it past the 60 beats at which a cell is refused. That needs the
+partition's backlog for the bank to have grown to about 17 cells while the
+bank ran without reads and others shared its step, before all 32 heads reach
+the bank. The derivation does not rule this out for every scheduler that
+keeps the rules, and no run of the testbench reaches it.
 
 The testbench measures the worst fill level of each buffer in the runs listed
 in the following table. ``bank_burst`` brings every head to one bank, with
@@ -829,29 +855,34 @@ bank's cells on one stack, and lets the 32 heads be read from the bank while
 the burst arrives. Each figure is the largest ``HIGH_WATER`` of the four
 stacks, and ``OVERFLOW_DROP`` is the sum over the four stacks.
 
-===========================================================================  ==========  =================
-Run                                                                          Worst fill  ``OVERFLOW_DROP``
-                                                                             (beats)
-===========================================================================  ==========  =================
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a        1           0
-bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a        5           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a           1           0
-bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a           1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
-bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 998580a      1           0
-bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
-bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a      9           0
-bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a  21          0
-bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a  40          0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 998580a      1           0
-bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 998580a      23          0
-===========================================================================  ==========  =================
+=============================================================================  ==========  =================
+Run                                                                            Worst fill  ``OVERFLOW_DROP``
+                                                                               (beats)
+=============================================================================  ==========  =================
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 8, commit 82323af          1           0
+bench run bank_burst, seed 1, at ``WINDOW_BANKS`` = 4, commit 82323af          5           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 8, commit 82323af             1           0
+bench run stop_go, seed 1, at ``WINDOW_BANKS`` = 4, commit 82323af             1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 8, commit 82323af        1           0
+bench run random_banks, seed 1, at ``WINDOW_BANKS`` = 4, commit 82323af        1           0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 82323af        1           0
+bench run refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 82323af        9           0
+bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 82323af    21          0
+bench run stack_runs, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 82323af    42          0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 82323af        1           0
+bench run uneven, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 82323af        21          0
+bench run split, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 82323af         25          0
+bench run split, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 82323af         52          0
+bench run skew_refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 8, commit 82323af   24          0
+bench run skew_refill, seeds 1 to 4, at ``WINDOW_BANKS`` = 4, commit 82323af   37          0
+=============================================================================  ==========  =================
 
-None of these runs reaches the split of the derivation above. ``uneven``
-starts from empty windows, so each context's cells for the bank come between
-its cells for the other banks and reach the bank in layers. No run drops a
-cell for overflow. Overflow is not fatal. Where it happens, it drops whole
-cells, counts them and keeps the framing.
+``split`` sends the split of the derivation above, and ``skew_refill`` the
+rounds of ``stack_runs`` with one stack late by 85 to 100 ns and offered every
+refill first. ``HIGH_WATER`` is kept on the core side, behind the write
+pointer's synchronizer, so it can read up to about 4 beats below the fill
+that the write side sees. No run drops a cell for overflow. Overflow is not fatal. Where
+it happens, it drops whole cells, counts them and keeps the framing.
 
 6.4 Sizes
 ---------
