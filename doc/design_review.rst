@@ -314,8 +314,8 @@ the equivalence proof of release 1.3's top.
      - The Reorder Buffer Integration Notes, section 6, state both waits and
        the measured worst latency from the pin to the window write against
        the rule's 300 ns.
-     - write latency probe in test=stack_runs, seed 2, at 8 banks, 101 ns
-       (commit 998580a)
+     - write latency probe in test=split, seed 2, at 4 banks, 162 ns
+       (commit 82323af)
    * - Bench 5
      - Every head is brought to one bank, all 32 windows fill with release
        held, and each stack is then refilled from contexts due on the bank

@@ -211,8 +211,8 @@ cells in flight for its bank, which the Reorder Buffer Specification, section
 the pipeline add under 100 cycles (68 ns) while the partition does not stall.
 While every staging register of its partition waits, a cell also waits in its
 elastic buffer. The worst latency from the last beat to the window write that
-the testbench's write latency probe measured is 101 ns (149 core cycles), in
-bench run stack_runs, seed 2, at 8 banks, commit 998580a. That gives::
+the testbench's write latency probe measured is 162 ns (239 core cycles), in
+bench run split, seed 2, at 4 banks, commit 82323af. That gives::
 
     GAP_TIMEOUT > 1.475 x (T + 300)    with T in ns
 

@@ -44,7 +44,8 @@ module write_latency_probe
   // Runs that expect no window drop
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    reporting = test_name inside {"bank_burst", "stop_go", "random_banks", "refill", "stack_runs", "uneven",
+    reporting = test_name inside {"bank_burst", "stop_go", "random_banks", "refill", "stack_runs", "uneven", "split",
+                                  "skew_refill",
                                   "aligned", "workload"};
   end
 
