@@ -12,6 +12,9 @@ source $::env(LEVEL_DIR)/setup.tcl
 set corners {SS FF}
 # The routing stage's database, or the ECO stage's that mends it
 load_tree_stage $::env(FINAL_SOURCE) $corners
+if {[llength [info procs repair_constraints]]} {
+  repair_constraints
+}
 
 # ---------------------------------------------------------------------------
 # Threshold recovery
@@ -141,6 +144,12 @@ if {[info exists slvt_share_aim]} {
   read_spef $::env(DESIGN_DIR)/$::env(FINAL_SOURCE)/$::env(DESIGN).spef
   set recovered [recover_threshold $slvt_share_aim $slvt_swap_margin $slvt_swap_floor]
   puts "threshold recovery: [llength $recovered] cells now LVT"
+}
+
+# Reports take the constraints as written, where a level tightens them for
+# repair
+if {[llength [info procs report_constraints]]} {
+  report_constraints
 }
 
 # ---------------------------------------------------------------------------

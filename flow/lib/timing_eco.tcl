@@ -22,6 +22,11 @@ set source_stage route_eco
 load_tree_stage $source_stage $corners
 read_spef $::env(DESIGN_DIR)/$source_stage/$::env(DESIGN).spef
 
+# A level may time some ports tighter for repair than its constraints do
+if {[llength [info procs repair_constraints]]} {
+  repair_constraints
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjust

@@ -11,6 +11,7 @@ source $::env(LEVEL_DIR)/setup.tcl
 
 set corners {SS FF}
 load_tree_stage timing_eco $corners
+repair_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer

@@ -153,11 +153,9 @@ set slvt_share_aim   24.0
 set slvt_swap_margin 40.0
 set slvt_swap_floor  10.0
 # Setup margins of the routed ECO's repair and of the grid ECO's swap to
-# SLVT, in ps. Sign-off's timer read run top-68's worst path 6.3 ps below
-# the flow's (-4.2 ps against +2.1 ps), a partition flag into the pull
-# scheduler.
-set eco_setup_margin  8.0
-set slvt_eco_margin   10.0
+# SLVT, in ps
+set eco_setup_margin  10.0
+set slvt_eco_margin   12.0
 
 # Hold is padded past the limit, as in the partition, for flat timing
 set hold_margin         8.0
@@ -172,6 +170,28 @@ proc hold_constraints {} {
     set ports [get_ports "stk${stack}_data\[*\] stk${stack}_check\[*\] stk${stack}_header\[*\] stk${stack}_valid"]
     set_input_delay {*}[at_mean_arrival clk_stk$stack] -min 0.0 $ports
   }
+}
+
+# Flat timing counts the egress ports' budget from the register nearest the
+# mean clock arrival of the flat design, the partitions' registers included,
+# and shares less of the tree with it. In run top-72 that gave the outputs
+# 21 ps less than the top's own budget (+19.2 ps against -1.8 ps). The
+# timing ECO's repair, the swaps to SLVT and the threshold recovery time
+# the egress outputs 30 ps tighter, so that both readings meet. Earlier
+# stages and the final reports take the constraints as written.
+set egress_repair_margin 30.0
+
+proc egress_budget {margin} {
+  set_output_delay {*}[at_mean_arrival clk_core] -max [expr {305.0 + $margin}] \
+    [get_ports {egress_data[*] egress_valid}]
+}
+
+proc repair_constraints {} {
+  egress_budget $::egress_repair_margin
+}
+
+proc report_constraints {} {
+  egress_budget 0.0
 }
 
 # ---------------------------------------------------------------------------
