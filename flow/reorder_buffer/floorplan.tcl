@@ -79,6 +79,15 @@ set height_min   [expr {$port_band + $partition_height + $band_height_min + 2 * 
 set core_width  [expr {max(sqrt($needed * $core_aspect), $width_min)}]
 set core_width  [snap_up $core_width $partition_grid]
 set core_height [snap_up [expr {max($needed / $core_width, $height_min)}] $macro_y_grid]
+
+# Rounding up to the grid can carry the die past the specification's area,
+# as release 1.5's netlist did by 42 um2. The core then narrows by grid
+# steps while the bank row still fits.
+while {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_max
+       && $core_width - $partition_grid >= $width_min} {
+  set core_width  [expr {$core_width - $partition_grid}]
+  set core_height [snap_up [expr {max($needed / $core_width, $height_min)}] $macro_y_grid]
+}
 set band_height [expr {$core_height - $port_band - $partition_height - 2 * $bank_height \
   - $bank_gap}]
 set die_width  [expr {$core_width + 2 * $core_margin}]

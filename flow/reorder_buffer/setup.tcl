@@ -6,6 +6,7 @@
 # Targets of the specification
 # ---------------------------------------------------------------------------
 set target_utilization     0.62
+set die_area_max           109500.0
 set target_top_layer       M7
 set target_slvt_share      0.25
 set placed_utilization_max 0.80
