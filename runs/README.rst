@@ -96,6 +96,15 @@ top-70  reorder_buffer  routed      +5.4       0         +8.1 (FF)  106        0
 sc-16   stack_channel   sign-off    +17.7      0         +7.3 (FF)  0          0    4,095            18,188    7b8abd2
 top-71  reorder_buffer  routed      +5.4       0         +8.1 (FF)  106        0    -                116,871   7b8abd2
 top-71  reorder_buffer  sign-off    -1.8       -1.8      +7.3 (FF)  106        0    -                116,871   7b8abd2
+top-72  reorder_buffer  routed      +7.8       0         +9.5 (FF)  62         0    19,924           119,928   14200c5
+top-72  reorder_buffer  sign-off    +4.5       0         +8.1 (FF)  62         0    -                119,928   14200c5
+top-73  reorder_buffer  routed      -9.0       -14.5     +5.5 (FF)  not kept   -    -                not read  14200c5+
+top-74  reorder_buffer  global rte  -46.7      not read  +1.4       44         -    -                -         82323af+
+top-75  reorder_buffer  routed      +11.9      0         +8.5 (FF)  56         0    20,027           122,181   b335fae
+sc-17   stack_channel   sign-off    +17.7      0         +7.3 (FF)  0          0    4,095            18,188    b335fae
+top-76  reorder_buffer  routed      +11.9      0         +8.5 (FF)  56         0    20,027           122,181   b335fae
+top-76  reorder_buffer  sign-off    not read   -         not read   56         -    -                122,181   b335fae
+top-77  reorder_buffer  routed      -4.6       -4.6      +4.5 (FF)  106        0    20,403           120,507   4b2ee81
 ======  ==============  ==========  =========  ========  =========  =========  ===  ===============  ========  ========
 
 Runs top-01 to top-03 were made with scratch settings outside the make
@@ -184,6 +193,16 @@ and final stages of commit 2cd1f92 on top-68's routed database, run by hand
 in top-68's build; CI's build of commit 7b8abd2 gave the same figures.
 Runs sc-16 and top-71 are one whole ``make signoff`` in a clean clone of
 commit 7b8abd2 with 8 threads and 10 sign-off jobs.
+
+Runs sc-17 and top-72 to top-77 are release 1.5
+(``top_72_release_1_5.rst``): the fullest-first pull order, and the top laid
+out again. Run top-72's sign-off row is the sign-off command's slack check
+alone (``--only slack``). Run top-73's earlier stages were not kept, and
+top-74 was stopped in the routing ECO after detailed routing read -37.7 ps.
+Runs sc-17 and top-76 are one whole ``make signoff`` in a clean clone of
+commit b335fae with 8 threads and 8 sign-off jobs, and top-76's layout is
+top-75's. Run top-77 is the top's flow alone at commit 4b2ee81, whose
+floorplan keeps the die within the specification's area.
 
 Run top-33 is release 1.1 (``top_33_eco.rst``): the count of late heads
 lost to a skip, added by a functional ECO on top-28's routed database

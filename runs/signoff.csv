@@ -65,7 +65,7 @@ reorder_buffer_eco,synth_cells,75288
 reorder_buffer_eco,timed_endpoints,113180
 reorder_buffer_eco,wire_length_um,2.50724e+06
 stack_channel,bench_cycles,6299
-stack_channel,bench_high_water_max,20
+stack_channel,bench_high_water_max,15
 stack_channel,bench_high_water_stk0,1
 stack_channel,bench_high_water_stk1,1
 stack_channel,bench_high_water_stk2,1
