@@ -115,9 +115,10 @@ The partition's run (sc-17) ends ``SIGNOFF PASS`` with 28 checks: setup
 (``reports/stack_channel_signoff.txt``). Its bench includes ``split`` and
 ``skew_refill`` inside ``hazards``.
 
-The top's run (top-76) had reported 14 of its checks when this record was
+The top's run (top-76) had reported 16 of its checks when this record was
 written. Lock, size, structure, design, equiv, rtl, bench, coverage,
-crossings, placement and mutants passed, and ``gatesim`` failed:
+crossings, placement, mutants, grid and power passed, and ``gatesim``
+failed:
 
 ::
 
@@ -130,8 +131,10 @@ simulated time more, and the final netlist's gate-level run no longer ends
 within the check's limit. The partition's gate-level run of the same bench
 passed in sc-17. The mutant check passed, with one control mutant of the new
 pick surviving (``rank[first] == rank[second]`` held at 1 in
-``decoded_pick``), which no bench run exercises. The slack, power, IR, DRC
-and remaining checks were still running, so the run's verdict, slack, IR
+``decoded_pick``), which no bench run exercises. The slack check had written
+its setup report at SS in the func mode, whose worst path reads +11.7 ps,
+the router's figure within 0.2 ps. The slack, IR, DRC and remaining checks
+were still running, so the run's verdict, slack, IR
 drop and port skew, and the project's scripts after it, were not recorded.
 The die of 109,542 um2 lies over the goal of 109,500 um2 that the run's
 goals check reads.
